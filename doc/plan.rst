@@ -1,0 +1,543 @@
+Manaus-EC specification
+=======================
+
+Manaus-EC removes the node's own downstream echo and up to two narrowband
+ingress tones from the upstream receive stream of a DOCSIS 4.0 full-duplex
+node. It takes two real 12-bit receive samples per clock at 1.024 GHz
+(2.048 GS/s) and returns a 14-bit residual pair every clock, with no
+backpressure. An echo canceller subtracts an FIR estimate formed from the
+bulk-delayed downstream reference, and two notches subtract re-modulated
+tones from their own NCOs. Both cancellers adapt from the same residual. A
+context store keeps the adaptive state of 64 transmission groups and swaps it
+at every upstream frame boundary. The block is hardened as one flat ASAP7
+macro, and the node SoC places four of them, one per RF leg.
+
+This document is the specification that the reference model, the RTL and the
+testbench are written from. The ports and registers are in the interface
+guide (Manaus-EC interface guide). Every number that verification needs is
+given here once.
+
+Conventions
+-----------
+
+All arithmetic is two's complement. ``rnd(v, s)`` is ``v / 2**s`` rounded to
+the nearest integer, ties to even. ``sat_w(v)`` clamps ``v`` to the range of a
+``w``-bit signed number. ``v >>> s`` is an arithmetic right shift (floor).
+
+A value *presented in cycle c* is sampled by the rising ``clk`` edge that ends
+cycle ``c``. A register loaded at that edge shows its new value from cycle
+``c+1``. A *pair* is the two samples presented together on a bus. Sample 0 of
+a pair is the earlier one and sits in the low bits.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Memory
+     - Function
+   * - Bulk delay
+     - ``u_delay``
+     - one ``fakeregfile_128x64``
+     - Circular buffer of reference pairs
+   * - Echo FIR and LMS
+     - ``u_echo``
+     - none
+     - ``2*TAPS_PER_PHASE`` taps over both phases, sign-error LMS
+   * - Ingress notch
+     - ``u_notch0``, ``u_notch1``
+     - none
+     - NCO, sine and cosine, re-modulation
+   * - Capture and least squares
+     - ``u_rls``
+     - two ``fakeram_256x64``
+     - Ping-pong capture of the residual, block least-squares engine
+   * - Context store
+     - ``u_context``
+     - two ``fakeram7_64x256``
+     - Group rows, switch sequencer, freeze and load enables, port arbiter
+   * - Residual
+     - ``u_residual``
+     - none
+     - Subtraction, saturation, output registers
+   * - APB registers
+     - ``u_apb``
+     - none
+     - APB slave in ``pclk``, command handshake to ``clk``
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+module of the project's own (``ram_delay``, ``ram_capture``, ``ram_context``,
+``clock_gate``, ``synchronizer``).
+
+Reset and sample counting
+-------------------------
+
+``rst_n`` enters a two-flop synchronizer in ``clk``, and the synchronized
+reset drives synchronous resets. If ``rst_n`` is presented low in cycle ``c``,
+every core register takes its reset value at the end of cycle ``c+2``. If
+``rst_n`` is first presented high again in cycle ``h``, the core runs
+normally from the edge that ends cycle ``h+2``. Cycle ``c0 = h+2`` is the
+*first core cycle*, and the pair presented in it is receive pair 0.
+``rst_n`` must be held low for at least three ``pclk`` periods.
+
+The *pair count* of the receive pair presented in cycle ``c >= c0`` is
+``n(c) = (c - c0) mod 2**19``. It advances every cycle, whatever ``rx_valid``
+says. Receive pairs presented before ``c0`` are not accepted.
+
+A reset of ``clk`` alone clears every core register: configuration, live
+state, the written flags, counters, captures and the engine. It does not touch
+the contents of the macros. A reset of ``pclk`` alone clears the APB unit
+only, and the core carries on with its configuration and state.
+
+Residual path
+-------------
+
+For the receive pair presented in cycle ``c``, with samples ``x_s`` (``s`` =
+0, 1), the block forms
+
+``sum_s = 4*x_s - e_s - g0_s - g1_s``
+
+where ``e_s`` is the echo estimate and ``g0_s``, ``g1_s`` the two notch
+estimates, all in quarter-LSB units of the receive sample. ``sum_s`` fits 20
+bits. The residual is ``sat_14(sum_s)`` in the same units.
+
+The residual of the pair presented in cycle ``c`` is driven on ``res_data``
+in cycle ``c+7`` (latency 7, against the limit of 8). ``res_valid`` in cycle
+``c+7`` equals ``rx_valid`` of that pair. When ``res_valid`` is 0,
+``res_data`` is 0. Both are 0 while the core is in reset and until the
+residual of receive pair 0 arrives.
+
+Inside the block, the receive pair is registered at the pins, carried by three
+repeater stages and subtracted in cycle ``c+4``. The subtraction result is
+registered (cycle ``c+5``), saturated and zeroed when invalid (``c+6``) and
+registered again at the residual pins (``c+7``).
+
+The sign of ``sum_s`` (+1, 0 or -1) drives the LMS update, and ``sat_16(sum_s)``
+is what the capture records.
+
+Bulk delay and echo estimate
+----------------------------
+
+Let ``d[2m+s]`` be reference sample ``s`` of the pair presented in cycle
+``m``, and take ``d`` as zero for every pair presented before ``c0``. The
+bulk delay ``D`` (``DELAY`` register, 0 to 127) is read by the delay unit in
+every cycle. The delayed reference for the receive pair presented in cycle
+``c`` is
+
+``u[2c+s] = d[2*(c - 7 - D(c-6)) + s]``
+
+where ``D(t)`` is the register value held in cycle ``t``. The echo path thus
+adds a fixed offset of 7 cycles to the programmed delay. The buffer holds one
+pair per 64-bit entry (bits 23:0, the rest written as zero). At ``D = 0`` the
+read and the write of the register file meet at one address in one cycle; the
+read data then comes from a bypass register that holds the write data,
+because the macro does not define that read.
+
+The echo FIR has ``N = 2*TAPS_PER_PHASE`` taps. Tap ``j`` holds a 22-bit
+accumulator ``acc_j``, and its coefficient is ``h_j = acc_j >>> 8`` (14 bits,
+eight guard bits). For output sample ``k = 2c+s``,
+
+``e_s = sum over j of rnd(h_j * u[k-j], 11)``
+
+``e_s`` fits 19 bits. The estimate subtracted in cycle ``c+4`` uses the taps
+as held in cycle ``c-2``.
+
+Sign-error LMS
+--------------
+
+The update from the receive pair presented in cycle ``c`` lands at the end of
+cycle ``t = c+7``. For each tap,
+
+``delta_j = sgn(sum_0)*u[2c-j] + sgn(sum_1)*u[2c+1-j]``
+
+``acc_j <= sat_22(acc_j + (delta_j >>> MU))``
+
+where ``MU`` is ``LMS_CTRL.mu_shift`` held in cycle ``t``. The update lands
+only if all of these hold:
+
+* the pair was valid (``rx_valid``),
+* ``LMS_CTRL.enable`` is 1 in cycle ``t``,
+* a group is live in cycle ``t``,
+* the pair count of the pair, counted from receive pair 0 without wrapping,
+  is at least 160, so that the bulk delay has been filled at any setting,
+* *freeze* is not asserted in cycle ``t``.
+
+Freeze is asserted in cycle ``t`` if some accepted strobe presented in cycle
+``s`` has ``s+3 <= t <= s+12``. This discards the updates of the last four
+pairs before the strobe, which would land after the load, and of pairs 0 to 5
+of the new frame, which were made with mixed state. The first update made
+with the incoming state alone is that of pair 6. A software write to a tap
+in the same cycle as an update wins over the update.
+
+Ingress notches
+---------------
+
+Each notch ``k`` (0, 1) has a 20-bit frequency word ``f``, an enable ``en``,
+and a 14-bit amplitude pair ``aI``, ``aQ`` in quarter-LSB units. For receive
+sample ``s`` of the pair presented in cycle ``c``, with ``n = n(c)``,
+
+``q = 2*n + s``, ``phi = (f*q) mod 2**20``, ``m = ((phi + 512) >> 10) mod 1024``
+
+``g_s = rnd(aI*COS[m], 11) + rnd(aQ*SIN[m], 11)`` if ``en`` is 1, else 0.
+
+``g_s`` fits 16 bits. The estimate subtracted in cycle ``c+4`` uses ``f`` as
+held in cycle ``c-2`` and ``en``, ``aI`` and ``aQ`` as held in cycle ``c+1``.
+The phase is a product of the frequency word and the free-running pair count,
+not an accumulator, so a stored amplitude stays valid across the frames of
+other groups, and the engine can regenerate the phase of any captured sample.
+The table index is the phase rounded to ten bits, not truncated, so that the
+table has no mean phase lag. A truncated index would lag by half a step on
+average and bias every acquired amplitude by about ``A*pi/1024``, some 24
+quarter-LSB for a full-scale tone.
+
+The sine and cosine tables have 12-bit signed entries built from one
+quarter-wave table ``Q[i] = round_half_even(2047*sin(2*pi*i/1024))``, ``i`` =
+0 to 256. For ``m = 256*p + i`` (``i`` = 0 to 255):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quadrant ``p``
+     - ``SIN[m]``
+   * - 0
+     - ``Q[i]``
+   * - 1
+     - ``Q[256-i]``
+   * - 2
+     - ``-Q[i]``
+   * - 3
+     - ``-Q[256-i]``
+
+and ``COS[m] = SIN[(m + 256) mod 1024]``. The generated package
+``sine_table_pkg`` holds ``Q``; its generator is ``model/gen_sine_table.py``.
+
+State-path depths
+-----------------
+
+A state register reaches the subtraction through the register stages below.
+The context switch is timed from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Stages to the subtraction
+     - Stages
+   * - Tap accumulators
+     - 6
+     - multiplier (2), adder tree (2), repeater, estimate register
+   * - Notch frequency word
+     - 6
+     - phase product (2), sine and cosine table, re-modulator (2),
+       estimate register
+   * - Notch amplitude and enable
+     - 3
+     - re-modulator (2), estimate register
+
+Live state and the context row
+------------------------------
+
+The live state is one 512-bit vector, laid out exactly as a context row. A
+row is one 512-bit word across both macros at one address: bits 255:0 in
+context A and bits 511:256 in context B. The layout is fixed for every
+``TAPS_PER_PHASE``, and is budgeted at 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``22j+21 : 22j``, ``j`` = 0 to 11
+     - ``acc_j``, tap accumulator (14-bit coefficient and 8 guard bits).
+       Taps at and above ``N`` do not exist; they are written as zero and
+       read as zero.
+   * - ``b+19 : b``
+     - notch frequency word ``f``
+   * - ``b+33 : b+20``
+     - ``aI``
+   * - ``b+47 : b+34``
+     - ``aQ``
+   * - ``b+72 : b+48``
+     - ``R11`` (25 bits)
+   * - ``b+97 : b+73``
+     - ``R12`` (25 bits)
+   * - ``b+122 : b+98``
+     - ``R22`` (25 bits)
+   * - ``510``, ``511``
+     - ``en`` of notch 0, notch 1
+
+with ``b = 264`` for notch 0 and ``b = 387`` for notch 1. Twelve taps take
+264 bits, the notches 246 and the enables 2, so the row is full at six taps
+per phase. Tap 11 crosses from context A into context B.
+
+Eight guard bits follow from the LMS step. With ``mu_shift`` at its reset
+value of 8 and a reference sample of typical size (about 2**9), one update
+moves an accumulator by about 2 LSB, a quarter of one coefficient LSB, so the
+coefficient's own jitter stays below one LSB. Fewer guard bits would move the
+coefficient itself on every update.
+
+The reset value of every field is zero. A 64-bit *written flag* marks the rows
+that hold data. ``rst_n`` clears it, and a save or any row write sets the
+row's flag. A row whose flag is clear reads as all zeros wherever it is used
+(a load or a read-modify-write), whatever the macro holds.
+
+Context switch
+--------------
+
+``frame_strobe`` presented in cycle ``s`` with ``frame_group = G`` starts a
+switch into group ``G`` if the sequencer is idle in cycle ``s+1``. The
+sequencer is busy in cycles ``s+1``, ``s+2`` and ``s+3`` of an accepted
+strobe. A strobe that finds it busy (one presented one or two cycles after an
+accepted strobe) is dropped, ``DROPPED`` counts it, and the switch in progress
+completes. A strobe presented three or more cycles after an accepted strobe is
+accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - ``s``
+     - Strobe and group presented, registered at the pins.
+   * - ``s+1``
+     - The sequencer sees the strobe. No new row access starts.
+   * - ``s+2``
+     - Both context macros read row ``G``.
+   * - ``s+3``
+     - Load: the live state takes row ``G`` (zeros if unwritten). On the same
+       edge both macros write the outgoing group's row with the live state
+       held in cycle ``s+3``, and its written flag is set.
+   * - ``s+4``
+     - ``G`` is live.
+   * - ``s+10``
+     - Receive pair 6 is subtracted with estimates made from the incoming
+       state alone.
+
+If ``G`` is already live, nothing is read, loaded or saved, and the live
+state carries on. The first switch after ``rst_n`` has no outgoing group and
+saves nothing. Each accepted strobe starts a frame: the pair presented in
+cycle ``s`` is pair 0 of the frame, and freeze and capture count from it.
+Before the first accepted strobe no group is live, the live state holds its
+reset values, and the residual is ``sat_14(4*x)``.
+
+The load drives every live state flop, and freeze every tap accumulator, in
+one cycle. Both come from registers replicated near their loads, each driving
+at most about 150 flops, with no multicycle exception. The save path from the
+live state to the macro write data and the load path from the macro read data
+to the live state are single-cycle paths.
+
+Port arbiter and row access
+---------------------------
+
+Each context macro has one port and no write mask, and both always work
+together at one address. The users are the switch (reads in ``s+2``, writes
+in ``s+3``), the least-squares write-back and software. A partial row write
+is a read-modify-write: the row is read in cycle ``X`` and written in cycle
+``X+1`` with the read data (zeros if unwritten) merged with the new fields.
+A read-modify-write or a row read may start in cycle ``X`` only if the
+sequencer is idle in ``X`` and no read-modify-write is in its write cycle in
+``X``; the write-back starts first if both want the same cycle. A
+read-modify-write that has started always completes, and if a strobe is
+presented in ``X`` its write in ``X+1`` lands before the switch reads in
+``X+2``. No macro ever sees two requests in one cycle.
+
+A write to the live group's state does not use the port. It lands at the end
+of the cycle in which it executes, and may execute in any cycle in which the
+sequencer is idle.
+
+Capture
+-------
+
+For the frame of an accepted strobe presented in cycle ``s``, with live group
+``G``, the capture decision is taken in cycle ``D = s+7``. A capture starts if,
+in cycle ``D``, ``RLS_CTRL.enable`` is 1, at least one notch of the live
+state has ``en`` = 1, receive pair 6 of the frame was valid, and no further
+strobe was accepted in cycles ``s+3`` to ``s+6``. It then needs a free buffer.
+If neither capture buffer is free in cycle ``D``, the capture is skipped and
+``SKIPPED`` counts it. The group keeps its amplitude.
+
+A started capture records receive pairs 6, 7 and so on of the frame, and
+closes after the last pair ``p_l`` that is still valid, is presented before
+the next accepted strobe, and fits the buffer (512 pairs, 1,024 samples).
+Its tag holds the group, the pair count ``n0`` of pair 6, the sample count
+``M`` (twice the number of pairs), and for each notch a valid bit (``en`` in
+cycle ``D``), the frequency word and the amplitude ``aI_cap``, ``aQ_cap``
+held in cycle ``D``. That amplitude is the one that every captured residual
+was made with.
+
+Buffer word ``w`` holds captured pairs ``2w`` and ``2w+1``, each sample as
+``sat_16(sum)``: bits 15:0 and 31:16 hold pair ``2w``, bits 47:32 and 63:48
+pair ``2w+1``. The capture never writes a buffer that the engine holds.
+
+Least-squares engine
+--------------------
+
+The closed buffer becomes available in cycle ``Z = p_l + 8``. The engine
+takes the oldest available buffer in the first cycle ``T >= Z`` in which it
+holds no result, and its result is pending from cycle ``P = T + 640``. The
+engine's own work fits in that time for a full buffer and both notches, and
+the result waits for ``P`` so that its timing does not depend on the burst.
+
+For each notch ``k`` with its valid bit set, over captured samples ``i`` = 0
+to ``M-1``, with ``y_i`` the captured sample, ``n = (n0 + (i >> 1)) mod
+2**19``, ``q = 2*n + (i & 1)``, ``phi = (f*q) mod 2**20``, ``m = ((phi + 512) >> 10) mod 1024``,
+``C = COS[m]``, ``S = SIN[m]``:
+
+``Rb11 = sum rnd(C*C, 14)``, ``Rb12 = sum rnd(C*S, 14)``,
+``Rb22 = sum rnd(S*S, 14)``, ``rb1 = sum rnd(C*y_i, 3)``,
+``rb2 = sum rnd(S*y_i, 3)``
+
+The result is applied in its write-back cycle ``W`` (below) to the group's
+state as it is in cycle ``W`` (the live state if ``G`` is live, else the row
+read in ``W``): ``R11``, ``R12``, ``R22`` and ``a = (aI, aQ)`` of notch ``k``
+become
+
+* ``R' = sat_25(R - (R >>> L) + Rb)`` for each of the three entries, where
+  ``L = RLS_CTRL.lambda_shift`` in cycle ``W`` (forgetting factor
+  ``1 - 2**-L``);
+* ``dI = aI - aI_cap``, ``dQ = aQ - aQ_cap``;
+* ``v1 = rb1 - (Rb11*dI + Rb12*dQ)``, ``v2 = rb2 - (Rb12*dI + Rb22*dQ)``;
+* ``det = R'11*R'22 - R'12*R'12``;
+* if ``det <= 0``, ``a`` is unchanged; otherwise
+  ``aI' = sat_14(aI + div(R'22*v1 - R'12*v2, det))`` and
+  ``aQ' = sat_14(aQ + div(R'11*v2 - R'12*v1, det))``, where ``div`` is the
+  exact quotient rounded to the nearest integer, ties to even.
+
+This is recursive least squares in block form. ``Rb`` and ``rb`` are the
+burst's correlation matrix and cross-correlation, and the correction
+``Rb*(a - a_cap)`` removes the part of the error that an amplitude applied
+after the capture has already corrected. A steady tone therefore settles
+instead of ringing, also when a group has consecutive frames.
+
+The engine needs the group's ``R`` and ``a`` before ``W``. Only software
+writes (which discard the result, below) and this engine's own earlier
+results change them, so the engine takes them from the live state at the
+capture decision, or from its own last result for the group if that was
+applied after the decision, and the result equals the definition above.
+
+Write-back
+----------
+
+The write-back cycle ``W`` is the first cycle ``>= P`` in which the sequencer
+is idle and either
+
+* ``G`` is live and its amplitude may change: with ``s`` the last accepted
+  strobe, ``W - s`` is 4 or 5, or ``W - s >= 7`` and either no capture started
+  in ``s+7`` or ``W >= p_l + 2`` of that capture; the result lands in the live
+  state at the end of ``W``; or
+* ``G`` is not live and a read-modify-write may start in ``W``; the row is
+  read in ``W`` and written in ``W+1``, and its written flag is set.
+
+A live amplitude therefore never changes inside a capture. The buffer is
+released, and the engine free, from cycle ``W+1``. ``RESULTS`` counts each
+notch result applied.
+
+A software write that changes notch ``k`` of group ``G`` (a ``NOTCH_CTRL``
+write, or a ``ROW_DATA`` write of a word that holds any bit of that notch's
+fields or enable) in a cycle from ``D`` to ``W`` of a burst of ``G`` discards
+that notch's result. ``RESULTS`` counts it as discarded. If no notch result
+remains valid at ``P``, the buffer is released from ``P+1`` and nothing is
+written. A result that loses its last valid notch after ``P`` is dropped in
+the first cycle in which it holds none, and its buffer is free from the next
+cycle. If software discards the last valid result in ``W`` itself (possible
+only for a live group), nothing is written.
+
+Minimum frame length
+--------------------
+
+With frames of ``L >= 518`` cycles a full capture closes at pair 517, the
+buffer is available at ``s+525`` and the result is pending at ``s+1165``.
+The engine is free for the next frame's buffer if ``L >= 641``, and the first
+buffer is free again for the capture decision two frames on if ``L >= 580``.
+Every burst is therefore acquired when every frame is at least 700 cycles
+long, which leaves room for port waits. Shorter frames give shorter bursts,
+and the engine falls behind by ``641 - L`` cycles a frame until a capture is
+skipped.
+
+APB commands in the core
+------------------------
+
+An APB access to a core register is handed to the core through a toggle
+handshake with two-flop synchronizers, and is executed there as a command.
+For the access whose first access-phase cycle is sampled at ``pclk`` edge
+``Q``, the command *arrives* in the cycle that ends at the third ``clk``
+rising edge after ``Q``. Configuration and status registers execute in the
+arrival cycle: a write lands at its end, and a read returns the value held in
+it. A counter cleared in the same cycle that it would count is cleared.
+
+A state command (``NOTCH_CTRL``, or ``ROW_DATA`` read or write) for group
+``G`` executes in the first cycle ``X >=`` arrival in which the sequencer is
+idle and, if ``G`` is not live in ``X``, a read-modify-write or row read may
+start and the write-back does not start. A write to a live group lands in the
+live state at the end of ``X``. A write to another group is a
+read-modify-write read in ``X`` and written in ``X+1``. A read returns the
+live state held in ``X`` if ``G`` is live, else the row read in ``X`` (zero if
+unwritten). If the write-back lands in the live state in the same cycle as a
+software write, the software write wins on the fields that it writes.
+
+A ``NOTCH_CTRL`` write sets ``f`` and ``en`` of the notch and clears its
+``aI``, ``aQ``, ``R11``, ``R12`` and ``R22``. A ``ROW_DATA`` write sets one
+32-bit word of the state vector as it stands.
+
+The handshake and lone resets
+-----------------------------
+
+Each side keeps the last toggle that it has answered as a reference. ``rst_n``
+is also synchronized into ``pclk`` and ``presetn`` into ``clk``. While either
+domain is in reset, as each side sees it, that side ignores the other's
+toggle and reloads its reference from it, so no side sees a false request or
+acknowledge when the other leaves reset. The APB side ends an outstanding core
+access with ``pslverr`` when it sees the core reset, and answers every access
+to a core register with ``pslverr`` while it sees the core in reset. The core
+ignores ``rx``, ``ref`` and ``frame`` inputs while in reset.
+
+Receive gaps
+------------
+
+The pair count, the NCO phase and the bulk delay advance every clock. An
+invalid pair gives no LMS update and a zero, invalid residual, and the first
+invalid pair closes an open capture with the sample count it has reached.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 976.5625 ps
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+``clk`` and ``pclk`` are asynchronous. Scan is full, with eight chains:
+chains 0 to 6 hold ``clk`` flops and chain 7 ``pclk`` flops. Clock gates use
+the kit's ICG cell behind ``clock_gate``, with ``scan_en`` on its test
+enable. With ``test_mode`` high every macro's chip enable is held low.
+
+Acquisition bound
+-----------------
+
+For a steady tone with no other signal in a group's frames, and a frequency
+word from 1,024 to ``2**19 - 1024`` (so that a full burst spans at least one
+period and the tone stays clear of zero and half the sample rate), each
+amplitude component lies within 4 quarter-LSB units of the tone's after the
+first acquisition, and stays within that bound, without changing sign, over
+every later burst, at the reset ``lambda_shift`` of 3.
+
+Once ``R`` has settled, a burst corrects about ``2**-L`` of the remaining
+error, so an error below about ``2**(L-1)`` quarter-LSB is no longer
+corrected. This is the resolution of the stored amplitude, not a fault.
