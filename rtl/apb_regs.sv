@@ -1,0 +1,318 @@
+// APB registers and command handshake
+module apb_regs
+  import manaus_ec_pkg::*;
+(
+  // APB side
+  input  logic                  pclk,
+  input  logic                  apb_reset,
+  input  logic                  presetn,
+  input  logic                  psel,
+  input  logic                  penable,
+  input  logic                  pwrite,
+  input  logic [11:0]           paddr,
+  input  logic [31:0]           pwdata,
+  output logic [31:0]           prdata,
+  output logic                  pready,
+  output logic                  pslverr,
+
+  // Core side
+  input  logic                  clk,
+  input  logic                  core_reset,
+  input  logic                  rst_n,
+
+  output logic [6:0]            cfg_delay,
+  output logic                  cfg_lms_enable,
+  output logic [3:0]            cfg_mu_shift,
+  output logic                  cfg_rls_enable,
+  output logic [2:0]            cfg_lambda_shift,
+
+  input  logic                  live_valid,
+  input  logic [GROUP_BITS-1:0] live_group,
+  input  logic [15:0]           dropped_count,
+  input  logic [15:0]           skipped_count,
+  input  logic [15:0]           results_applied,
+  input  logic [15:0]           results_discarded,
+  input  logic [GROUPS-1:0]     written_flags,
+  output logic                  clear_dropped,
+  output logic                  clear_skipped,
+  output logic                  clear_results,
+
+  output logic                  sw_valid,
+  output logic                  sw_write,
+  output logic                  sw_notch_ctrl,
+  output logic [GROUP_BITS-1:0] sw_group,
+  output logic [3:0]            sw_word,
+  output logic [31:0]           sw_wdata,
+  input  logic                  sw_done,
+  input  logic [31:0]           sw_rdata
+);
+
+  // APB side
+
+  logic        core_reset_seen;
+  logic        core_running;
+  logic        ack_seen;
+
+  logic        access;
+  logic        idle;
+  logic        aligned;
+  logic        local_hit;
+  logic        core_hit;
+  logic [3:0]  decoded_register;
+  logic [31:0] local_data;
+  logic        core_start;
+  logic        immediate;
+  logic        immediate_error;
+  logic        read_ok;
+
+  logic        apb_busy;
+  logic        apb_done;
+  logic        apb_error;
+  logic        apb_request;
+  logic        apb_reference;
+  logic [31:0] apb_read_data;
+  logic [3:0]  apb_register;
+  logic        apb_write;
+  logic [31:0] apb_write_data;
+
+  logic [31:0] core_read_data;
+  logic        core_ack;
+
+  synchronizer u_core_reset_sync (
+    .clk (pclk),
+    .d   (rst_n),
+    .q   (core_running)
+  );
+
+  synchronizer u_ack_sync (
+    .clk (pclk),
+    .d   (core_ack),
+    .q   (ack_seen)
+  );
+
+  assign core_reset_seen = ~core_running;
+
+  // Decode the address
+  always_comb begin
+    local_hit = 1'b0;
+    core_hit = 1'b1;
+    decoded_register = REG_DELAY;
+    local_data = '0;
+    case (paddr[11:2])
+      10'h000: begin
+        local_hit = 1'b1;
+        core_hit = 1'b0;
+        local_data = BLOCK_ID;
+      end
+      10'h001: begin
+        local_hit = 1'b1;
+        core_hit = 1'b0;
+        local_data = {31'd0, core_reset_seen};
+      end
+      10'h004: decoded_register = REG_DELAY;
+      10'h005: decoded_register = REG_LMS_CTRL;
+      10'h006: decoded_register = REG_RLS_CTRL;
+      10'h008: decoded_register = REG_NOTCH_CTRL;
+      10'h00C: decoded_register = REG_ROW_SEL;
+      10'h00D: decoded_register = REG_ROW_DATA;
+      10'h010: decoded_register = REG_LIVE;
+      10'h011: decoded_register = REG_DROPPED;
+      10'h012: decoded_register = REG_SKIPPED;
+      10'h013: decoded_register = REG_RESULTS;
+      10'h014: decoded_register = REG_WRITTEN0;
+      10'h015: decoded_register = REG_WRITTEN1;
+      default: core_hit = 1'b0;
+    endcase
+  end
+
+  assign aligned = paddr[1:0] == 2'b00;
+  assign access = psel & penable;
+  assign idle = ~apb_busy & ~apb_done;
+
+  // Complete local, failed and reset-time accesses at once
+  assign core_start = access & idle & aligned & core_hit & ~core_reset_seen;
+  assign immediate = access & idle & ~core_start;
+  assign immediate_error = ~aligned | ~(local_hit | core_hit) | (core_hit & core_reset_seen);
+
+  // Answer only a transfer still in its access phase, since a reset can cut one short
+  assign pready = ~apb_reset & access & (immediate | apb_done);
+  assign pslverr = pready & (apb_done ? apb_error : immediate_error);
+  assign read_ok = pready & ~pslverr & ~pwrite;
+  assign prdata = ~read_ok ? '0 : apb_done ? apb_read_data : local_data;
+
+  // Hand a core access over by toggling the request
+  always_ff @(posedge pclk) begin
+    if (apb_reset) begin
+      apb_busy <= 1'b0;
+      apb_done <= 1'b0;
+      apb_error <= 1'b0;
+      apb_request <= 1'b0;
+      apb_reference <= ack_seen;
+    end else begin
+      apb_done <= 1'b0;
+      if (core_start) begin
+        apb_busy <= 1'b1;
+        apb_request <= ~apb_request;
+      end
+      if (apb_busy && core_reset_seen) begin
+        apb_busy <= 1'b0;
+        apb_done <= 1'b1;
+        apb_error <= 1'b1;
+      end else if (apb_busy && ack_seen != apb_reference) begin
+        apb_busy <= 1'b0;
+        apb_done <= 1'b1;
+        apb_error <= 1'b0;
+      end
+      if (core_reset_seen || (apb_busy && ack_seen != apb_reference)) begin
+        apb_reference <= ack_seen;
+      end
+    end
+  end
+
+  // Take the core read data once the acknowledge is seen
+  always_ff @(posedge pclk) begin
+    if (apb_busy && ack_seen != apb_reference) begin
+      apb_read_data <= core_read_data;
+    end
+  end
+
+  // Hold the command while an access is outstanding
+  always_ff @(posedge pclk) begin
+    if (!apb_busy) begin
+      apb_register <= decoded_register;
+      apb_write <= pwrite;
+      apb_write_data <= pwdata;
+    end
+  end
+
+  // Core side
+
+  logic        request_seen;
+  logic        apb_running;
+  logic        reload;
+  logic        core_reference;
+  logic        pending;
+  logic        answer;
+  logic        state_command;
+  logic        register_write;
+  logic [31:0] status_data;
+
+  logic [3:0]  command_register;
+  logic        command_write;
+  logic [31:0] command_data;
+
+  logic [5:0]  row_group;
+  logic [3:0]  row_word;
+
+  synchronizer u_request_sync (
+    .clk (clk),
+    .d   (apb_request),
+    .q   (request_seen)
+  );
+
+  synchronizer u_apb_reset_sync (
+    .clk (clk),
+    .d   (presetn),
+    .q   (apb_running)
+  );
+
+  // Ignore the request toggle while either side is in reset
+  assign reload = core_reset | ~apb_running;
+  assign pending = (request_seen != core_reference) & ~reload;
+
+  assign state_command = command_register == REG_ROW_DATA
+      || (command_register == REG_NOTCH_CTRL && command_write);
+  assign answer = pending & (~state_command | sw_done);
+
+  always_ff @(posedge clk) begin
+    if (reload || answer) begin
+      core_reference <= request_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      core_ack <= 1'b0;
+    end else if (answer) begin
+      core_ack <= ~core_ack;
+    end
+  end
+
+  // Sample the held command until the request arrives
+  always_ff @(posedge clk) begin
+    if (!pending) begin
+      command_register <= apb_register;
+      command_write <= apb_write;
+      command_data <= apb_write_data;
+    end
+  end
+
+  // Execute register writes in the arrival cycle
+  assign register_write = pending & command_write & ~state_command;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      cfg_delay <= '0;
+      cfg_lms_enable <= 1'b0;
+      cfg_mu_shift <= 4'd8;
+      cfg_rls_enable <= 1'b0;
+      cfg_lambda_shift <= 3'd3;
+      row_word <= '0;
+      row_group <= '0;
+    end else if (register_write) begin
+      case (command_register)
+        REG_DELAY: cfg_delay <= command_data[6:0];
+        REG_LMS_CTRL: begin
+          cfg_lms_enable <= command_data[0];
+          cfg_mu_shift <= command_data[7:4];
+        end
+        REG_RLS_CTRL: begin
+          cfg_rls_enable <= command_data[0];
+          cfg_lambda_shift <= command_data[6:4];
+        end
+        REG_ROW_SEL: begin
+          row_word <= command_data[3:0];
+          row_group <= command_data[13:8];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  assign clear_dropped = register_write & (command_register == REG_DROPPED);
+  assign clear_skipped = register_write & (command_register == REG_SKIPPED);
+  assign clear_results = register_write & (command_register == REG_RESULTS);
+
+  // Pass state commands to the context store
+  assign sw_valid = pending & state_command;
+  assign sw_write = command_write;
+  assign sw_notch_ctrl = command_register == REG_NOTCH_CTRL;
+  assign sw_group = sw_notch_ctrl ? command_data[29:24] : row_group;
+  assign sw_word = row_word;
+  assign sw_wdata = command_data;
+
+  // Select the read value
+  always_comb begin
+    case (command_register)
+      REG_DELAY: status_data = {25'd0, cfg_delay};
+      REG_LMS_CTRL: status_data = {24'd0, cfg_mu_shift, 3'd0, cfg_lms_enable};
+      REG_RLS_CTRL: status_data = {25'd0, cfg_lambda_shift, 3'd0, cfg_rls_enable};
+      REG_ROW_SEL: status_data = {18'd0, row_group, 4'd0, row_word};
+      REG_ROW_DATA: status_data = sw_rdata;
+      REG_LIVE: status_data = {23'd0, live_valid, 2'd0, live_group};
+      REG_DROPPED: status_data = {16'd0, dropped_count};
+      REG_SKIPPED: status_data = {16'd0, skipped_count};
+      REG_RESULTS: status_data = {results_discarded, results_applied};
+      REG_WRITTEN0: status_data = written_flags[31:0];
+      REG_WRITTEN1: status_data = written_flags[63:32];
+      default: status_data = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      core_read_data <= status_data;
+    end
+  end
+
+endmodule

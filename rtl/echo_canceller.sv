@@ -1,0 +1,229 @@
+// Echo FIR with sign-error LMS
+
+module echo_canceller #(
+  parameter int TAPS_PER_PHASE = manaus_ec_pkg::TAPS_PER_PHASE_DEFAULT
+) (
+  input  logic         clk,
+  input  logic         core_reset,
+  input  logic         scan_en,
+  input  logic [23:0]  delay_pair,
+  input  logic [1:0]   err_sign,
+  input  logic [1:0]   err_nonzero,
+  input  logic         err_valid,
+  input  logic         cfg_lms_enable,
+  input  logic [3:0]   cfg_mu_shift,
+  input  logic         live_valid,
+  input  logic         lms_filled,
+  input  logic [3:0]   freeze,
+  input  logic [3:0]   load_enable,
+  input  logic [511:0] load_data,
+  input  logic [511:0] state_write_mask,
+  input  logic [511:0] state_write_data,
+  output logic [263:0] state_taps,
+  output logic [18:0]  echo_estimate0,
+  output logic [18:0]  echo_estimate1
+);
+
+  localparam int TAPS = 2 * TAPS_PER_PHASE;
+  localparam int TAP_BITS = 22 * TAPS;
+  localparam int REPLICAS = 4;
+
+  // delay_pair leads its receive pair by four cycles, so the multipliers find pair c
+  // at chain entry 2 in cycle c-2, and the LMS step finds it at entry 10 in cycle c+6
+  localparam int FIR_OFFSET = 2;
+  localparam int LMS_OFFSET = 10;
+  localparam int CHAIN = LMS_OFFSET + TAPS_PER_PHASE + 1;
+
+  // Spread the taps evenly over the freeze and load replicas
+  function automatic logic [TAP_BITS-1:0] replica_bits(int replica);
+    logic [TAP_BITS-1:0] bits;
+    bits = '0;
+    for (int j = 0; j < TAPS; j++) begin
+      if (j * REPLICAS / TAPS == replica) begin
+        bits[22 * j +: 22] = '1;
+      end
+    end
+    return bits;
+  endfunction
+
+  logic [24*CHAIN-1:24] reference;
+  logic [TAP_BITS-1:0] accumulator;
+  logic [18:0] estimate [2];
+  logic [511:0] unused_load_data;
+  logic [511:0] unused_write_mask;
+  logic [511:0] unused_write_data;
+  logic [11:0]  unused_oldest_sample;
+
+  logic [1:0]  sign_stage;
+  logic [1:0]  nonzero_stage;
+  logic        valid_stage;
+  logic        valid_update;
+  logic [14*TAPS-1:0] delta_value;
+  logic [14*TAPS-1:0] delta;
+  logic [REPLICAS-1:0] update;
+  logic [REPLICAS-1:0] group_write;
+  logic [REPLICAS-1:0] group_enable;
+  logic [REPLICAS-1:0] group_clock;
+
+  assign unused_load_data = load_data;
+  assign unused_write_mask = state_write_mask;
+  assign unused_write_data = state_write_data;
+
+  // Shift the delayed reference along the taps
+  always_ff @(posedge clk) begin
+    reference <= {reference[24*CHAIN-25:24], delay_pair};
+  end
+
+  assign unused_oldest_sample = reference[24 * (CHAIN - 1) +: 12];
+
+  for (genvar s = 0; s < 2; s++) begin : g_sample
+    logic [15*TAPS-1:0] scaled;
+    logic [TAPS-1:0]    round_up;
+    logic [17:0] group_sum_value [2];
+    logic [17:0] group_sum [2];
+    logic [18:0] total;
+    logic [18:0] repeated;
+    logic [18:0] estimate_value;
+
+    // Multiply every tap with its sample of the pair
+    for (genvar j = 0; j < TAPS; j++) begin : g_tap
+      localparam int POSITION = s - j + TAPS;
+      localparam int INDEX = FIR_OFFSET + TAPS_PER_PHASE - POSITION / 2;
+      localparam int PHASE = POSITION % 2;
+
+      multiplier_12x14 u_multiplier (
+        .clk         (clk),
+        .coefficient (accumulator[22 * j + 8 +: 14]),
+        .sample      (reference[24 * INDEX + 12 * PHASE +: 12]),
+        .scaled      (scaled[15 * j +: 15]),
+        .round_up    (round_up[j])
+      );
+    end
+
+    // Add the rounded products in two halves, then the halves
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      always_comb begin
+        group_sum_value[half] = '0;
+        for (int k = half * TAPS_PER_PHASE; k < (half + 1) * TAPS_PER_PHASE; k++) begin
+          group_sum_value[half] = group_sum_value[half]
+                                + 18'($signed(scaled[15 * k +: 15]))
+                                + {17'd0, round_up[k]};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        group_sum[half] <= group_sum_value[half];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      total <= 19'($signed(group_sum[0])) + 19'($signed(group_sum[1]));
+    end
+
+    // Repeat the estimate towards the residual unit
+    always_ff @(posedge clk) begin
+      repeated <= total;
+      estimate_value <= repeated;
+    end
+
+    assign estimate[s] = estimate_value;
+  end
+
+  assign echo_estimate0 = estimate[0];
+  assign echo_estimate1 = estimate[1];
+
+  // Register the error signs where they arrive
+  always_ff @(posedge clk) begin
+    sign_stage <= err_sign;
+    nonzero_stage <= err_nonzero;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      valid_stage <= 1'b0;
+      valid_update <= 1'b0;
+    end else begin
+      valid_stage <= err_valid;
+      valid_update <= valid_stage;
+    end
+  end
+
+  // Form sgn(sum0)*u[2c-j] + sgn(sum1)*u[2c+1-j]
+  for (genvar j = 0; j < TAPS; j++) begin : g_delta
+    logic [25:0] term;
+
+    for (genvar s = 0; s < 2; s++) begin : g_term
+      localparam int POSITION = s - j + TAPS;
+      localparam int INDEX = LMS_OFFSET + TAPS_PER_PHASE - POSITION / 2;
+      localparam int PHASE = POSITION % 2;
+
+      logic [12:0] sample;
+
+      assign sample = 13'($signed(reference[24 * INDEX + 12 * PHASE +: 12]));
+      assign term[13 * s +: 13] = !nonzero_stage[s] ? 13'd0
+                                : sign_stage[s] ? -sample
+                                : sample;
+    end
+
+    assign delta_value[14 * j +: 14] = 14'($signed(term[12:0])) + 14'($signed(term[25:13]));
+  end
+
+  always_ff @(posedge clk) begin
+    delta <= delta_value;
+  end
+
+  // Qualify the update per freeze replica
+  for (genvar replica = 0; replica < REPLICAS; replica++) begin : g_replica
+    localparam logic [TAP_BITS-1:0] BITS = replica_bits(replica);
+
+    assign group_write[replica] = |(state_write_mask[TAP_BITS-1:0] & BITS);
+    assign update[replica] = valid_update & cfg_lms_enable & live_valid & lms_filled & ~freeze[replica];
+    assign group_enable[replica] = core_reset | load_enable[replica] | update[replica] | group_write[replica];
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .enable  (group_enable[replica]),
+      .scan_en (scan_en),
+      .gclk    (group_clock[replica])
+    );
+  end
+
+  // Update each accumulator; a load, then a write, takes precedence
+  for (genvar j = 0; j < TAPS; j++) begin : g_accumulator
+    localparam int REPLICA = j * REPLICAS / TAPS;
+
+    logic [21:0] value;
+    logic [13:0] step;
+    logic [22:0] sum;
+    logic [21:0] saturated;
+    logic [21:0] updated;
+    logic [21:0] mask;
+
+    assign step = $signed(delta[14 * j +: 14]) >>> cfg_mu_shift;
+    assign sum = 23'($signed(value)) + 23'($signed(step));
+    assign saturated = (sum[22] == sum[21]) ? sum[21:0]
+                     : sum[22] ? 22'h200000
+                     : 22'h1fffff;
+    assign updated = update[REPLICA] ? saturated : value;
+    assign mask = state_write_mask[22 * j +: 22];
+
+    always_ff @(posedge group_clock[REPLICA]) begin
+      if (core_reset) begin
+        value <= '0;
+      end else if (load_enable[REPLICA]) begin
+        value <= load_data[22 * j +: 22];
+      end else begin
+        value <= (mask & state_write_data[22 * j +: 22]) | (~mask & updated);
+      end
+    end
+
+    assign accumulator[22 * j +: 22] = value;
+  end
+
+  assign state_taps[TAP_BITS-1:0] = accumulator;
+
+  if (TAP_BITS < 264) begin : g_absent
+    assign state_taps[263:TAP_BITS] = '0;
+  end
+
+endmodule

@@ -1,0 +1,81 @@
+// Two-stage rounding multiplier, 14-bit by 12-bit
+
+module multiplier_12x14 (
+  input  logic               clk,
+  input  logic signed [13:0] coefficient,
+  input  logic signed [11:0] sample,
+  output logic signed [14:0] scaled,
+  output logic               round_up
+);
+
+  localparam int DIGITS = 6;
+  localparam int WIDTH = 26;
+
+  logic [12:0]             booth_bits;
+  logic [WIDTH-1:0]        rows [DIGITS];
+  logic [WIDTH-1:0]        correction;
+  logic [2*WIDTH-1:0]      first_low;
+  logic [2*WIDTH-1:0]      first_high;
+  logic [2*WIDTH-1:0]      second;
+  logic [2*WIDTH-1:0]      third;
+  logic [2*WIDTH-1:0]      fourth;
+  logic [WIDTH-1:0]        sum;
+  logic [WIDTH-1:0]        carry;
+  logic [WIDTH-1:0]        product;
+
+  // Add three rows into a sum row and a carry row
+  function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
+                                                  input logic [WIDTH-1:0] c);
+    logic [WIDTH-2:0] majority;
+    majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+    return {majority, 1'b0, a ^ b ^ c};
+  endfunction
+
+  // Recode the sample into radix-4 Booth digits
+  assign booth_bits = {sample, 1'b0};
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
+    logic [2:0]       bits;
+    logic             single;
+    logic             double;
+    logic             negative;
+    logic [14:0]      magnitude;
+    logic [WIDTH-1:0] row;
+
+    assign bits = booth_bits[2 * digit +: 3];
+    assign single = bits[1] ^ bits[0];
+    assign double = (bits == 3'b011) | (bits == 3'b100);
+    assign negative = bits[2] & ~(bits[1] & bits[0]);
+    assign magnitude = single ? {coefficient[13], coefficient}
+                     : double ? {coefficient, 1'b0}
+                     : 15'd0;
+
+    // Invert a negative row; its +1 goes into the correction row
+    assign row = {{11{magnitude[14] ^ negative}}, magnitude ^ {15{negative}}};
+    assign rows[digit] = row << (2 * digit);
+    assign correction[2 * digit +: 2] = {1'b0, negative};
+  end
+
+  assign correction[WIDTH-1:2*DIGITS] = '0;
+
+  // Compress the seven rows to two
+  assign first_low = compress(rows[0], rows[1], rows[2]);
+  assign first_high = compress(rows[3], rows[4], rows[5]);
+  assign second = compress(first_low[WIDTH-1:0], first_low[2*WIDTH-1:WIDTH], first_high[WIDTH-1:0]);
+  assign third = compress(second[WIDTH-1:0], second[2*WIDTH-1:WIDTH], first_high[2*WIDTH-1:WIDTH]);
+  assign fourth = compress(third[WIDTH-1:0], third[2*WIDTH-1:WIDTH], correction);
+
+  always_ff @(posedge clk) begin
+    sum <= fourth[WIDTH-1:0];
+    carry <= fourth[2*WIDTH-1:WIDTH];
+  end
+
+  // Keep product >>> 11 and the increment that rounds it half to even
+  assign product = sum + carry;
+
+  always_ff @(posedge clk) begin
+    scaled <= product[25:11];
+    round_up <= product[10] & (product[11] | (product[9:0] != 10'd0));
+  end
+
+endmodule

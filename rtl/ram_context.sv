@@ -1,0 +1,23 @@
+// Context store RAM wrapper
+
+module ram_context (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [5:0]   address,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  // Hold the chip enable low in test mode
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable & ~test_mode),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
