@@ -3,7 +3,7 @@
 /* verilator lint_off UNUSEDPARAM */
 package manaus_ec_pkg;
 
-  localparam int TAPS_PER_PHASE_DEFAULT = 4;
+  localparam int TAPS_PER_PHASE_DEFAULT = 3;
 
   // Context row
   localparam int ROW_BITS = 512;
