@@ -541,3 +541,66 @@ every later burst, at the reset ``lambda_shift`` of 3.
 Once ``R`` has settled, a burst corrects about ``2**-L`` of the remaining
 error, so an error below about ``2**(L-1)`` quarter-LSB is no longer
 corrected. This is the resolution of the stored amplitude, not a fault.
+
+Floorplan
+---------
+
+The outline is derived from the first synthesis at ``TAPS_PER_PHASE`` = 3:
+8,541 um2 of standard cells and 4,797 um2 of macros (two 33.25 x 46.8 um
+context macros, two 16.72 x 42.0 um capture buffers and the 8.36 x 33.6 um
+register file). With taps, the floorplan script puts 13,983 um2 at 54% on a
+core of 25,986 um2, which at 1.6:1 is 203.9 x 127.4 um. The die adds a
+2.16 um margin on each side (208.2 x 131.8 um). These figures are
+re-derived at every synthesis until RTL freeze, when the outline is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place
+     - Orientation, pins facing
+   * - Context A
+     - North edge, west of centre
+     - R0, pins west toward the taps
+   * - Context B
+     - North edge, back to back with A
+     - MY, pins east toward the notches and engine
+   * - Capture buffer 0
+     - North-east corner, west of buffer 1
+     - MY, pins east into the channel between the buffers
+   * - Capture buffer 1
+     - North-east corner, flush with the east edge
+     - R0, pins west into the channel
+   * - Register file
+     - Above the reference pins, at least 14 um from the south edge
+     - MY, pins east toward the FIR
+
+The kit's macro pins all lie on M4 along the west side at R0, so the macros
+are only mirrored, never rotated. Each pin side has a channel of at least 8 um for the hold buffers
+that the macros' 50 ps hold time needs, and a macro either touches the core
+edge or stands at least 14 um from it, so that no short row loses its taps.
+The FIR and LMS taps take the west band between the register file and context
+A, the notches and residual unit sit south-east of centre near the residual
+pins, the sequencer at the centre, and the APB unit on the east edge below
+the capture buffers.
+
+Timing budget
+-------------
+
+At the slow corner the clock period of 976.6 ps loses 30 ps to setup
+uncertainty, about 60 ps to the 5% derates on data and unshared clock paths,
+and about 100 ps to the scan flop's clock-to-output and setup. Every stage is
+therefore planned for 660 ps of logic, which leaves about 130 ps for wires
+after placement. The stages that cross the block (the reference and error-sign
+broadcasts, the save and load paths and the frequency words) have their own
+register stages.
+
+The port budgets are the specification's input and output delays counted from
+the mean clock arrival. They leave 536 ps for the receive inputs, 436 ps for
+the reference, 486 ps for the strobe and 586 ps for the residual outputs, so
+every sample port meets a register at the pin with no logic between. The SRAM
+views are typical only and carry a 10% derate.
+
+In ``shift`` mode every sample, frame and scan port has 4 ns of input or
+output delay against the 10 ns shift clock, and the APB ports keep their
+4 ns.

@@ -1,0 +1,37 @@
+# Session setup
+
+source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/settings.tcl
+set_thread_count $::env(THREADS)
+source $platform_dir/liberty_suppressions.tcl
+
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# Read Liberty at the slow and fast corners; macros have a typical view only
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib [concat [cell_libs SS] $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat [cell_libs FF] $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Set wire parasitics for estimates
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Read a stage database with its timing views
+proc load_stage {name} {
+  read_db $::out_dir/$name.odb
+  read_corners
+  set_parasitics
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
