@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each flow run that decided something. Slacks are at the slow
+corner with OCV and uncertainty unless a note says otherwise; before the clock
+tree they use ideal clocks and estimated wires. A dash means that the run did
+not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - place-t4
+     - 98ffc43 (flow uncommitted)
+     - detailed placement
+     - 72,193
+     - -2.5
+     - -18.5
+     - -8.4
+     - --
+     - --
+     - 53.6%
+     - Trial netlist
+   * - place-t3
+     - c5b044e
+     - detailed placement
+     - 66,638
+     - +4.1
+     - 0
+     - -7.6
+     - --
+     - --
+     - 53.0%
+     - Trial netlist

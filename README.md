@@ -1,0 +1,76 @@
+# Manaus-EC
+
+Manaus-EC is the burst-mode echo and ingress canceller of a DOCSIS 4.0
+full-duplex node receiver. It takes two 12-bit receive samples per clock at
+1.024 GHz, subtracts an adaptive FIR estimate of the node's own downstream
+echo and two re-modulated ingress tones, and returns a 14-bit residual pair
+every clock. A context store swaps the adaptive state of 64 transmission
+groups at every upstream frame boundary. The block is one flat ASAP7 hard
+macro with five SRAM macros; the node SoC places four of them.
+
+![Placed layout](runs/img/place.png)
+
+*Placed design, run place-t3: echo taps (orange) west, capture and
+least-squares engine (red) east, notches (green) south of centre, context
+macros on the north edge, capture buffers in the north-east corner.*
+
+**Status: not signed off.** The RTL passes its testbench and the design is
+placed with setup met at the slow corner. Clock tree, routing and the full
+sign-off run are not done yet; the open items are listed in
+`signoff/pending`.
+
+## Targets and results
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup WNS +4.1 ps, TNS 0 after placement (ideal clocks) | place-t3, c5b044e |
+| Hold | met at the fast corner, 8 ps uncertainty | not yet measured (no clock tree) | -- |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | bench workload, 555c2a6 |
+| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | bench workload, 555c2a6 |
+| Residual latency | 8 cycles or fewer | 7 | bench workload, 555c2a6 |
+| Context switch | 6 cycles or fewer | 6 | bench workload, 555c2a6 |
+| Cells | about 52,000 (estimate) | 69,947 after synthesis at `TAPS_PER_PHASE` = 3 | place-t3, c5b044e |
+| SLVT share | 35% of cells at most | 6.3% after placement | place-t3, c5b044e |
+| Starting utilization | 54% | 53.8% at floorplan, 53.0% placed | place-t3, c5b044e |
+| Outline aspect | 1.6:1 | core 203.9 x 127.4 um (1.600) | place-t3, c5b044e |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; early sign-off passes sdc and constrained | place-t3, c5b044e |
+| Freeze and load enables | single cycle, no exception | no exception in the SDC; flat report not yet made | -- |
+| Signal layers | M1 to M7; M8 and M9 for power | set in the flow; not yet routed | -- |
+| Static IR drop | 3% per rail | not yet measured | -- |
+
+## Test command
+
+```
+make ci
+```
+
+This is what `.ci/run` calls. It runs the sign-off command on the RTL, the
+testbench and its mutants (`make function-check`), the flow from synthesis
+through global placement with its constraint and floorplan checks
+(`make ci-place`), and the early sign-off of the placed constraints
+(`make early-check`). `make place` builds the flow to detailed placement.
+`THREADS` (default 4) fixes the thread count so that runs repeat exactly.
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the project's sign-off command
+- Yosys with `read_slang`, OpenROAD and OpenSTA
+- Verilator 5 (testbench), Icarus Verilog
+- the ASAP7 kit and its platform files in `$FLOW_HOME/platforms/asap7`
+- KLayout's Python module (layout pictures), GNU make, Python 3
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification (plan), interface guide, design review |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | reference model, SRAM behavioural models, sine table generator |
+| `tb/` | self-checking top-level testbench |
+| `constraints/` | SDC for the `func` and `shift` modes, pin order |
+| `flow/` | Tcl flow library and its settings |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | table of runs and their records |
+| `tests/cases/` | test inputs written by the project |
