@@ -396,7 +396,7 @@ read in ``W``): ``R11``, ``R12``, ``R22`` and ``a = (aI, aQ)`` of notch ``k``
 become
 
 * ``R' = sat_25(R - (R >>> L) + Rb)`` for each of the three entries, where
-  ``L = RLS_CTRL.lambda_shift`` in cycle ``W`` (forgetting factor
+  ``L = RLS_CTRL.lambda_shift`` in cycle ``T`` (forgetting factor
   ``1 - 2**-L``);
 * ``dI = aI - aI_cap``, ``dQ = aQ - aQ_cap``;
 * ``v1 = rb1 - (Rb11*dI + Rb12*dQ)``, ``v2 = rb2 - (Rb12*dI + Rb22*dQ)``;
