@@ -6,6 +6,7 @@ import sys
 
 ENTRIES = 257
 AMPLITUDE = 2047
+WIDTH = 11
 
 
 def quarter_table():
@@ -20,14 +21,33 @@ def main(path):
         "package sine_table_pkg;",
         "",
         f"  localparam int QUARTER_ENTRIES = {ENTRIES};",
+        f"  localparam int QUARTER_WIDTH = {WIDTH};",
         "",
-        "  localparam logic [10:0] QUARTER_SINE [0:QUARTER_ENTRIES-1] = '{",
+        "  // Keep the table in one packed vector, entry i in bits 11*i+10:11*i, because Icarus",
+        "  // reads no array parameter, packed or unpacked",
+        "  localparam logic [QUARTER_ENTRIES*QUARTER_WIDTH-1:0] QUARTER_SINE_BITS = {",
+    ]
+    for i in reversed(range(ENTRIES)):
+        sep = "," if i > 0 else ""
+        lines.append(f"    {WIDTH}'d{table[i]}{sep}")
+    lines += [
+        "  };",
+        "",
+        "  function automatic logic [QUARTER_WIDTH-1:0] quarter_sine(logic [8:0] index);",
+        "    return QUARTER_SINE_BITS[index*QUARTER_WIDTH +: QUARTER_WIDTH];",
+        "  endfunction",
+        "",
+        "  // Unpacked copy for the reference model; the RTL reads quarter_sine(), so a lint of the",
+        "  // design alone finds this copy unused",
+        "  /* verilator lint_off UNUSEDSIGNAL */",
+        f"  const logic [QUARTER_WIDTH-1:0] QUARTER_SINE [0:QUARTER_ENTRIES-1] = '{{",
     ]
     for i, v in enumerate(table):
         sep = "," if i < ENTRIES - 1 else ""
-        lines.append(f"    11'd{v}{sep}")
+        lines.append(f"    {WIDTH}'d{v}{sep}")
     lines += [
         "  };",
+        "  /* verilator lint_on UNUSEDSIGNAL */",
         "",
         "endpackage",
         "",

@@ -38,7 +38,7 @@ module rls_accumulator (
   output logic signed [1:0][34:0]   sine_data_sum
 );
 
-  import sine_table_pkg::QUARTER_SINE;
+  import sine_table_pkg::quarter_sine;
 
   localparam int LANES = 4;
 
@@ -121,15 +121,15 @@ module rls_accumulator (
   endfunction
 
   function automatic int square_entry(logic [8:0] index);
-    return round_table(int'(QUARTER_SINE[index]) * int'(QUARTER_SINE[index]));
+    return round_table(int'(quarter_sine(index)) * int'(quarter_sine(index)));
   endfunction
 
   // Derive the tables from the quarter wave: Q[i], Q[256-i] (indexed by 255-i), rnd(Q[j]**2, 14)
   // and rnd(Q[i]*Q[256-i], 14)
   for (genvar entry = 0; entry < 256; entry++) begin : g_table
-    assign rising_table[entry] = QUARTER_SINE[entry];
-    assign falling_table[entry] = QUARTER_SINE[entry + 1];
-    assign cross_table[entry] = 8'(round_table(int'(QUARTER_SINE[entry]) * int'(QUARTER_SINE[256 - entry])));
+    assign rising_table[entry] = quarter_sine(entry);
+    assign falling_table[entry] = quarter_sine(entry + 1);
+    assign cross_table[entry] = 8'(round_table(int'(quarter_sine(entry)) * int'(quarter_sine(256 - entry))));
   end
 
   // rnd(C*C, 14) + rnd(S*S, 14) is 255 or 256 at every phase, so Rb22 follows from Rb11 and a count of

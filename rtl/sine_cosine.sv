@@ -6,7 +6,7 @@ module sine_cosine (
   output logic signed [11:0] cosine
 );
 
-  import sine_table_pkg::QUARTER_SINE;
+  import sine_table_pkg::quarter_sine;
 
   logic [1:0]  quadrant;
   logic [7:0]  index;
@@ -22,8 +22,8 @@ module sine_cosine (
 
   // Look up Q[i] and Q[256-i]; the second table is indexed by 255-i
   for (genvar entry = 0; entry < 256; entry++) begin : g_table
-    assign rising_table[entry] = QUARTER_SINE[entry];
-    assign falling_table[entry] = QUARTER_SINE[entry + 1];
+    assign rising_table[entry] = quarter_sine(entry);
+    assign falling_table[entry] = quarter_sine(entry + 1);
   end
 
   assign rising = rising_table[index];
