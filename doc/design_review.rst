@@ -77,8 +77,9 @@ named by their plusargs (``test=NAME``) in the top-level testbench.
      - The row is budgeted field by field at six taps per phase with eight
        guard bits, the notch state in 246 bits and the enables in 2; tap 11
        crosses into context B.
-     - ``test=extremes`` (save and restore at field extremes); the package
-       check that the layout fits 512 bits at 3 to 6 taps per phase
+     - ``test=extremes`` (save and restore at field extremes); the row
+       budget in the specification (264 + 246 + 2 bits at six taps per
+       phase). No elaboration-time check of the fit is in the RTL yet.
    * - R8
      - The first visit to each group loads a row never written, so taps go
        unknown; the first switch saves reset state over a preloaded row.

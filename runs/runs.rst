@@ -42,3 +42,25 @@ not reach the stage that gives the figure.
      - --
      - 53.0%
      - Trial netlist
+   * - route-t3 (tree)
+     - landing commit
+     - clock tree and repair
+     - 73,359
+     - +1.4
+     - 0
+     - +13.7
+     - --
+     - --
+     - 55.5%
+     - Clock tree and global route
+   * - route-t3 (global route)
+     - landing commit
+     - global route
+     - 73,444
+     - -0.1
+     - -0.1
+     - +10.0
+     - 0
+     - --
+     - 55.5%
+     - Clock tree and global route
