@@ -25,7 +25,7 @@ SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: all synth floorplan global_place place ci ci-place function-check early-check check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth floorplan global_place place cts route final gds views ci ci-place function-check early-check check-floorplan test-check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -88,6 +88,74 @@ $(OUT)/place.odb: $(WORK)/place.stamp
 
 place: $(OUT)/place.odb
 
+# Clock trees, then repair at both corners
+$(WORK)/cts.stamp: $(OUT)/place.odb FORCE
+	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/clock_reports.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
+
+$(OUT)/cts.odb: $(WORK)/cts.stamp
+	$(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
+
+cts: $(OUT)/cts.odb
+
+# Global route with repair, then detailed route
+$(WORK)/global_route.stamp: $(OUT)/cts.odb FORCE
+	@$(STAMP) $@ $(OUT)/cts.odb flow/global_route.tcl flow/clock_reports.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
+
+$(OUT)/global_route.odb: $(WORK)/global_route.stamp
+	$(OPENROAD) -log $(OUT)/logs/global_route.log flow/global_route.tcl
+
+global_route: $(OUT)/global_route.odb
+
+$(WORK)/route.stamp: $(OUT)/global_route.odb FORCE
+	@$(STAMP) $@ $(OUT)/global_route.odb flow/route.tcl $(SETUP)
+
+$(OUT)/route.odb: $(WORK)/route.stamp
+	$(OPENROAD) -log $(OUT)/logs/route.log flow/route.tcl
+
+route: $(OUT)/route.odb
+
+# Fill, final database, DEF and netlist
+$(WORK)/final.stamp: $(OUT)/route.odb FORCE
+	@$(STAMP) $@ $(OUT)/route.odb flow/final.tcl flow/route_image.py $(SETUP)
+
+$(OUT)/final.odb: $(WORK)/final.stamp
+	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
+	$(PYTHON_EXE) flow/route_image.py $(OUT)/final.def $(OUT)/reports/route.png
+
+final: $(OUT)/final.odb
+
+# GDS from the final DEF; the kit's SRAMs have abstracts only
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS := $(foreach vt,L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram_256x64,$(KIT_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_LYT := $(WORK)/klayout/klayout.lyt
+
+$(KLAYOUT_LYT): $(KIT_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(dir $@)
+	cp $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(dir $@)klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(dir $@)klayout_tech.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(abspath $(OUT)) \
+	  --map-files $(wildcard $(KIT_DIR)/*map)
+
+$(OUT)/final.gds: $(OUT)/final.odb $(KLAYOUT_LYT)
+	GDS_ALLOW_EMPTY='fakeram.*|fakeregfile.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(KLAYOUT_LYT) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 || { tail -20 $(OUT)/logs/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING|INFO\] (All|No orphan)" $(OUT)/logs/gds.log | sort | uniq -c || true
+
+gds: $(OUT)/final.gds
+
+# Extracted views: SPEF and timing at each corner
+$(OUT)/views.done: $(OUT)/final.odb flow/views.tcl
+	$(OPENROAD) -log $(OUT)/logs/views.log flow/views.tcl
+	@touch $@
+
+views: $(OUT)/views.done
+
 # What CI runs: synthesis to global placement, then the constraint and layout checks
 ci-place: $(OUT)/global_place.odb test-check-floorplan
 	CHECK_DESIGN=$(OUT)/global_place.odb CHECK_MODE=func $(OPENROAD) -log $(OUT)/logs/ci_place_func.log flow/ci_checks.tcl
@@ -120,3 +188,83 @@ clean:
 	rm -rf $(OUT) $(WORK)/*.stamp
 
 FORCE:
+
+# Own checks of what sign-off does not measure; each must fail on its bad case under tests/cases
+.PHONY: scan-sim xsim flat-timing targets own-checks
+SCRIPTS_OUT := build/scripts
+SCRIPT_THREADS ?= 2
+
+# Scan shift through every chain, from the final database once there is one
+SCAN_DATABASE ?= $(firstword $(wildcard $(OUT)/final.odb) $(OUT)/place.odb)
+SCAN_NETLIST ?=
+SCAN_OUT ?= $(SCRIPTS_OUT)/scan_sim
+
+scan-sim:
+	THREADS=$(SCRIPT_THREADS) python3 scripts/scan_sim.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(SCAN_DATABASE)) \
+	  --out $(SCAN_OUT) --threads $(SCRIPT_THREADS)
+
+# Four-state RTL after reset; Icarus cannot read rls_solver, so it runs as Yosys elaborates it
+XSIM_FILES ?=
+XSIM_ELABORATE ?= rls_solver
+XSIM_OUT ?= $(SCRIPTS_OUT)/xsim
+
+xsim:
+	python3 scripts/xsim.py $(if $(XSIM_FILES),--files $(XSIM_FILES)) $(if $(XSIM_ELABORATE),--elaborate $(XSIM_ELABORATE)) --out $(XSIM_OUT)
+
+# Freeze and load enable timing: the final netlist and SPEF when written, else a database with estimated wires
+FINAL_VIEWS := $(OUT)/final.v $(OUT)/final_slow.spef $(OUT)/final_fast.spef
+FLAT_NETLIST ?= $(if $(filter 3,$(words $(wildcard $(FINAL_VIEWS)))),$(OUT)/final.v)
+FLAT_SPEF_SLOW ?= $(OUT)/final_slow.spef
+FLAT_SPEF_FAST ?= $(OUT)/final_fast.spef
+FLAT_DATABASE ?= $(OUT)/place.odb
+FLAT_CLOCKS ?= $(if $(filter %/place.odb,$(FLAT_DATABASE)),ideal,propagated)
+FLAT_SDC ?= $(FUNC_SDC)
+FLAT_OUT ?= $(SCRIPTS_OUT)/flat_timing
+
+flat-timing: $(LIB_DIR)/.unpacked
+	@mkdir -p $(FLAT_OUT)
+	THREADS=$(SCRIPT_THREADS) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF_SLOW=$(FLAT_SPEF_SLOW) FLAT_SPEF_FAST=$(FLAT_SPEF_FAST) \
+	  FLAT_DATABASE=$(FLAT_DATABASE) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$(FLAT_OUT)/paths.rpt \
+	  openroad -no_init -exit -threads $(SCRIPT_THREADS) -log $(FLAT_OUT)/flat_timing.log scripts/flat_timing.tcl
+
+# Targets: cell flavours of the latest database, floorplan, clock tree and the bench workload
+STAGE_DATABASES := $(foreach stage,final route global_route cts place,$(OUT)/$(stage).odb)
+TARGETS_DATABASE ?= $(or $(firstword $(wildcard $(STAGE_DATABASES))),$(OUT)/place.odb)
+CLOCK_DATABASE ?= $(firstword $(wildcard $(filter-out $(OUT)/place.odb,$(STAGE_DATABASES))))
+TARGETS_ONLY ?= flavours floorplan clock workload
+TARGETS_WORKLOAD_LOG ?=
+TARGETS_OUT ?= $(SCRIPTS_OUT)/targets
+WORKLOAD_DIR := $(SCRIPTS_OUT)/workload
+BENCH_FILES := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))' 2>/dev/null)
+
+$(WORKLOAD_DIR)/obj/bench: $(BENCH_FILES) $(wildcard tb/*.svh) design.json
+	@mkdir -p $(WORKLOAD_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY --x-initial unique --x-assign unique -Itb --Mdir $(WORKLOAD_DIR)/obj --top-module manaus_ec_tb \
+	  -o bench -j $(SCRIPT_THREADS) $(BENCH_FILES) > $(WORKLOAD_DIR)/build.log 2>&1 || { tail $(WORKLOAD_DIR)/build.log; exit 1; }
+
+targets: $(LIB_DIR)/.unpacked $(if $(TARGETS_WORKLOAD_LOG),,$(WORKLOAD_DIR)/obj/bench)
+	$(if $(TARGETS_WORKLOAD_LOG),,$(WORKLOAD_DIR)/obj/bench +test=workload +period_ns=0.9765625 > $(WORKLOAD_DIR)/run_workload.log 2>&1 \
+	  || echo "targets: the workload run exited with $$?")
+	python3 scripts/targets.py --only $(TARGETS_ONLY) --database $(TARGETS_DATABASE) --floorplan $(OUT)/floorplan.odb \
+	  --clock-database "$(CLOCK_DATABASE)" --workload-log $(or $(TARGETS_WORKLOAD_LOG),$(WORKLOAD_DIR)/run_workload.log) \
+	  --out $(TARGETS_OUT) --threads $(SCRIPT_THREADS)
+
+# Show each check failing on its bad case, then run all four on the design
+OWN_CHECK_CASES := \
+  "scan-sim SCAN_NETLIST=tests/cases/scan_sim/netlist.v SCAN_OUT=$(SCRIPTS_OUT)/cases/scan_sim" \
+  "xsim XSIM_FILES=tests/cases/xsim/manaus_ec_unreset.sv XSIM_ELABORATE= XSIM_OUT=$(SCRIPTS_OUT)/cases/xsim" \
+  "flat-timing FLAT_SDC=tests/cases/flat_timing/exceptions.sdc FLAT_OUT=$(SCRIPTS_OUT)/cases/flat_timing" \
+  "targets TARGETS_ONLY=workload TARGETS_WORKLOAD_LOG=tests/cases/targets/run_workload.log TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets"
+
+own-checks:
+	@status=0; \
+	for case in $(OWN_CHECK_CASES); do \
+	  if $(MAKE) --no-print-directory $$case; then \
+	    echo "own-checks: $${case%% *} passed its bad case"; status=1; \
+	  else echo "own-checks: $${case%% *} failed on its bad case, as it must"; fi; \
+	done; \
+	for check in scan-sim xsim flat-timing targets; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -47,3 +47,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
+
+# resets: each port reaches only two-flop synchronizers, one in each clock domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "rst_n enters u_core_reset_sync on clk and u_apb.u_core_reset_sync on pclk; presetn enters u_apb_reset_sync on pclk and u_apb.u_apb_reset_sync on clk"
+
+# APB handshake: request and acknowledge toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_request"]
+to = ["u_apb.u_request_sync.first_stage"]
+reason = "the request toggle on pclk enters the two-flop synchronizer u_apb.u_request_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_ack"]
+to = ["u_apb.u_ack_sync.first_stage"]
+reason = "the acknowledge toggle on clk enters the two-flop synchronizer u_apb.u_ack_sync on pclk"
+
+# APB handshake: data held while a toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_register", "u_apb.apb_write", "u_apb.apb_write_data"]
+to = ["u_apb.command_register", "u_apb.command_write", "u_apb.command_data"]
+reason = "the command is held on pclk while an access is outstanding, and u_apb.command_* samples it on clk only while no synchronized request is pending"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.core_read_data"]
+to = ["u_apb.apb_read_data"]
+reason = "the read data is held on clk after the acknowledge toggles, and u_apb.apb_read_data loads it on pclk only once u_apb.u_ack_sync shows the toggle"
+
+# Supply feed points on the M9 pins, about one bump pitch apart: every other pin of each rail at three heights.
+# Feeding every strap along its whole length would hide the drop across the mesh.
+[power]
+sources.VDD = [["M9", 28.96, 22.0], ["M9", 28.96, 66.0], ["M9", 28.96, 110.0], ["M9", 72.16, 22.0], ["M9", 72.16, 66.0], ["M9", 72.16, 110.0], ["M9", 115.36, 22.0], ["M9", 115.36, 66.0], ["M9", 115.36, 110.0], ["M9", 158.56, 22.0], ["M9", 158.56, 66.0], ["M9", 158.56, 110.0], ["M9", 201.76, 22.0], ["M9", 201.76, 66.0], ["M9", 201.76, 110.0]]
+sources.VSS = [["M9", 4.16, 22.0], ["M9", 4.16, 66.0], ["M9", 4.16, 110.0], ["M9", 47.36, 22.0], ["M9", 47.36, 66.0], ["M9", 47.36, 110.0], ["M9", 90.56, 22.0], ["M9", 90.56, 66.0], ["M9", 90.56, 110.0], ["M9", 133.76, 22.0], ["M9", 133.76, 66.0], ["M9", 133.76, 110.0], ["M9", 176.96, 22.0], ["M9", 176.96, 66.0], ["M9", 176.96, 110.0]]
