@@ -65,9 +65,33 @@ M7 at 1%), in 21 seconds:
 
     Total          3505009        721012           20.57%             0 /  0 /  0
 
+Detailed route and the final database
+--------------------------------------
+
+Detailed routing converged in five iterations (26,402 violations after the
+first, then 4,087, 3,213, 16 and 0). After fill, extraction at both corners
+gave, by the flow's timer:
+
+::
+
+    setup_wns_slow_ps -19.8
+    setup_tns_slow_ps -171.6
+    hold_wns_slow_ps 19.7
+    setup_wns_fast_ps 258.3
+    hold_wns_fast_ps 2.8
+
+The worst setup path starts at a notch enable flop behind the notch's own
+clock gate (launch clock 352 ps) and ends at the engine's discard counter
+(capture clock 290 ps), through 20 levels of logic that decide whether a
+software write discards a result. The gated launch clock costs 60 ps and the
+logic is about 880 ps, so the fix is in the RTL: register the discard
+decision before the counter. A few nets also miss the 320 ps slew limit by
+up to 45 ps.
+
 Not checked in these runs
 -------------------------
 
-The hold figures are at the slow corner; the fast corner is judged by the
-sign-off run on the routed database. The skew over all registers misses the
+The first whole sign-off run on this database and GDS had not finished when
+this record was written, so DRC, LVS, IR drop, power, crossings and the
+netlist simulations are not judged here. The skew over all registers misses the
 plan, and is listed in the open items.

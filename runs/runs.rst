@@ -43,7 +43,7 @@ not reach the stage that gives the figure.
      - 53.0%
      - Trial netlist
    * - route-t3 (tree)
-     - landing commit
+     - de85493
      - clock tree and repair
      - 73,359
      - +1.4
@@ -54,7 +54,7 @@ not reach the stage that gives the figure.
      - 55.5%
      - Clock tree and global route
    * - route-t3 (global route)
-     - landing commit
+     - de85493
      - global route
      - 73,444
      - -0.1
@@ -63,4 +63,15 @@ not reach the stage that gives the figure.
      - 0
      - --
      - 55.5%
+     - Clock tree and global route
+   * - route-t3 (final)
+     - de85493
+     - detailed route, fill, GDS
+     - 466,088 with fill
+     - -19.8
+     - -171.6
+     - +2.8
+     - 0
+     - 0 (router)
+     - 98.2% with fill
      - Clock tree and global route

@@ -14,17 +14,18 @@ macro with five SRAM macros; the node SoC places four of them.
 least-squares engine (red) east, notches (green) south of centre, context
 macros on the north edge, capture buffers in the north-east corner.*
 
-**Status: not signed off.** The RTL passes its testbench and the design is
-placed with setup met at the slow corner. Clock tree, routing and the full
-sign-off run are not done yet; the open items are listed in
-`signoff/pending`.
+**Status: not signed off.** The RTL passes its testbench with mutants, and
+the design is routed with no router violation and written to GDS. Setup
+misses by 19.8 ps at the slow corner on one path through a gated clock, and
+the first whole sign-off run had not finished when this was written. The
+open items are listed in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup WNS +4.1 ps, TNS 0 after placement (ideal clocks) | place-t3, c5b044e |
-| Hold | met at the fast corner, 8 ps uncertainty | not yet measured (no clock tree) | -- |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup WNS -19.8 ps, TNS -171.6 ps after routing (extracted, flow's timer); +4.1 ps after placement | route-t3, de85493 |
+| Hold | met at the fast corner, 8 ps uncertainty | +2.8 ps at the fast corner, +19.7 ps at the slow corner after routing (flow's timer) | route-t3, de85493 |
 | Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | bench workload, 555c2a6 |
 | Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | bench workload, 555c2a6 |
 | Residual latency | 8 cycles or fewer | 7 | bench workload, 555c2a6 |
@@ -34,9 +35,10 @@ sign-off run are not done yet; the open items are listed in
 | Starting utilization | 54% | 53.8% at floorplan, 53.0% placed | place-t3, c5b044e |
 | Outline aspect | 1.6:1 | core 203.9 x 127.4 um (1.600) | place-t3, c5b044e |
 | Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; early sign-off passes sdc and constrained | place-t3, c5b044e |
-| Freeze and load enables | single cycle, no exception | no exception in the SDC; flat report not yet made | -- |
-| Signal layers | M1 to M7; M8 and M9 for power | set in the flow; not yet routed | -- |
-| Static IR drop | 3% per rail | not yet measured | -- |
+| Freeze and load enables | single cycle, no exception | no exception applies; setup +240.8 ps, hold +22.5 ps after global route (own flat timing script) | route-t3, de85493 |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, no overflow, 0 router violations | route-t3, de85493 |
+| Static IR drop | 3% per rail | not yet measured (whole sign-off run pending) | -- |
+| Clock tree | about 300 ps insertion, 30 ps skew (plan) | 297 ps mean insertion, 68 ps skew over all registers, 11 ps at the port registers (slow corner) | route-t3, de85493 |
 
 ## Test command
 
@@ -48,7 +50,10 @@ This is what `.ci/run` calls. It runs the sign-off command on the RTL, the
 testbench and its mutants (`make function-check`), the flow from synthesis
 through global placement with its constraint and floorplan checks
 (`make ci-place`), and the early sign-off of the placed constraints
-(`make early-check`). `make place` builds the flow to detailed placement.
+(`make early-check`). `make place` builds the flow to detailed placement,
+`make final gds` to the routed database and GDS, and `make own-checks` runs
+the project's own checks (scan shift, four-state start, flat timing of the
+freeze and load enables, and the targets that sign-off does not measure).
 `THREADS` (default 4) fixes the thread count so that runs repeat exactly.
 
 ## Tools
@@ -68,6 +73,7 @@ The project needs these installed tools:
 | `doc/` | specification (plan), interface guide, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model, SRAM behavioural models, sine table generator |
+| `scripts/` | the project's own checks |
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes, pin order |
 | `flow/` | Tcl flow library and its settings |
