@@ -115,7 +115,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$driver ne "NULL" && [llength [$out_net getITerms]] == 1 && [[$driver getMaster] getType] eq "CORE"} {
     odb::dbInst_destroy $driver
   } else {
+    # Rename the shared tie net, which would otherwise keep the port's name in the written netlist
     $port disconnect
+    $out_net rename "scan_out_tie_$chain"
     set out_net [odb::dbNet_create $block "scan_out_$chain"]
     $port connect $out_net
   }
