@@ -15,10 +15,12 @@ least-squares engine (red) east, notches (green) south of centre, context
 macros on the north edge, capture buffers in the north-east corner.*
 
 **Status: not signed off.** The RTL passes its testbench with mutants, and
-the design is routed with no router violation and written to GDS. Setup
-misses by 19.8 ps at the slow corner on one path through a gated clock, and
-the first whole sign-off run had not finished when this was written. The
-open items are listed in `signoff/pending`.
+the design is routed and written to GDS. The first sign-off run on it
+passes DRC, LVS, routing, equivalence, gate-level simulation and crossings,
+and fails setup by 19.8 ps at the slow corner, shift-mode hold by 19 ps, the
+clock-pin slew at the typical corner, a few slew and port-buffer items, and
+the static drop on VDD (4.03% against 3%). The open items are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -37,7 +39,8 @@ open items are listed in `signoff/pending`.
 | Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; early sign-off passes sdc and constrained | place-t3, c5b044e |
 | Freeze and load enables | single cycle, no exception | no exception applies; setup +240.8 ps, hold +22.5 ps after global route (own flat timing script) | route-t3, de85493 |
 | Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, no overflow, 0 router violations | route-t3, de85493 |
-| Static IR drop | 3% per rail | not yet measured (whole sign-off run pending) | -- |
+| Static IR drop | 3% per rail | VDD 4.03% (28 mV), worst at the register file: missed | first sign-off run, de85493 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass | first sign-off run, de85493 |
 | Clock tree | about 300 ps insertion, 30 ps skew (plan) | 297 ps mean insertion, 68 ps skew over all registers, 11 ps at the port registers (slow corner) | route-t3, de85493 |
 
 ## Test command
