@@ -43,9 +43,9 @@ modules that use the table.
      - pass
      -
    * - rtl, goals, record
-     - not judged here
-     - still running when this record was written; ``record`` needs
-       ``runs/signoff.csv``
+     - not judged
+     - the run was stopped before it judged these, so it gave no verdict
+       and no report; ``record`` also needs ``runs/signoff.csv``
 
 Causes and next fixes
 ---------------------
