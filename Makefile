@@ -203,9 +203,9 @@ scan-sim:
 	THREADS=$(SCRIPT_THREADS) python3 scripts/scan_sim.py $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(SCAN_DATABASE)) \
 	  --out $(SCAN_OUT) --threads $(SCRIPT_THREADS)
 
-# Four-state RTL after reset; Icarus cannot read rls_solver, so it runs as Yosys elaborates it
+# Four-state RTL after reset; a module that Icarus cannot read can run as Yosys elaborates it
 XSIM_FILES ?=
-XSIM_ELABORATE ?= rls_solver
+XSIM_ELABORATE ?=
 XSIM_OUT ?= $(SCRIPTS_OUT)/xsim
 
 xsim:

@@ -144,6 +144,7 @@ module rls_engine (
 
   // Counters
   logic [2:0]    discard_total;
+  logic [2:0]    discard_total_q;
   logic [1:0]    applied_total;
 
   // Split the live notch fields out of the state vector
@@ -422,13 +423,16 @@ module rls_engine (
     end
   end
 
+  // Count discards a cycle late, since the decision comes at the end of a long path from the live state
   always_ff @(posedge clk) begin
     if (core_reset || clear_results) begin
       results_applied <= '0;
       results_discarded <= '0;
+      discard_total_q <= '0;
     end else begin
       results_applied <= 17'(results_applied) + 17'(applied_total) > 17'h0FFFF ? 16'hFFFF : results_applied + 16'(applied_total);
-      results_discarded <= 17'(results_discarded) + 17'(discard_total) > 17'h0FFFF ? 16'hFFFF : results_discarded + 16'(discard_total);
+      results_discarded <= 17'(results_discarded) + 17'(discard_total_q) > 17'h0FFFF ? 16'hFFFF : results_discarded + 16'(discard_total_q);
+      discard_total_q <= discard_total;
     end
   end
 

@@ -82,6 +82,7 @@ module rls_solver (
   logic signed [14:0] delta_i_q;
   logic signed [14:0] delta_q_q;
   logic signed [1:0][2:0][24:0] entry_result;
+  logic [2:0][24:0]             notch_entries;
   logic signed [1:0][1:0][13:0] amplitude_result;
   logic        delta_clk;
   logic        trace_clk;
@@ -221,9 +222,10 @@ module rls_solver (
   assign old_capture_amplitude = capture_amplitude[notch_field_q];
   assign rb11 = cosine_square_sum[notch_sum_q];
   assign rb12 = cross_sum[notch_sum_q];
-  assign r11_new = signed'(entry_result[notch_q][0]);
-  assign r12_new = signed'(entry_result[notch_q][1]);
-  assign r22_new = signed'(entry_result[notch_q][2]);
+  assign notch_entries = notch_q ? entry_result[1] : entry_result[0];
+  assign r11_new = signed'(notch_entries[0]);
+  assign r12_new = signed'(notch_entries[1]);
+  assign r22_new = signed'(notch_entries[2]);
 
   for (genvar notch = 0; notch < 2; notch++) begin : g_result
     assign new_correlation[notch] = entry_result[notch];
@@ -436,7 +438,7 @@ module rls_solver (
     operand_negate_q <= issue_negate;
     operand_shift_q <= issue_shift;
     operand_base_q <= issue_base;
-    operand_target_q <= issue ? issue_target : TARGET_NONE;
+    operand_target_q <= target_t'(issue ? issue_target : TARGET_NONE);
     operand_lane_q <= issue_lane;
   end
 
@@ -491,12 +493,12 @@ module rls_solver (
     stage1_negate_q <= operand_negate_q;
     stage1_shift_q <= operand_shift_q;
     stage1_base_q <= operand_base_q;
-    stage1_target_q <= operand_valid_q ? operand_target_q : TARGET_NONE;
+    stage1_target_q <= target_t'(operand_valid_q ? operand_target_q : TARGET_NONE);
     stage1_lane_q <= operand_lane_q;
     product_q <= product_addend;
     stage2_negate_q <= stage1_negate_q;
     stage2_base_q <= stage1_base_q;
-    stage2_target_q <= stage1_valid_q ? stage1_target_q : TARGET_NONE;
+    stage2_target_q <= target_t'(stage1_valid_q ? stage1_target_q : TARGET_NONE);
     stage2_lane_q <= stage1_lane_q;
   end
 
@@ -610,12 +612,14 @@ module rls_solver (
 
   for (genvar notch = 0; notch < 2; notch++) begin : g_amplitude
     for (genvar part = 0; part < 2; part++) begin : g_part
+      localparam logic [5:0] STEP = part == 0 ? 6'd34 : 6'd52;
+
       logic               part_clk;
       logic signed [13:0] part_q;
 
       clock_gate u_part_gate (
         .clk     (clk),
-        .enable  (divide_finish && notch_q == 1'(notch) && step_q == (part == 0 ? 6'd34 : 6'd52)),
+        .enable  (divide_finish && notch_q == 1'(notch) && step_q == STEP),
         .scan_en (scan_en),
         .gclk    (part_clk)
       );
