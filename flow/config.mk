@@ -4,7 +4,7 @@ DESIGN := manaus_ec
 FLOW_HOME ?= /opt/orfs/flow
 
 # Threads for every tool run; a fixed count keeps placement repeatable
-THREADS ?= 4
+THREADS ?= 8
 
 # Sizing parameter of the RTL
 TAPS_PER_PHASE ?= 3

@@ -4,14 +4,13 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_reports.tcl
 load_stage place
-read_sdc $::env(FUNC_SDC)
+read_repair_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Buffer the scan enable, which functional mode holds constant and repair_design would skip
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 # Estimate clock wires on M5, which has about a third of the platform's clock resistance
 set_wire_rc -clock -layer M5
@@ -34,8 +33,9 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
-# Hang each SRAM clock pin on the nearest leaf of the register tree of its clock; the tree builder
-# puts the clock gates on a tree of their own and names the register tree ROOT_regs
+# Hang each SRAM on a buffer of its own, a twin of the nearest register leaf fed from the same net, so the
+# macro's 25 fF clock pins neither load a leaf nor arrive a level later; the tree builder puts the clock
+# gates on a tree of their own and names the register tree ROOT_regs
 proc nearest_leaf {iterm root} {
   lassign [$iterm getAvgXY] found x y
   set best NULL
@@ -54,26 +54,71 @@ proc nearest_leaf {iterm root} {
   }
   return $best
 }
+set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffers [dict create]
 foreach {iterm net} $sram_clock_pins {
-  set leaf [nearest_leaf $iterm [$net getName]]
-  set leaf_net [[$leaf findITerm Y] getNet]
-  $iterm connect $leaf_net
-  puts "CTS: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf_net getName]"
+  set macro [$iterm getInst]
+  if {![dict exists $sram_buffers [$macro getName]]} {
+    set leaf [nearest_leaf $iterm [$net getName]]
+    set buffer [odb::dbInst_create $block $sram_buffer_master "clkbuf_sram_[dict size $sram_buffers]"]
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    set buffer_net [odb::dbNet_create $block "clknet_sram_[dict size $sram_buffers]"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set sram_buffers [$macro getName] $buffer_net
+  }
+  set buffer_net [dict get $sram_buffers [$macro getName]]
+  $iterm connect $buffer_net
+  puts "CTS: [$macro getName]/[[$iterm getMTerm] getName] on [$buffer_net getName]"
 }
+
+# Move each leaf buffer to the middle of its sinks; a leaf left far from its registers gave 100 ps
+# clock-pin slew at the typical corner after routing
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match clkbuf_* [[$iterm getInst] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if {!$leaf || $sinks == 0} continue
+  set x [expr {$sum_x / $sinks}]
+  set y [expr {$sum_y / $sinks}]
+  lassign [$inst getLocation] bx by
+  if {abs($bx - $x) + abs($by - $y) > 8 * [$block getDbUnitsPerMicron]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "CTS: $moved leaf buffers moved to the middle of their sinks"
 
 # Legalize the tree
 detailed_placement
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-# Leave scan_en free, so that shift paths get hold repair too
-unset_case_analysis [get_ports scan_en]
+read_repair_constraints
 estimate_parasitics -placement
 report_clock_tree cts_pre_repair
 
-# Repair setup, then hold at both corners with a margin
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Repair setup with a margin for the extracted wires, then hold at both corners with a margin
+repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

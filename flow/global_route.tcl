@@ -5,9 +5,7 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_reports.tcl
 load_stage cts
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-# Leave scan_en free, so that shift paths keep their hold repair
-unset_case_analysis [get_ports scan_en]
+read_repair_constraints
 set_dont_use $dont_use
 
 # Route signals on M2 to M7 with the platform's track reserve
@@ -17,13 +15,13 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/glob
 
 # Repair on routed parasitics, then route the changed nets again
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement

@@ -97,12 +97,28 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [chain_order [dict get $flops pclk]]
 
-# Connect each chain from scan_in to a scan_out gated by scan_en
+# Place a cell at the middle of a port's pin
+proc place_at_port {inst bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Connect each chain from a buffered scan_in to a buffered scan_out gated by scan_en
 set scan_enable [$block findNet scan_en]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 for {set chain 0} {$chain < 8} {incr chain} {
   set members [lindex $chains $chain]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # Buffer the input port, which buffer_ports skips under case analysis
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect [$in_port getNet]
+  set net [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$in_buffer findITerm Y] connect $net
+  place_at_port $in_buffer $in_port
+
   foreach inst $members {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -122,13 +138,18 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $port connect $out_net
   }
 
-  # Gate the chain's end with scan_en, so the output stays low in functional mode
+  # Gate the chain's end with scan_en, so the output stays low in functional mode, and buffer the port
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   [$gate findITerm A] connect $net
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
   $gate setLocation {*}[[lindex $members end] getLocation]
   $gate setPlacementStatus PLACED
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$out_buffer findITerm A] connect $gated_net
+  [$out_buffer findITerm Y] connect $out_net
+  place_at_port $out_buffer $port
   puts "Scan: chain $chain has [llength $members] flops, ending at [[lindex $members end] getName]"
 }
 global_connect

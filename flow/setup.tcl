@@ -35,3 +35,14 @@ proc load_stage {name} {
   set_parasitics
   set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
 }
+
+# Read the functional constraints for repair, with the test inputs free so that shift paths get hold repair
+# too; the scan inputs get the shift mode's hold budget against their chain's clock
+proc read_repair_constraints {} {
+  read_sdc $::env(FUNC_SDC)
+  unset_case_analysis [get_ports {scan_en scan_in[*]}]
+  set core [at_mean_arrival clk]
+  set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set apb [at_mean_arrival pclk]
+  set_input_delay {*}$apb 0 [get_ports {scan_in[7]}]
+}

@@ -81,8 +81,9 @@ from = ["u_apb.core_read_data"]
 to = ["u_apb.apb_read_data"]
 reason = "the read data is held on clk after the acknowledge toggles, and u_apb.apb_read_data loads it on pclk only once u_apb.u_ack_sync shows the toggle"
 
-# Supply feed points on the M9 pins, about one bump pitch apart: every other pin of each rail at three heights.
-# Feeding every strap along its whole length would hide the drop across the mesh.
+# Supply feed points on the M9 pins under the bumps, which stand about 44 um apart on every fourth pin of each
+# rail at three heights; each 16 um bump pad lands on its pin at its centre and 7 um either side. Feeding every
+# strap along its whole length would hide the drop across the mesh.
 [power]
-sources.VDD = [["M9", 28.96, 22.0], ["M9", 28.96, 66.0], ["M9", 28.96, 110.0], ["M9", 72.16, 22.0], ["M9", 72.16, 66.0], ["M9", 72.16, 110.0], ["M9", 115.36, 22.0], ["M9", 115.36, 66.0], ["M9", 115.36, 110.0], ["M9", 158.56, 22.0], ["M9", 158.56, 66.0], ["M9", 158.56, 110.0], ["M9", 201.76, 22.0], ["M9", 201.76, 66.0], ["M9", 201.76, 110.0]]
-sources.VSS = [["M9", 4.16, 22.0], ["M9", 4.16, 66.0], ["M9", 4.16, 110.0], ["M9", 47.36, 22.0], ["M9", 47.36, 66.0], ["M9", 47.36, 110.0], ["M9", 90.56, 22.0], ["M9", 90.56, 66.0], ["M9", 90.56, 110.0], ["M9", 133.76, 22.0], ["M9", 133.76, 66.0], ["M9", 133.76, 110.0], ["M9", 176.96, 22.0], ["M9", 176.96, 66.0], ["M9", 176.96, 110.0]]
+sources.VDD = [["M9", 28.96, 15.0], ["M9", 28.96, 22.0], ["M9", 28.96, 29.0], ["M9", 28.96, 59.0], ["M9", 28.96, 66.0], ["M9", 28.96, 73.0], ["M9", 28.96, 103.0], ["M9", 28.96, 110.0], ["M9", 28.96, 117.0], ["M9", 72.16, 15.0], ["M9", 72.16, 22.0], ["M9", 72.16, 29.0], ["M9", 72.16, 59.0], ["M9", 72.16, 66.0], ["M9", 72.16, 73.0], ["M9", 72.16, 103.0], ["M9", 72.16, 110.0], ["M9", 72.16, 117.0], ["M9", 115.36, 15.0], ["M9", 115.36, 22.0], ["M9", 115.36, 29.0], ["M9", 115.36, 59.0], ["M9", 115.36, 66.0], ["M9", 115.36, 73.0], ["M9", 115.36, 103.0], ["M9", 115.36, 110.0], ["M9", 115.36, 117.0], ["M9", 158.56, 15.0], ["M9", 158.56, 22.0], ["M9", 158.56, 29.0], ["M9", 158.56, 59.0], ["M9", 158.56, 66.0], ["M9", 158.56, 73.0], ["M9", 158.56, 103.0], ["M9", 158.56, 110.0], ["M9", 158.56, 117.0], ["M9", 201.76, 15.0], ["M9", 201.76, 22.0], ["M9", 201.76, 29.0], ["M9", 201.76, 59.0], ["M9", 201.76, 66.0], ["M9", 201.76, 73.0], ["M9", 201.76, 103.0], ["M9", 201.76, 110.0], ["M9", 201.76, 117.0]]
+sources.VSS = [["M9", 4.16, 15.0], ["M9", 4.16, 22.0], ["M9", 4.16, 29.0], ["M9", 4.16, 59.0], ["M9", 4.16, 66.0], ["M9", 4.16, 73.0], ["M9", 4.16, 103.0], ["M9", 4.16, 110.0], ["M9", 4.16, 117.0], ["M9", 47.36, 15.0], ["M9", 47.36, 22.0], ["M9", 47.36, 29.0], ["M9", 47.36, 59.0], ["M9", 47.36, 66.0], ["M9", 47.36, 73.0], ["M9", 47.36, 103.0], ["M9", 47.36, 110.0], ["M9", 47.36, 117.0], ["M9", 90.56, 15.0], ["M9", 90.56, 22.0], ["M9", 90.56, 29.0], ["M9", 90.56, 59.0], ["M9", 90.56, 66.0], ["M9", 90.56, 73.0], ["M9", 90.56, 103.0], ["M9", 90.56, 110.0], ["M9", 90.56, 117.0], ["M9", 133.76, 15.0], ["M9", 133.76, 22.0], ["M9", 133.76, 29.0], ["M9", 133.76, 59.0], ["M9", 133.76, 66.0], ["M9", 133.76, 73.0], ["M9", 133.76, 103.0], ["M9", 133.76, 110.0], ["M9", 133.76, 117.0], ["M9", 176.96, 15.0], ["M9", 176.96, 22.0], ["M9", 176.96, 29.0], ["M9", 176.96, 59.0], ["M9", 176.96, 66.0], ["M9", 176.96, 73.0], ["M9", 176.96, 103.0], ["M9", 176.96, 110.0], ["M9", 176.96, 117.0]]
