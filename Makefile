@@ -25,7 +25,7 @@ SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: all synth floorplan global_place place cts route final gds views ci ci-place function-check early-check check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth floorplan global_place place cts route final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -167,13 +167,23 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early-check: $(OUT)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb -j $(THREADS) --out build/signoff/early
 
 # What CI runs, and the README's test command
 ci: function-check ci-place early-check
+
+# Whole sign-off: every stage to GDS and views, the command with every group and its record, then the own checks
+SIGNOFF_OUT ?= build/signoff/full
+
+signoff:
+	$(MAKE) --no-print-directory gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Floorplan check, and its own failure case
 check-floorplan: $(OUT)/floorplan.odb

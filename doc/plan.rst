@@ -545,13 +545,28 @@ corrected. This is the resolution of the stored amplitude, not a fault.
 Floorplan
 ---------
 
-The outline is derived from the first synthesis at ``TAPS_PER_PHASE`` = 3:
-8,541 um2 of standard cells and 4,797 um2 of macros (two 33.25 x 46.8 um
-context macros, two 16.72 x 42.0 um capture buffers and the 8.36 x 33.6 um
-register file). With taps, the floorplan script puts 13,983 um2 at 54% on a
-core of 25,986 um2, which at 1.6:1 is 203.9 x 127.4 um. The die adds a
-2.16 um margin on each side (208.2 x 131.8 um). These figures are
-re-derived at every synthesis until RTL freeze, when the outline is frozen.
+The outline is derived from the synthesis of the frozen RTL at
+``TAPS_PER_PHASE`` = 3: 8,997 um2 of standard cells with every flop counted as
+a scan flop, 4,798 um2 of macros (two 33.25 x 46.8 um context macros, two
+16.72 x 42.0 um capture buffers and the 8.36 x 33.6 um register file) and
+about 151 um2 of taps, 13,946 um2 in all. At 54% this needs a core of
+25,825 um2, which at 1.6:1 is 203.27 x 127.05 um. The floorplan script snaps
+the core to 203.472 x 127.440 um (1.597:1), so that the macro pins land on M4
+tracks and whole rows fit, and the die adds a 2.16 um margin on each side.
+Cells, taps and macros then fill 53.6% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline (frozen)
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 207.792
+     - 131.760
+   * - Core, from (2.16, 2.16)
+     - 203.472
+     - 127.440
 
 .. list-table::
    :header-rows: 1
@@ -604,3 +619,27 @@ views are typical only and carry a 10% derate.
 In ``shift`` mode every sample, frame and scan port has 4 ns of input or
 output delay against the 10 ns shift clock, and the APB ports keep their
 4 ns.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 landing
+straps at 10.8 um and a mesh of 1.6 um straps on M8 and M9 at 10.8 um for each
+rail. The M9 straps are the block's supply pins. Macro grids join the SRAMs'
+M4 rails through M5. Bumps for each rail are assumed about 44 um apart, on
+every fourth M9 pin of the rail at three heights (22, 66 and 110 um), each
+with a 16 um pad that lands on its pin at its centre and 7 um either side.
+The static drop at the workload's power, with 4 mW for each 64x256 macro, 3 mW
+for each 256x64 macro and 2.5 mW for the register file, must stay within 3%
+of the supply on each rail. The worst drop is at the register file, the only
+macro away from the north edge, which stands over the reference pins among
+the FIR taps.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c7d5110, which registers the engine's discard count
+and gives the solver forms that Icarus reads. The outline above is frozen
+with it. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and in the run record
+of the run that follows it.

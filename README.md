@@ -50,14 +50,21 @@ make ci
 ```
 
 This is what `.ci/run` calls. It runs the sign-off command on the RTL, the
-testbench and its mutants (`make function-check`), the flow from synthesis
-through global placement with its constraint and floorplan checks
-(`make ci-place`), and the early sign-off of the placed constraints
-(`make early-check`). `make place` builds the flow to detailed placement,
-`make final gds` to the routed database and GDS, and `make own-checks` runs
-the project's own checks (scan shift, four-state start, flat timing of the
-freeze and load enables, and the targets that sign-off does not measure).
-`THREADS` (default 4) fixes the thread count so that runs repeat exactly.
+testbench, its coverage and its mutants (`make function-check`), the flow
+from synthesis through global placement with its constraint and floorplan
+checks (`make ci-place`), and the early sign-off of the placed constraints
+(`make early-check`).
+
+`make signoff` is the whole sign-off. It builds every stage to GDS and the
+extracted views, runs `signoff run signoff/manaus_ec.toml` with every group
+and `--record`, and then `make own-checks`, the project's own checks: the
+scan shift simulation through all eight chains, a four-state Icarus start,
+flat timing of the freeze and load enables, and the targets that sign-off
+does not measure. Each own check is first shown to fail on its bad case under
+`tests/cases/`. A build folder from an earlier run is reused stage by stage
+where the inputs' content is unchanged. `make place` and `make final gds`
+stop at detailed placement and at the routed database. `THREADS` (default 8)
+fixes the thread count so that runs repeat exactly.
 
 ## Tools
 
