@@ -25,7 +25,7 @@ SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: all synth floorplan global_place place cts route final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth floorplan global_place place cts route eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -114,9 +114,19 @@ $(OUT)/route.odb: $(WORK)/route.stamp
 
 route: $(OUT)/route.odb
 
+# Timing ECO on the extracted routed wires
+$(WORK)/eco.stamp: $(OUT)/route.odb FORCE
+	@$(STAMP) $@ $(OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
+
+$(OUT)/eco.odb: $(WORK)/eco.stamp
+	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/eco_extract.log flow/extract.tcl
+	EXTRACT_SPEF=$(WORK)/route.spef ECO_LOG=$(OUT)/logs/eco.log $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
+
+eco: $(OUT)/eco.odb
+
 # Fill, final database, DEF and netlist
-$(WORK)/final.stamp: $(OUT)/route.odb FORCE
-	@$(STAMP) $@ $(OUT)/route.odb flow/final.tcl flow/route_image.py $(SETUP)
+$(WORK)/final.stamp: $(OUT)/eco.odb FORCE
+	@$(STAMP) $@ $(OUT)/eco.odb flow/final.tcl flow/route_image.py $(SETUP)
 
 $(OUT)/final.odb: $(WORK)/final.stamp
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl

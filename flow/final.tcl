@@ -1,7 +1,7 @@
 # Fill and final views
 
 source [file dirname [info script]]/setup.tcl
-load_stage route
+load_stage eco
 
 # Fill every row, with fillers of each flavour's implant, then join the new cells to the supplies
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,0 +1,131 @@
+# Timing ECO on the routed database
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/reports.tcl
+load_stage route
+set ::clock_tree_built 1
+read_repair_constraints
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Time on the routed wires, extracted in a session of its own
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(EXTRACT_SPEF)
+}
+report_stage_timing eco_before
+
+# Note each cell's place and each net's pins, to find what the repair touches
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connections [$net getName] [net_pins $net]
+}
+
+# Repair slew, then setup with a small margin, then hold at both corners
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins changed, whose cells moved or were resized, or whose cells stand
+# next to those; the router finds no access point on an untouched neighbour's pin otherwise (DRT-1231)
+proc drop_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    lappend changed $inst
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {2 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box yMin] / (5 * $dbu)}],[expr {[$box xMin] / (5 * $dbu)}] $inst
+}
+set nearby [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  for {set y [expr {([$box yMin] - $reach) / (5 * $dbu) - 1}]} {$y <= ([$box yMax] + $reach) / (5 * $dbu)} {incr y} {
+    for {set x [expr {([$box xMin] - $reach) / (5 * $dbu) - 1}]} {$x <= ([$box xMax] + $reach) / (5 * $dbu)} {incr x} {
+      if {![dict exists $bins $y,$x]} continue
+      foreach other [dict get $bins $y,$x] {
+        set near [$other getBBox]
+        if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach &&
+            [$near yMax] >= [$box yMin] - $reach && [$near yMin] <= [$box yMax] + $reach} {
+          dict set nearby [$other getName] $other
+        }
+      }
+    }
+  }
+}
+set touched [dict create]
+dict for {name inst} $nearby {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+drop_wires [dict values $touched]
+puts "eco: [llength $changed] cells changed, [dict size $nearby] cells near them, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Route the dropped nets; where the router still finds a pin without access, drop that net too and route again
+set log_file $::env(ECO_LOG)
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log_file]]
+  if {$attempt >= 4 || [llength $pins] == 0} {
+    error "eco: detailed_route failed on attempt $attempt: $message"
+  }
+  global_route -start_incremental
+  set blocked {}
+  foreach {match pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} continue
+    set term [$inst findITerm [file tail $pin]]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend blocked [$term getNet]
+    }
+  }
+  drop_wires $blocked
+  puts "eco: attempt $attempt stopped at a pin without access; [llength $blocked] more nets to route again"
+  global_route -end_incremental
+}
+set markers 0
+if {[file exists $report_dir/eco_drc.rpt]} {
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report_dir/eco_drc.rpt]]]
+}
+puts "eco: $markers violations left by the router"
+
+# Save, then report on the wires that the ECO estimates
+write_db $out_dir/eco.odb
