@@ -75,3 +75,58 @@ not reach the stage that gives the figure.
      - 0 (router)
      - 98.2% with fill
      - Clock tree and global route
+   * - route-t3-2 (placement)
+     - c7d5110, b68bec7
+     - detailed placement
+     - 65,791
+     - +4.3
+     - 0
+     - -7.0
+     - --
+     - --
+     - 52.8%
+     - Second pass and timing ECO
+   * - route-t3-2 (tree)
+     - c7d5110, b68bec7
+     - clock tree and repair
+     - 71,693
+     - +14.9
+     - 0
+     - +12.6
+     - --
+     - --
+     - 55.1%
+     - Second pass and timing ECO
+   * - route-t3-2 (global route)
+     - c7d5110, b68bec7
+     - global route
+     - 71,745
+     - +13.9
+     - 0
+     - +10.1
+     - 0
+     - --
+     - 55.1%
+     - Second pass and timing ECO
+   * - route-t3-2 (final)
+     - c7d5110, b68bec7
+     - detailed route, extracted
+     - 71,745
+     - -10.1
+     - -207.2
+     - +0.9
+     - 0
+     - 0 (router)
+     - 55.1%
+     - Second pass and timing ECO
+   * - eco-t3-2
+     - c1f0e0d
+     - ECO, fill, GDS, second sign-off run
+     - 71,772
+     - +0.6
+     - 0
+     - +5.7
+     - 0
+     - 0 (router); drc pass
+     - 55.1%
+     - Second pass and timing ECO
