@@ -238,3 +238,24 @@ failed on its bad case, as it must. On the design:
 
 Because the targets script failed, ``make signoff`` itself exited with an
 error after all of its steps had run.
+
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` also ran on a clean checkout of commit 7b54553 (before the
+ECO stage), with an empty build folder and ``THREADS`` = 8. Every stage
+reproduced run route-t3-2 exactly (the same global-route summary and the
+same router counts in all eight iterations), so its figures are those of
+route-t3-2 before the ECO. The verdict was SIGNOFF FAIL: 22 checks passed,
+and ``slack``, ``electrical`` and ``rtl`` failed on open items:
+
+::
+
+    fail setup/func/SS: -0.010123 ns (at least 0), u_rls.job_count_q[8]$_SDFFE_PP0P_/QN to u_context.modify_r1[28]$_DFFE_PP_/D; 33 of 12663 endpoints miss, by 0.2072 ns in all
+    fail slew/func/SS: 3 pins over; worst _072693_/A 0.4351 ns (at most 0.32), _096414_/B 0.4348 ns (at most 0.32)
+    fail registers: 2197 of 6048 registers' next states differ from the RTL: live_group, u_apb.core_ack, ...
+
+The ``ir``, ``clocks`` and ``record`` checks failed there only on their
+stale pending rows. The own checks gave the same results as in the second
+sign-off run. ``lock`` was not applicable, since the checkout had no locked
+copy beside it to compare.

@@ -130,3 +130,14 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - 55.1%
      - Second pass and timing ECO
+   * - clean-t3-2
+     - 7b54553
+     - clean checkout, make signoff (no ECO)
+     - 71,745
+     - -10.1
+     - -207.2
+     - +0.9
+     - 0
+     - 0 (router); drc pass
+     - 55.1%
+     - Second pass and timing ECO
