@@ -32,8 +32,38 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [net_pins $net]
 }
 
-# Repair slew, then setup with a small margin, then hold at both corners
+# Track the edits for incremental global routing
 global_route -start_incremental
+
+# Upsize the driver of each net over the slew limit on the extracted wires, about three times; repair_design
+# judges a net on its own wire estimate, so it leaves a long wire from a small driver
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slew_report [sta::redirect_string_end]
+set upsized [dict create]
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $slew_report] {
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $net] != 1} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    set cell [get_name [get_lib_cells -of_objects $inst]]
+    if {[dict exists $upsized [get_full_name $inst]] || ![regexp {^(.+)x(\d+)_ASAP7_75t_(L|SL)$} $cell -> base size flavour]} continue
+    set choice ""
+    foreach candidate [get_lib_cells -quiet */${base}x*_ASAP7_75t_$flavour] {
+      if {[regexp {x(\d+)_} [get_name $candidate] -> drive] && $drive >= 3 * $size &&
+          ($choice eq "" || $drive < $choice_drive)} {
+        set choice [get_name $candidate]
+        set choice_drive $drive
+      }
+    }
+    if {$choice eq ""} continue
+    replace_cell $inst $choice
+    dict set upsized [get_full_name $inst] $choice
+    puts "eco: [get_full_name $inst] $cell -> $choice for the slew at $pin"
+  }
+}
+
+# Repair slew, then setup with a small margin, then hold at both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
