@@ -63,9 +63,9 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLA
   }
 }
 
-# Repair slew, then setup with a small margin, then hold at both corners
+# Repair slew, then setup with a margin for the rerouted nets, then hold at both corners
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose

@@ -147,9 +147,14 @@ On the extracted final database the flow's timer then gave:
 
 The ECO left the slew of the write-enable net above, because
 ``repair_design`` judges a net on its own wire estimate rather than the
-SPEF. The ECO stage now first upsizes the driver of every net over the limit
-on the extracted wires (here INVx1 to INVx3); that version was not yet
-through sign-off when this record was written.
+SPEF. The ECO stage then first upsized the driver of every net over the
+limit on the extracted wires (run eco-t3-2b, commit 3d46a51: INVx1 to INVx3
+here, 77 cells changed, 4,209 nets routed again to 0 violations). That
+cleared every slew violation, but the rerouted nets cost the worst setup
+path 7 ps against the repair's own estimate (+6.0 ps estimated, then
+-1.1 ps and -3.3 ps TNS by the flow's timer on the extracted wires, the same
+``modify_r1`` path). The setup margin of the ECO's repair was therefore
+raised from 5 to 15 ps (run eco-t3-2c).
 
 Second sign-off run
 -------------------
