@@ -264,3 +264,41 @@ The ``ir``, ``clocks`` and ``record`` checks failed there only on their
 stale pending rows. The own checks gave the same results as in the second
 sign-off run. ``lock`` was not applicable, since the checkout had no locked
 copy beside it to compare.
+
+Third sign-off run
+------------------
+
+``make signoff`` on the build of run eco-t3-2c (commit b4338ae): the ECO
+with driver upsizing and a 15 ps setup margin, which changed 80 cells and
+routed 4,430 nets again to 0 violations. The verdict was SIGNOFF FAIL with
+26 checks passing: ``rtl`` failed on its open item, unchanged, and
+``electrical`` failed only because its pending row no longer covered a
+failure (the row has since been removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (c1f0e0d)
+     - Third run (b4338ae)
+   * - Setup slack, func, SS
+     - +0.6 ps
+     - +17.2 ps
+   * - Hold slack, FF
+     - +5.7 ps
+     - +5.3 ps
+   * - Pins over the slew limit
+     - 3
+     - 0
+   * - Clock-pin slew, TT
+     - 26.0 ps
+     - 26.0 ps
+   * - Static drop
+     - 2.00%
+     - 2.00%
+   * - DRC markers in rules that stock blocks break
+     - 39,058
+     - 39,072
+   * - ``rtl``: registers not matched
+     - 2,197 of 6,048
+     - 2,197 of 6,048

@@ -141,3 +141,25 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - 55.1%
      - Second pass and timing ECO
+   * - eco-t3-2b
+     - 3d46a51
+     - ECO with driver upsizing, views (flow's timer)
+     - 71,772
+     - -1.1
+     - -3.3
+     - +5.7
+     - 0
+     - 0 (router)
+     - 55.1%
+     - Second pass and timing ECO
+   * - eco-t3-2c
+     - b4338ae
+     - ECO with a 15 ps margin, third sign-off run
+     - 71,772
+     - +17.2
+     - 0
+     - +5.3
+     - 0
+     - 0 (router); drc pass
+     - 55.1%
+     - Second pass and timing ECO

@@ -14,43 +14,43 @@ macro with five SRAM macros; the node SoC places four of them.
 least-squares engine (red) east, notches (green) south of centre, context
 macros on the north edge, capture buffers in the north-east corner.*
 
-**Status: not signed off.** The RTL is frozen at c7d5110. The second whole
+**Status: not signed off.** The RTL is frozen at c7d5110. The third whole
 sign-off run, on the routed database of run route-t3-2 after its timing ECO
-(commit c1f0e0d), passes every check but two: `electrical`, with three pins
-of one net over the slew limit, and `rtl`, which does not match 2,197 of the
-final netlist's 6,048 registers to the RTL and is not yet diagnosed. Setup
-(+0.6 ps), hold (+5.7 ps), clocks, the static drop (2.00%), DRC, LVS,
-equivalence with the synthesized netlist and the gate-level bench pass. The
-plan's clock skew of 30 ps is missed (74.6 ps). The open items are listed in
-`signoff/pending`.
+(commit b4338ae), passes every check but `rtl`, which does not match 2,197
+of the final netlist's 6,048 registers to the RTL and is not yet diagnosed
+(its `electrical` item failed only on a pending row that no longer covered
+a failure, since removed). Setup (+17.2 ps), hold (+5.3 ps), clocks, slew,
+the static drop (2.00%), DRC, LVS, equivalence with the synthesized netlist
+and the gate-level bench pass. The plan's clock skew of 30 ps is missed
+(74.6 ps). The open items are listed in `signoff/pending`.
 
 ![Routed layout](runs/img/route.png)
 
-*Routed design, run route-t3-2 after its timing ECO.*
+*Routed design, run route-t3-2 after its timing ECO (eco-t3-2c).*
 
 ## Targets and results
 
-Figures are from the second whole sign-off run (`make signoff` on run
-route-t3-2 with its ECO, commit c1f0e0d) unless the row says otherwise.
+Figures are from the third whole sign-off run (`make signoff` on run
+route-t3-2 with its ECO, commit b4338ae) unless the row says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +0.6 ps at SS, +182.7 ps at TT (func, extracted) | second sign-off run, c1f0e0d |
-| Hold | met at the fast corner, 8 ps uncertainty | +5.7 ps at FF, +19.6 ps at SS | second sign-off run, c1f0e0d |
-| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | second sign-off run (bench), c1f0e0d |
-| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | second sign-off run (bench), c1f0e0d |
-| Residual latency | 8 cycles or fewer | 7 | second sign-off run (bench), c1f0e0d |
-| Context switch | 6 cycles or fewer | 6 | second sign-off run (bench), c1f0e0d |
-| Cells | about 52,000 (estimate) | 69,020 after synthesis at `TAPS_PER_PHASE` = 3; 71,772 placed | second sign-off run, c1f0e0d |
-| SLVT share | 35% of cells at most | 6.0% of the placed cells (own targets script) | second sign-off run, c1f0e0d |
-| Starting utilization | 54% | 53.6% at floorplan; 55.1% routed | second sign-off run, c1f0e0d |
-| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um | second sign-off run, c1f0e0d |
-| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | second sign-off run, c1f0e0d |
-| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | second sign-off run, c1f0e0d |
-| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | second sign-off run, c1f0e0d |
-| Static IR drop | 3% per rail | 2.00% (14.0 mV) at 62.9 mW | second sign-off run, c1f0e0d |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass | second sign-off run, c1f0e0d |
-| Clock tree | about 300 ps insertion, 30 ps skew (plan) | mean arrival 300.4 ps at SS (sign-off); skew 74.6 ps over all flops, 25.3 ps at the port registers (own targets script): skew missed | second sign-off run, c1f0e0d |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +17.2 ps at SS, +183.5 ps at TT (func, extracted) | third sign-off run, b4338ae |
+| Hold | met at the fast corner, 8 ps uncertainty | +5.3 ps at FF, +19.6 ps at SS | third sign-off run, b4338ae |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | third sign-off run (bench), b4338ae |
+| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | third sign-off run (bench), b4338ae |
+| Residual latency | 8 cycles or fewer | 7 | third sign-off run (bench), b4338ae |
+| Context switch | 6 cycles or fewer | 6 | third sign-off run (bench), b4338ae |
+| Cells | about 52,000 (estimate) | 69,020 after synthesis at `TAPS_PER_PHASE` = 3; 71,772 placed | third sign-off run, b4338ae |
+| SLVT share | 35% of cells at most | 6.0% of the placed cells (own targets script) | third sign-off run, b4338ae |
+| Starting utilization | 54% | 53.6% at floorplan; 55.1% routed | third sign-off run, b4338ae |
+| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um | third sign-off run, b4338ae |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | third sign-off run, b4338ae |
+| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | third sign-off run, b4338ae |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | third sign-off run, b4338ae |
+| Static IR drop | 3% per rail | 2.00% (14.0 mV) at 62.9 mW | third sign-off run, b4338ae |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass | third sign-off run, b4338ae |
+| Clock tree | about 300 ps insertion, 30 ps skew (plan) | mean arrival 300.4 ps at SS (sign-off); skew 74.6 ps over all flops, 25.3 ps at the port registers (own targets script): skew missed | third sign-off run, b4338ae |
 
 ## Test command
 
