@@ -302,3 +302,13 @@ failure (the row has since been removed).
    * - ``rtl``: registers not matched
      - 2,197 of 6,048
      - 2,197 of 6,048
+
+The own checks in the same ``make signoff`` each failed on their bad case
+first, as they must. On the design the scan shift simulation, the four-state
+start and the flat timing of the freeze and load enables passed, and the
+targets script met 15 of 19 targets (SLVT share 6.0%, outline, pins, port
+register skew, workload figures) and missed the same clock skew (74.6 ps at
+the slow corner, 58.5 ps at the fast corner) and insertion by its own
+measure (341.6 ps mean at the slow corner) as in the second run, since the
+ECO leaves the clock tree unchanged. ``make signoff`` therefore exited with
+an error after all of its steps had run.
