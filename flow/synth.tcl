@@ -30,14 +30,18 @@ log "Register bits kept from merging: [llength [tee -q -s result.string select -
 techmap -map [file dirname [info script]]/clock_gate_map.v
 hierarchy -check -top manaus_ec
 
-# Synthesize by module with fast carry chains
+# Flatten ahead of synthesis. Registers are then merged and named as in a
+# flat reading of the RTL, which the RTL check pairs them against; synthesis
+# by module merged and named them differently and left a third unmatched.
+flatten
+
+# Synthesize with fast carry chains
 synth -top manaus_ec -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# Name flops after their registers, then flatten
+# Name flops after the net that they drive
+opt -purge
 splitnets
 yosys rename -wire t:\$_*DFF*
-flatten
-opt -purge
 
 # Map flops to LVT masters that have a scan twin
 set dont_use_args {}
