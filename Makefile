@@ -90,7 +90,7 @@ place: $(OUT)/place.odb
 
 # Clock trees, then repair at both corners
 $(WORK)/cts.stamp: $(OUT)/place.odb FORCE
-	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/clock_reports.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
+	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_reports.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/cts.odb: $(WORK)/cts.stamp
 	$(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
@@ -166,24 +166,36 @@ $(OUT)/views.done: $(OUT)/final.odb flow/views.tcl
 
 views: $(OUT)/views.done
 
-# What CI runs: synthesis to global placement, then the constraint and layout checks
-ci-place: $(OUT)/global_place.odb test-check-floorplan
-	CHECK_DESIGN=$(OUT)/global_place.odb CHECK_MODE=func $(OPENROAD) -log $(OUT)/logs/ci_place_func.log flow/ci_checks.tcl
-	CHECK_DESIGN=$(OUT)/global_place.odb CHECK_MODE=shift $(OPENROAD) -log $(OUT)/logs/ci_place_shift.log flow/ci_checks.tcl
+# What CI runs: synthesis to global placement, then the constraint, layout and scan checks side by side
+CI_PLACE_CHECKS := ci-check-func ci-check-shift ci-check-floorplan test-check-floorplan test-check-scan
+.PHONY: $(CI_PLACE_CHECKS)
+
+ci-place: $(CI_PLACE_CHECKS)
+
+ci-check-func ci-check-shift: ci-check-%: $(OUT)/global_place.odb
+	CHECK_DESIGN=$(OUT)/global_place.odb CHECK_MODE=$* $(OPENROAD) -log $(OUT)/logs/ci_place_$*.log flow/ci_checks.tcl
+
+ci-check-floorplan: $(OUT)/global_place.odb
 	$(call check_floorplan,$(OUT)/global_place.odb,flow/settings.tcl,constraints/pin_order.txt,global_place)
 
 # Sign-off of the RTL, the bench and its mutants, and of the placed constraints
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR ?= build/signoff
 
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function
 
 early-check: $(OUT)/global_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb -j $(THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb -j $(THREADS) --out $(SIGNOFF_DIR)/early
 
-# What CI runs, and the README's test command
-ci: function-check ci-place early-check
+# What CI runs, and the README's test command. The function checks run beside synthesis, which uses one core,
+# and take no more cores than placement leaves free of its THREADS.
+CI_JOBS ?= 6
+CI_SIGNOFF_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check ci-place early-check
 
 # Whole sign-off: every stage to GDS and views, the command with every group and its record, then the own checks
 SIGNOFF_OUT ?= build/signoff/full
@@ -200,9 +212,26 @@ check-floorplan: $(OUT)/floorplan.odb
 	$(call check_floorplan,$(OUT)/floorplan.odb,flow/settings.tcl,constraints/pin_order.txt,floorplan)
 
 test-check-floorplan:
+	@mkdir -p $(WORK)
 	@if $(call check_floorplan,tests/cases/floorplan_bad/floorplan.def,tests/cases/floorplan_bad/settings.tcl,tests/cases/floorplan_bad/pin_order.txt,floorplan); then \
 	  echo "error: the floorplan check passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan failed on the bad case, as it must"; fi
+
+# Scan case: the placed design with broken chains must fail exactly the listed scan items
+SCAN_CASE := $(WORK)/cases/scan_bad.odb
+
+test-check-scan: $(OUT)/global_place.odb
+	@mkdir -p $(dir $(SCAN_CASE))
+	CASE_DESIGN=$(OUT)/global_place.odb CASE_OUT=$(SCAN_CASE) $(OPENROAD) -log $(WORK)/cases/scan_bad.log tests/cases/scan_bad/break_chains.tcl
+	@if $(call check_floorplan,$(SCAN_CASE),flow/settings.tcl,constraints/pin_order.txt,global_place); then \
+	  echo "error: the floorplan check passed broken scan chains"; exit 1; \
+	fi; \
+	failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(WORK)/check_floorplan_$(subst /,_,$(SCAN_CASE)).log | sort); \
+	expected=$$(grep -v '^#' tests/cases/scan_bad/failures.txt | sort); \
+	if [ "$$failed" != "$$expected" ]; then \
+	  echo "error: the scan case failed on" $$failed "instead of" $$expected; exit 1; \
+	fi; \
+	echo "check_floorplan failed on the scan case's" $$(echo $$failed | wc -w) "items, as it must"
 
 clean:
 	rm -rf $(OUT) $(WORK)/*.stamp
@@ -251,6 +280,10 @@ flat-timing: $(LIB_DIR)/.unpacked
 STAGE_DATABASES := $(foreach stage,final route global_route cts place,$(OUT)/$(stage).odb)
 TARGETS_DATABASE ?= $(or $(firstword $(wildcard $(STAGE_DATABASES))),$(OUT)/place.odb)
 CLOCK_DATABASE ?= $(firstword $(wildcard $(filter-out $(OUT)/place.odb,$(STAGE_DATABASES))))
+# The views' SPEF belongs to the final database only; any other database gets estimated wires
+CLOCK_FINAL = $(filter $(abspath $(OUT)/final.odb),$(abspath $(CLOCK_DATABASE)))
+CLOCK_SPEF_SLOW ?= $(if $(CLOCK_FINAL),$(wildcard $(OUT)/final_slow.spef))
+CLOCK_SPEF_FAST ?= $(if $(CLOCK_FINAL),$(wildcard $(OUT)/final_fast.spef))
 TARGETS_ONLY ?= flavours floorplan clock workload
 TARGETS_WORKLOAD_LOG ?=
 TARGETS_OUT ?= $(SCRIPTS_OUT)/targets
@@ -263,11 +296,14 @@ $(WORKLOAD_DIR)/obj/bench: $(BENCH_FILES) $(wildcard tb/*.svh) design.json
 	  -Wno-ZERODLY --x-initial unique --x-assign unique -Itb --Mdir $(WORKLOAD_DIR)/obj --top-module manaus_ec_tb \
 	  -o bench -j $(SCRIPT_THREADS) $(BENCH_FILES) > $(WORKLOAD_DIR)/build.log 2>&1 || { tail $(WORKLOAD_DIR)/build.log; exit 1; }
 
-targets: $(LIB_DIR)/.unpacked $(if $(TARGETS_WORKLOAD_LOG),,$(WORKLOAD_DIR)/obj/bench)
-	$(if $(TARGETS_WORKLOAD_LOG),,$(WORKLOAD_DIR)/obj/bench +test=workload +period_ns=0.9765625 > $(WORKLOAD_DIR)/run_workload.log 2>&1 \
+TARGETS_BENCH := $(if $(filter workload,$(TARGETS_ONLY)),$(if $(TARGETS_WORKLOAD_LOG),,$(WORKLOAD_DIR)/obj/bench))
+
+targets: $(LIB_DIR)/.unpacked $(TARGETS_BENCH)
+	$(if $(TARGETS_BENCH),$(TARGETS_BENCH) +test=workload +period_ns=0.9765625 > $(WORKLOAD_DIR)/run_workload.log 2>&1 \
 	  || echo "targets: the workload run exited with $$?")
 	python3 scripts/targets.py --only $(TARGETS_ONLY) --database $(TARGETS_DATABASE) --floorplan $(OUT)/floorplan.odb \
-	  --clock-database "$(CLOCK_DATABASE)" --workload-log $(or $(TARGETS_WORKLOAD_LOG),$(WORKLOAD_DIR)/run_workload.log) \
+	  --clock-database "$(CLOCK_DATABASE)" --clock-spef-slow "$(CLOCK_SPEF_SLOW)" --clock-spef-fast "$(CLOCK_SPEF_FAST)" \
+	  --workload-log $(or $(TARGETS_WORKLOAD_LOG),$(WORKLOAD_DIR)/run_workload.log) \
 	  --out $(TARGETS_OUT) --threads $(SCRIPT_THREADS)
 
 # Show each check failing on its bad case, then run all four on the design

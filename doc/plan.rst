@@ -620,6 +620,58 @@ In ``shift`` mode every sample, frame and scan port has 4 ns of input or
 output delay against the 10 ns shift clock, and the APB ports keep their
 4 ns.
 
+Clock insertion and skew
+------------------------
+
+The ``clk`` tree is planned for about 300 ps of insertion delay and 30 ps of
+skew.
+
+The insertion delay of a sink is the arrival time of the rising ``clk`` edge
+at its clock pin. It is taken with the functional SDC as read after the tree
+is built: clocks propagated, no source latency, and the late side of the
+SDC's 5% derates. The edge starts at the input of the driving cell that the
+SDC puts on every input, so the delay of that cell into the ``clk`` net is
+part of every arrival. Arrivals are measured at the slow corner (SS
+libraries) and at the fast corner (FF libraries).
+
+The wires are those of the extracted SPEF of each corner, which the views
+stage writes from the final database. Every other database, including the
+one after clock tree synthesis, is measured on wires estimated from
+placement, with the clock wires on M5 as the tree stage estimates them. An
+estimated figure is always reported as estimated, and it is not comparable
+with an extracted one.
+
+Arrivals are summarized over three groups of sinks. Each group gives its
+mean, its maximum and its minimum at each corner, and its skew is the
+maximum minus the minimum over the same group at the same corner. This is
+the spread of arrival times, not the timer's launch-to-capture skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Judged
+   * - Port registers
+     - Clock pins of the registers that capture ``rx_valid``, ``rx_data``,
+       ``ref_data``, ``frame_strobe`` and ``frame_group``, and of those that
+       drive ``res_valid`` and ``res_data``
+     - Insertion (mean, slow corner); skew at both corners
+   * - All flops
+     - Clock pins of every ``clk`` register outside the SRAMs
+     - Skew at both corners
+   * - SRAM clock pins
+     - Clock pins of the five macros
+     - Reported only
+
+The 300 ps applies to the mean arrival at the port registers at the slow
+corner, because that is the mean clock arrival from which the port budgets
+are counted (Timing budget, above). It is met at 300.0 ps or less. The
+maximum and the mean over all flops are reported beside it but are not
+judged. The 30 ps applies to the skew of the port registers and of all
+flops, at each corner. ``make targets`` measures these figures and names the
+wires that it used.
+
 Power grid
 ----------
 

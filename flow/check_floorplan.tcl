@@ -247,6 +247,193 @@ foreach bterm [$block getBTerms] {
 }
 check grid.supply_pins [expr {[dict keys $supply_pins] eq $supply_layer}] "supply pins on [dict keys $supply_pins]"
 
+# Scan chains, stitched after global placement
+if {$stage ne "floorplan"} {
+  puts "check_floorplan: tracing the scan chains"
+  set chain_clocks {clk clk clk clk clk clk clk pclk}
+  set scan_masters [dict values $scan_twins]
+  set sequential_masters {DFF* ASYNC_DFF* SDF* DHL* DLL*}
+  set repeaters {BUF* HB* INV* CKINV*}
+
+  proc matches {name patterns} {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
+  }
+
+  # Follow a clock net back through buffers, inverters and clock gates to its port
+  set roots [dict create]
+  proc clock_root {net} {
+    set path {}
+    set root none
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      if {[dict exists $::roots $net]} {
+        set root [dict get $::roots $net]
+        break
+      }
+      lappend path $net
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} {
+        set root [[lindex $bterms 0] getName]
+        break
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} break
+      set master [[$driver getMaster] getName]
+      if {[matches $master $::repeaters]} {
+        set net [pin_net $driver A]
+      } elseif {[string match ICG* $master]} {
+        set net [pin_net $driver CLK]
+      } else {
+        set root "[$driver getName] ($master)"
+        break
+      }
+    }
+    foreach net $path {
+      dict set ::roots $net $root
+    }
+    return $root
+  }
+
+  # Nets of scan_en and its buffers
+  set enable_nets [dict create]
+  set scan_enable [$block findBTerm scan_en]
+  set work [expr {$scan_enable eq "NULL" ? {} : [list [$scan_enable getNet]]}]
+  while {[llength $work]} {
+    set work [lassign $work net]
+    if {$net eq "NULL" || [dict exists $enable_nets $net]} continue
+    dict set enable_nets $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [matches [[$inst getMaster] getName] {BUF* HB*}]} {
+        lappend work [pin_net $inst Y]
+      }
+    }
+  }
+
+  # Every flop a scan flop, enabled by scan_en and clocked from clk or pclk
+  set scan_flops {}
+  set plain {}
+  set unenabled {}
+  set clock_counts [dict create clk 0 pclk 0]
+  set strays {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $scan_masters} {
+      if {[matches $master $sequential_masters]} {
+        lappend plain "[$inst getName] ($master)"
+      }
+      continue
+    }
+    lappend scan_flops $inst
+    if {![dict exists $enable_nets [pin_net $inst SE]]} {
+      lappend unenabled [$inst getName]
+    }
+    set root [clock_root [pin_net $inst CLK]]
+    if {[dict exists $clock_counts $root]} {
+      dict incr clock_counts $root
+    } else {
+      lappend strays "[$inst getName] from $root"
+    }
+  }
+  check scan.flops [expr {[llength $scan_flops] && ![llength $plain]}] \
+    [expr {[llength $plain] ? "[llength $plain] of [expr {[llength $plain] + [llength $scan_flops]}] flops and latches without scan, e.g. [lrange $plain 0 2]" : "[llength $scan_flops] scan flops, no other flop or latch"}]
+  check scan.enable [expr {[dict size $enable_nets] && ![llength $unenabled]}] \
+    [expr {[llength $unenabled] ? "[llength $unenabled] of [llength $scan_flops] scan flops with SE off scan_en, e.g. [lrange $unenabled 0 2]" : "SE of every scan flop on scan_en"}]
+  check scan.clocks [expr {![llength $strays]}] \
+    [expr {[llength $strays] ? "[llength $strays] of [llength $scan_flops] scan flops clocked from neither clk nor pclk, e.g. [lrange $strays 0 2]" : "[dict get $clock_counts clk] on clk, [dict get $clock_counts pclk] on pclk"}]
+
+  # Find the scan inputs and scan_out ports that a net reaches through repeaters and the scan_en output gate
+  proc chain_successors {net} {
+    set found {}
+    set seen [dict create]
+    set work [list $net 0]
+    while {[llength $work]} {
+      set work [lassign $work net depth]
+      if {$net eq "NULL" || [dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[string match {scan_out\[*} [$bterm getName]]} {
+          lappend found [list port [$bterm getName] $depth]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$master in $::scan_masters} {
+          if {$pin eq "SI"} {
+            lappend found [list flop $inst $depth]
+          }
+        } elseif {[matches $master $::repeaters]} {
+          lappend work [pin_net $inst Y] [expr {$depth + 1}]
+        } elseif {[string match AND2* $master] && [dict exists $::enable_nets [pin_net $inst [expr {$pin eq "A" ? "B" : "A"}]]]} {
+          lappend work [pin_net $inst Y] $depth
+        }
+      }
+    }
+    return $found
+  }
+
+  # Trace each chain from scan_in to scan_out. The stitch cuts the clk flops into seven chains by x, so the planned
+  # lengths are the sevenths of the clk flop count, rounded as the stitch rounds them.
+  set chained [dict create]
+  set clock_flops [dict get $clock_counts clk]
+  for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+    set clock [lindex $chain_clocks $chain]
+    set planned [expr {$clock eq "pclk" ? [dict get $clock_counts pclk] : ($chain + 1) * $clock_flops / 7 - $chain * $clock_flops / 7}]
+    set members {}
+    set repeated 0
+    set end "no port scan_in\[$chain\]"
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    while {$net ne "NULL"} {
+      set found [chain_successors $net]
+      if {[llength $found] != 1} {
+        set names [lmap item $found {expr {[lindex $item 0] eq "port" ? [lindex $item 1] : [[lindex $item 1] getName]}}]
+        set end "after [expr {[llength $members] ? [[lindex $members end] getName] : "scan_in\[$chain\]"}] the chain reaches [expr {[llength $names] ? [lrange $names 0 3] : "nothing"}]"
+        break
+      }
+      lassign [lindex $found 0] kind item depth
+      incr repeated $depth
+      if {$kind eq "port"} {
+        set end $item
+        break
+      }
+      if {[dict exists $chained $item]} {
+        set end "[$item getName] again, first on chain [dict get $chained $item]"
+        break
+      }
+      dict set chained $item $chain
+      lappend members $item
+      set net [pin_net $item QN]
+    }
+    check scan.chain.$chain.path [expr {$end eq "scan_out\[$chain\]"}] \
+      [expr {$end eq "scan_out\[$chain\]" ? "scan_in\[$chain\] to scan_out\[$chain\], $repeated buffers and inverters" : "from scan_in\[$chain\]: $end"}]
+    set others [lmap inst $members {expr {[clock_root [pin_net $inst CLK]] eq $clock ? [continue] : [$inst getName]}}]
+    check scan.chain.$chain.clock [expr {[llength $members] && ![llength $others]}] \
+      [expr {[llength $others] ? "[llength $others] of [llength $members] flops off $clock, e.g. [lrange $others 0 2]" : "every flop on $clock"}]
+    check scan.chain.$chain.length [expr {[llength $members] == $planned}] "[llength $members] flops, planned $planned"
+  }
+  set unchained [lmap inst $scan_flops {expr {[dict exists $chained $inst] ? [continue] : [$inst getName]}}]
+  check scan.unchained [expr {![llength $unchained]}] \
+    [expr {[llength $unchained] ? "[llength $unchained] of [llength $scan_flops] scan flops on no chain, e.g. [lrange $unchained 0 2]" : "every scan flop on a chain"}]
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -87,36 +87,51 @@ def floorplan(database, out_dir, threads):
         record("floorplan check", "runs", "crashed", False, f"log {out_dir / 'check_floorplan.log'}")
 
 
-def clock_tree(database, sdc, out_dir, threads):
+def clock_tree(database, sdc, spefs, out_dir, threads):
     if not database or not Path(database).is_file():
         say("no clock tree: no database after clock tree synthesis")
         record("clock tree", "300 ps insertion, 30 ps skew", "no clock tree", False, "no cts, route or final database")
         return
+    if any(spefs.values()) and not all(spefs.values()):
+        record("clock tree", "300 ps insertion, 30 ps skew", "not measured", False,
+               "give the SPEF of both corners or of neither")
+        return
     for corner in ("slow", "fast"):
+        spef = spefs[corner]
+        if spef and Path(spef).is_file() and Path(spef).stat().st_mtime < Path(database).stat().st_mtime:
+            say(f"note: {spef} is older than {database}; make views extracts it again")
         say(f"measuring the clk tree of {database} at the {corner} corner")
-        env = {"TARGETS_DATABASE": database, "TARGETS_MEASURE": "clock", "TARGETS_CORNER": corner, "TARGETS_SDC": sdc}
+        env = {"TARGETS_DATABASE": database, "TARGETS_MEASURE": "clock", "TARGETS_CORNER": corner, "TARGETS_SDC": sdc,
+               "TARGETS_SPEF": spef}
         log = out_dir / f"clock_{corner}.log"
         result, error = openroad("scripts/targets.tcl", env, log, threads)
         output = result.stdout if result else ""
+        for line in re.findall(r"^targets: (FAIL: .*|note: .*)$", output, re.M):
+            say(f"{corner}: {line}")
         if "no clock tree" in output:
             record(f"clock tree ({corner})", "300 ps insertion, 30 ps skew", "no clock tree", False, database)
             return
+        wires = re.search(rf"^targets: clock {corner} parasitics (from \S+|estimated from placement)$", output, re.M)
+        source = f"{database}, wires {wires.group(1) if wires else 'not read'}"
         groups = {match.group(1): [float(value) for value in match.groups()[1:]] for match in re.finditer(
             rf"^targets: clock {corner} (\w+) sinks (\d+) insertion_min_ps ([\d.-]+) insertion_mean_ps ([\d.-]+) "
             r"insertion_max_ps ([\d.-]+) skew_ps ([\d.-]+)$", output, re.M)}
         for group, label in (("all", "all flops"), ("ports", "port registers")):
-            if error or result.returncode or group not in groups:
-                record(f"clock {label} ({corner})", "300 ps, 30 ps", "not measured", False, error or f"log {log}")
+            if error or result.returncode or not wires or group not in groups:
+                record(f"clock {label} ({corner})", "30 ps skew", "not measured", False, error or f"log {log}")
                 continue
             sinks, low, mean, high, skew = groups[group]
-            record(f"clock insertion, {label} ({corner})", f"{INSERTION_MAX_PS:.0f} ps",
-                   f"max {high:.1f} ps, mean {mean:.1f}, min {low:.1f} over {sinks:.0f} sinks", high <= INSERTION_MAX_PS,
-                   database)
+            say(f"clock arrival, {label} ({corner}): mean {mean:.1f} ps, max {high:.1f}, min {low:.1f} "
+                f"over {sinks:.0f} sinks")
+            if group == "ports" and corner == "slow":
+                record(f"clock insertion, {label} ({corner})", f"{INSERTION_MAX_PS:.0f} ps mean",
+                       f"mean {mean:.1f} ps (max {high:.1f}) over {sinks:.0f} sinks", mean <= INSERTION_MAX_PS, source)
             record(f"clock skew, {label} ({corner})", f"{SKEW_MAX_PS:.0f} ps", f"{skew:.1f} ps", skew <= SKEW_MAX_PS,
-                   database)
+                   source)
         if "macros" in groups:
             sinks, low, mean, high, skew = groups["macros"]
-            say(f"note: SRAM clock pins ({corner}) from {low:.1f} to {high:.1f} ps")
+            say(f"note: SRAM clock pins ({corner}) mean {mean:.1f} ps, max {high:.1f}, min {low:.1f} "
+                f"over {sinks:.0f} pins")
 
 
 def workload(log):
@@ -150,7 +165,9 @@ def main():
     parser.add_argument("--floorplan", default="", help="floorplan database")
     parser.add_argument("--clock-database", default="", help="database with a clock tree, if any")
     parser.add_argument("--sdc", default="constraints/manaus_ec_func.sdc")
-    parser.add_argument("--workload-log", required=True)
+    parser.add_argument("--clock-spef-slow", default="", help="extracted SPEF of the clock database, slow corner")
+    parser.add_argument("--clock-spef-fast", default="", help="extracted SPEF of the clock database, fast corner")
+    parser.add_argument("--workload-log", default="")
     parser.add_argument("--out", default="build/scripts/targets")
     parser.add_argument("--threads", default="2")
     arguments = parser.parse_args()
@@ -166,7 +183,8 @@ def main():
     if "floorplan" in arguments.only:
         floorplan(arguments.floorplan, out_dir, arguments.threads)
     if "clock" in arguments.only:
-        clock_tree(arguments.clock_database, arguments.sdc, out_dir, arguments.threads)
+        spefs = {"slow": arguments.clock_spef_slow, "fast": arguments.clock_spef_fast}
+        clock_tree(arguments.clock_database, arguments.sdc, spefs, out_dir, arguments.threads)
     if "workload" in arguments.only:
         workload(arguments.workload_log)
     if not results:

@@ -30,12 +30,13 @@ if {$measure eq "flavours"} {
   exit 0
 }
 
-# Clock arrival at every clk sink of one corner, with the tree's own delays
+# Clock arrival at every clk sink of one corner
 if {$measure ne "clock"} {
   puts "targets: FAIL: unknown measure $measure"
   exit 1
 }
 set corner $::env(TARGETS_CORNER)
+set spef $::env(TARGETS_SPEF)
 define_corners $corner
 foreach lib [concat [cell_libs [dict get {slow SS fast FF} $corner]] $macro_libs] {
   read_liberty $lib
@@ -43,9 +44,24 @@ foreach lib [concat [cell_libs [dict get {slow SS fast FF} $corner]] $macro_libs
 set_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(TARGETS_SDC)
-# Measure the tree without the OCV derates, which the timing checks apply on top
-unset_timing_derate
-estimate_parasitics -placement
+
+# Take the extracted wires when given, else estimate clock wires on M5 as the tree stage does
+set clock_net [[$block findBTerm clk] getNet]
+if {$spef ne ""} {
+  if {![file isfile $spef]} {
+    puts "targets: FAIL: $spef is missing"
+    exit 1
+  }
+  read_spef $spef
+  puts "targets: clock $corner parasitics from $spef"
+} else {
+  if {[$clock_net getWire] ne "NULL"} {
+    puts "targets: note: $database has routed clock wires, but no SPEF was given; they are estimated from placement"
+  }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "targets: clock $corner parasitics estimated from placement"
+}
 
 # Separate flops from the macros' clock pins
 set flops {}
@@ -59,17 +75,50 @@ foreach pin [all_registers -clock clk -clock_pins] {
 }
 
 # Without a tree the clk port drives the flops itself
-set root_sinks [llength [[[$block findBTerm clk] getNet] getITerms]]
+set root_sinks [llength [$clock_net getITerms]]
 puts "targets: clock $corner root_sinks $root_sinks, [llength $flops] flops"
 if {$root_sinks > 64} {
   puts "targets: FAIL: no clock tree in $database"
   exit 1
 }
 
+# Every driver in the tree must carry the SPEF's wires; a SPEF of another database leaves some bare
+if {$spef ne ""} {
+  set leaf_drivers [dict create]
+  foreach net [get_nets -of_objects [concat $flops $macros]] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set leaf_drivers [get_full_name $pin] $pin
+    }
+  }
+  set tree_drivers [dict create clk 1]
+  foreach pin [get_fanin -to [dict values $leaf_drivers] -flat] {
+    if {[get_property $pin direction] eq "output"} {
+      dict set tree_drivers [get_full_name $pin] 1
+    }
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set bare {}
+  foreach line [split $annotation \n] {
+    # The report escapes brackets in names
+    if {[regexp {^ (\S+)$} $line -> name] && [dict exists $tree_drivers [string map {\\ ""} $name]]} {
+      lappend bare $name
+    }
+  }
+  puts "targets: clock $corner tree_drivers [dict size $tree_drivers] unannotated [llength $bare]"
+  if {[llength $bare]} {
+    puts "targets: FAIL: [llength $bare] clock tree drivers have no parasitics in $spef: [join [lrange $bare 0 4] ", "]"
+    exit 1
+  }
+}
+
+# Late rising arrival, with the SDC's derates
 proc arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
+# Registers at the sample, frame and residual ports
 set port_flops [dict create]
 foreach pin [get_fanout -from [get_ports {rx_* ref_* frame_*}] -endpoints_only -flat] {
   foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock==1"] {
@@ -81,6 +130,7 @@ foreach pin [get_fanin -to [get_ports {res_*}] -startpoints_only -flat] {
     dict set port_flops [get_full_name $pin] $pin
   }
 }
+
 foreach {group pins} [list all $flops ports [dict values $port_flops] macros $macros] {
   if {![llength $pins]} {
     puts "targets: FAIL: no clk sinks in group $group"

@@ -60,9 +60,30 @@ make ci
 
 This is what `.ci/run` calls. It runs the sign-off command on the RTL, the
 testbench, its coverage and its mutants (`make function-check`), the flow
-from synthesis through global placement with its constraint and floorplan
-checks (`make ci-place`), and the early sign-off of the placed constraints
-(`make early-check`).
+from synthesis through global placement with its constraint, floorplan and
+scan checks (`make ci-place`), and the early sign-off of the placed
+constraints (`make early-check`).
+
+`make ci` runs these as parallel make jobs. The function checks run beside
+synthesis and placement, and every check of the placed database runs beside
+the others once global placement has written it. `CI_JOBS` (default 6) sets
+the number of jobs and `CI_SIGNOFF_JOBS` (default 6) the cores of the
+function checks, so that they fit beside placement at its eight threads on a
+15-core machine. The flow's own `THREADS` is unchanged, so CI builds the same
+database as `make global_place`.
+
+At global placement the floorplan check also traces the scan chains from
+each `scan_in` port to its `scan_out` port, through any buffers and
+inverters. It requires every flop to be a scan flop on `scan_en`, chains 0
+to 6 to hold the `clk` flops and chain 7 the `pclk` flops, and each chain to
+have its planned length. The stitch cuts the `clk` flops into seven chains by
+position, so their planned lengths differ by one flop at most. `make
+test-check-floorplan` shows the check failing on a bad floorplan, and `make
+test-check-scan` on a copy of the placed database with broken chains (the
+script and the items that must fail are in `tests/cases/scan_bad/`).
+
+You can move the build with `OUT` and `WORK`, and the sign-off runs with
+`SIGNOFF_DIR` (default `build/signoff`).
 
 `make signoff` is the whole sign-off. It builds every stage to GDS and the
 extracted views, runs `signoff run signoff/manaus_ec.toml` with every group
