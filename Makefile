@@ -311,7 +311,8 @@ OWN_CHECK_CASES := \
   "scan-sim SCAN_NETLIST=tests/cases/scan_sim/netlist.v SCAN_OUT=$(SCRIPTS_OUT)/cases/scan_sim" \
   "xsim XSIM_FILES=tests/cases/xsim/manaus_ec_unreset.sv XSIM_ELABORATE= XSIM_OUT=$(SCRIPTS_OUT)/cases/xsim" \
   "flat-timing FLAT_SDC=tests/cases/flat_timing/exceptions.sdc FLAT_OUT=$(SCRIPTS_OUT)/cases/flat_timing" \
-  "targets TARGETS_ONLY=workload TARGETS_WORKLOAD_LOG=tests/cases/targets/run_workload.log TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets"
+  "targets TARGETS_ONLY=workload TARGETS_WORKLOAD_LOG=tests/cases/targets/run_workload.log TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets" \
+  "targets TARGETS_ONLY=clock CLOCK_SPEF_SLOW=tests/cases/targets/clock_unannotated.spef CLOCK_SPEF_FAST=tests/cases/targets/clock_unannotated.spef TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets_clock"
 
 own-checks:
 	@status=0; \

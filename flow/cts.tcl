@@ -15,6 +15,11 @@ repair_design -slew_margin 20 -cap_margin 10
 # Estimate clock wires on M5, which has about a third of the platform's clock resistance
 set_wire_rc -clock -layer M5
 
+# Give every group of registers behind a clock gate a gate of its own, placed among them
+source [file dirname [info script]]/clock_gates.tcl
+clone_clock_gates $block $clock_gate_group $clock_gate_master
+global_connect
+
 # Take the SRAM clock pins off clk, so that the tree builder puts no macro tree ahead of the registers
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -28,10 +33,11 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [expr {[llength $sram_clock_pins] / 2}] SRAM clock pins disconnected"
 
-# Build the clk and pclk trees from LVT buffers
+# Build the clk and pclk trees from LVT buffers; the listed nets keep the tree builder from
+# adding buffers behind the clock gates, which now drive their registers themselves
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -clk_nets {clk pclk} -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 # Hang each SRAM on a buffer of its own, a twin of the nearest register leaf fed from the same net, so the
 # macro's 25 fF clock pins neither load a leaf nor arrive a level later; the tree builder puts the clock
@@ -41,7 +47,7 @@ proc nearest_leaf {iterm root} {
   set best NULL
   set best_distance 1e18
   foreach inst [$::block getInsts] {
-    if {![regexp "^clkbuf_leaf_\\d+_${root}_regs\$" [$inst getName]]} continue
+    if {![regexp "^clkbuf_leaf_\\d+_${root}(_regs)?\$" [$inst getName]]} continue
     lassign [$inst getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
@@ -116,6 +122,12 @@ set ::clock_tree_built 1
 read_repair_constraints
 estimate_parasitics -placement
 report_clock_tree cts_pre_repair
+
+# Size leaf buffers and clock gates toward the median arrival of the clk leaves
+balance_clock_leaves $block *pclk* $clock_leaf_buffers $clock_leaf_gates $clock_leaf_max_slew 2
+detailed_placement
+estimate_parasitics -placement
+report_clock_tree cts_balanced
 
 # Repair setup with a margin for the extracted wires, then hold at both corners with a margin
 repair_timing -setup -setup_margin 20 -repair_tns 100
