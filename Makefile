@@ -120,7 +120,7 @@ $(WORK)/eco.stamp: $(OUT)/route.odb FORCE
 
 $(OUT)/eco.odb: $(WORK)/eco.stamp
 	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/eco_extract.log flow/extract.tcl
-	EXTRACT_SPEF=$(WORK)/route.spef ECO_LOG=$(OUT)/logs/eco.log $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
+	EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
 
 eco: $(OUT)/eco.odb
 

@@ -129,11 +129,12 @@ drop_wires [dict values $touched]
 puts "eco: [llength $changed] cells changed, [dict size $nearby] cells near them, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Route the dropped nets; where the router still finds a pin without access, drop that net too and route again
-set log_file $::env(ECO_LOG)
+# Route the dropped nets; where the router still finds a pin without access, drop that net too and route
+# again. The router's messages are taken with tee, since the log file is not yet flushed when it stops.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $log_file]]
+  set route_output ""
+  if {![catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
   if {$attempt >= 4 || [llength $pins] == 0} {
     error "eco: detailed_route failed on attempt $attempt: $message"
   }
