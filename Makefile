@@ -120,7 +120,13 @@ $(WORK)/eco.stamp: $(OUT)/route.odb FORCE
 
 $(OUT)/eco.odb: $(WORK)/eco.stamp
 	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/eco_extract.log flow/extract.tcl
-	EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/eco.log flow/eco.tcl
+	@rm -f $(WORK)/eco_nets.txt
+	@for attempt in 1 2 3 4; do \
+	  echo "eco: attempt $$attempt"; \
+	  listed=$$(cat $(WORK)/eco_nets.txt 2>/dev/null | wc -l); \
+	  EXTRACT_SPEF=$(WORK)/route.spef ECO_NETS=$(WORK)/eco_nets.txt $(OPENROAD) -log $(OUT)/logs/eco_$$attempt.log flow/eco.tcl && exit 0; \
+	  [ "$$(cat $(WORK)/eco_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" ] || exit 1; \
+	done; exit 1
 
 eco: $(OUT)/eco.odb
 

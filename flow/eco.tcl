@@ -125,32 +125,40 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Nets that an earlier attempt found with a pin without access
+if {[file exists $::env(ECO_NETS)]} {
+  set listed [open $::env(ECO_NETS)]
+  foreach name [split [string trim [read $listed]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  close $listed
+}
 drop_wires [dict values $touched]
 puts "eco: [llength $changed] cells changed, [dict size $nearby] cells near them, [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Route the dropped nets; where the router still finds a pin without access, drop that net too and route
-# again. The router's messages are taken with tee, since the log file is not yet flushed when it stops.
-for {set attempt 1} {1} {incr attempt} {
-  set route_output ""
-  if {![catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} break
+# Route the dropped nets. Where the router finds a pin without access, it stops with wires half written,
+# so the nets of those pins are listed for the next attempt, which starts again from the routed database.
+set route_output ""
+if {[catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-  if {$attempt >= 4 || [llength $pins] == 0} {
-    error "eco: detailed_route failed on attempt $attempt: $message"
+  if {![llength $pins]} {
+    error "eco: detailed_route failed: $message"
   }
-  global_route -start_incremental
-  set blocked {}
+  set listed [open $::env(ECO_NETS) a]
   foreach {match pin} $pins {
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} continue
     set term [$inst findITerm [file tail $pin]]
     if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-      lappend blocked [$term getNet]
+      puts $listed [[$term getNet] getName]
     }
   }
-  drop_wires $blocked
-  puts "eco: attempt $attempt stopped at a pin without access; [llength $blocked] more nets to route again"
-  global_route -end_incremental
+  close $listed
+  error "eco: [expr {[llength $pins] / 2}] pins without access; their nets are listed in $::env(ECO_NETS) for the next attempt"
 }
 set markers 0
 if {[file exists $report_dir/eco_drc.rpt]} {
