@@ -163,3 +163,47 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - 55.1%
      - Second pass and timing ECO
+   * - place-t5
+     - c468e9e with synthesis by module and flops named after flattening (never committed)
+     - detailed placement; tree trials 0 to D
+     - 69,431 (synthesis)
+     - +26.2
+     - 0
+     - -7.1
+     - --
+     - --
+     - 52.9%
+     - Closure pass
+   * - place-t6
+     - 500a2a2
+     - detailed placement
+     - 66,212
+     - +4.7
+     - 0
+     - -8.6
+     - --
+     - --
+     - 53.0%
+     - Closure pass
+   * - route-t6 (tree)
+     - e14f05a
+     - clock tree and repair
+     - 71,236
+     - +21.8
+     - 0
+     - +13.8
+     - --
+     - --
+     - 54.8%
+     - Closure pass
+   * - route-t6 (global route)
+     - e14f05a
+     - global route
+     - 71,465
+     - +9.2
+     - 0
+     - +9.6
+     - 0
+     - --
+     - 54.9%
+     - Closure pass
