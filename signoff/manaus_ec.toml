@@ -72,8 +72,8 @@ reason = "the acknowledge toggle on clk enters the two-flop synchronizer u_apb.u
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.apb_register", "u_apb.apb_write", "u_apb.apb_write_data"]
-to = ["u_apb.command_register", "u_apb.command_write", "u_apb.command_data"]
-reason = "the command is held on pclk while an access is outstanding, and u_apb.command_* samples it on clk only while no synchronized request is pending"
+to = ["u_apb.command_register", "sw_write", "u_context.u_live_fields.g_bit[*].software_data"]
+reason = "the command is held on pclk while an access is outstanding, and u_apb.command_register, command_write and command_data sample it on clk only while no synchronized request is pending; flat synthesis names the last two after the nets that they drive (sw_write, and the software_data bits of u_context.u_live_fields)"
 
 [[crossing]]
 scheme = "qualified"
