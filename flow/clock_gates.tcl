@@ -1,27 +1,28 @@
 # Clock gate cloning
 
-# Split a list of {iterm x y} into groups of at most max_sinks by halving along the longer side
-proc bisect_sinks {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
-    return [list $sinks]
-  }
+# Split a list of {iterm x y} into groups of at most max_sinks and at most max_extent wide and high, by
+# halving along the longer side
+proc bisect_sinks {sinks max_sinks max_extent} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $max_sinks && max($width, $height) <= $max_extent} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
 
   # Cut at a multiple of max_sinks so that the groups come out nearly full
-  set groups [expr {([llength $sorted] + $max_sinks - 1) / $max_sinks}]
+  set groups [expr {max(2, ([llength $sorted] + $max_sinks - 1) / $max_sinks)}]
   set cut [expr {(($groups + 1) / 2) * [llength $sorted] / $groups}]
-  concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $max_sinks] \
-    [bisect_sinks [lrange $sorted $cut end] $max_sinks]
+  concat [bisect_sinks [lrange $sorted 0 [expr {$cut - 1}]] $max_sinks $max_extent] \
+    [bisect_sinks [lrange $sorted $cut end] $max_sinks $max_extent]
 }
 
-# Give each group of at most max_sinks registers behind a clock gate a gate of its own, placed in the
-# middle of the group, so that a gated register sits as deep in the tree as a free one
-proc clone_clock_gates {block max_sinks master_name} {
+# Give each group of at most max_sinks registers within max_extent um behind a clock gate a gate of its
+# own, placed in the middle of the group, so that a gated register sits as deep in the tree as a free one
+proc clone_clock_gates {block max_sinks max_extent master_name} {
   set master [[ord::get_db] findMaster $master_name]
   set clones 0
   set gates 0
@@ -34,7 +35,7 @@ proc clone_clock_gates {block max_sinks master_name} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]
     }
-    set groups [bisect_sinks $sinks $max_sinks]
+    set groups [bisect_sinks $sinks $max_sinks [expr {round($max_extent * [$block getDbUnitsPerMicron])}]]
     $gate swapMaster $master
     incr gates
 
@@ -66,7 +67,7 @@ proc clone_clock_gates {block max_sinks master_name} {
       incr index
     }
   }
-  puts "CTS: $gates clock gates as $master_name, $clones clones added for groups of at most $max_sinks registers"
+  puts "CTS: $gates clock gates as $master_name, $clones clones added for groups of at most $max_sinks registers within $max_extent um"
 }
 
 # Leaf drivers of the clock trees, nets that match skip_pattern aside: buffers and clock gates whose

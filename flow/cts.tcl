@@ -17,7 +17,7 @@ set_wire_rc -clock -layer M5
 
 # Give every group of registers behind a clock gate a gate of its own, placed among them
 source [file dirname [info script]]/clock_gates.tcl
-clone_clock_gates $block $clock_gate_group $clock_gate_master
+clone_clock_gates $block $clock_gate_group $clock_gate_extent $clock_gate_master
 global_connect
 
 # Take the SRAM clock pins off clk, so that the tree builder puts no macro tree ahead of the registers

@@ -30,6 +30,7 @@ set place_density 0.62
 
 # Clock tree
 set clock_gate_group 24
+set clock_gate_extent 20
 set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_gates {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
