@@ -207,3 +207,36 @@ not reach the stage that gives the figure.
      - --
      - 54.9%
      - Closure pass
+   * - route-t6 (detailed route)
+     - e14f05a
+     - detailed route, extracted (flow's timer)
+     - 71,465
+     - -17.3
+     - -18.6
+     - +5.3
+     - 0
+     - 0 (router)
+     - 54.9%
+     - Closure pass
+   * - eco-t6
+     - c0112ab
+     - ECO in three attempts, final database and views (flow's timer)
+     - 71,469
+     - +17.6
+     - 0
+     - +5.2
+     - 0
+     - 0 (router)
+     - 54.9%
+     - Closure pass
+   * - fourth sign-off run
+     - c0112ab (configuration 09a45e7)
+     - make signoff on eco-t6
+     - 71,469
+     - +17.6
+     - 0
+     - +5.2
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - Closure pass

@@ -10,47 +10,55 @@ macro with five SRAM macros; the node SoC places four of them.
 
 ![Placed layout](runs/img/place.png)
 
-*Placed design, run route-t3-2: echo taps (orange) west, capture and
+*Placed design, run place-t6: echo taps (orange) west, capture and
 least-squares engine (red) east, notches (green) south of centre, context
-macros on the north edge, capture buffers in the north-east corner.*
+macros on the north edge, capture buffers in the north-east corner. Since
+synthesis is flat, only cells that keep a unit's name (the flops, mostly)
+are coloured, and the logic between them is grey.*
 
-**Status: not signed off.** The RTL is frozen at c7d5110. The third whole
-sign-off run, on the routed database of run route-t3-2 after its timing ECO
-(commit b4338ae), passes every check but `rtl`, which does not match 2,197
-of the final netlist's 6,048 registers to the RTL and is not yet diagnosed
-(its `electrical` item failed only on a pending row that no longer covered
-a failure, since removed). Setup (+17.2 ps), hold (+5.3 ps), clocks, slew,
-the static drop (2.00%), DRC, LVS, equivalence with the synthesized netlist
-and the gate-level bench pass. The plan's clock skew of 30 ps is missed
-(74.6 ps). The open items are listed in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at c7d5110. The fourth whole
+sign-off run (`make signoff` on run route-t6 after its timing ECO, flow at
+c0112ab, configuration at 09a45e7) passes 26 checks, `rtl` among them now
+that synthesis flattens first. It fails `clocks` on the clock-pin slew
+(82.9 ps at the typical corner against 60, behind a clock gate clone whose
+flops spread over 63 um), and `rtl` only on its pending row, since removed.
+Setup (+17.6 ps), hold (+5.2 ps), slew, the static drop (1.98%), DRC, LVS,
+crossings, equivalence and the gate-level bench pass. Of the own checks, the
+scan shift, the four-state start and the flat timing pass, and the targets
+script meets 14 of 16: the clock skew over all flops (73.7 ps at SS against
+the plan's 30 ps) is missed. The flow after that run also bounds the extent
+of each clock gate clone (742eaf0), which has not yet been routed. The open
+items are listed in `signoff/pending`.
 
 ![Routed layout](runs/img/route.png)
 
-*Routed design, run route-t3-2 after its timing ECO (eco-t3-2c).*
+*Routed design, run route-t6 after its timing ECO (eco-t6).*
 
 ## Targets and results
 
-Figures are from the third whole sign-off run (`make signoff` on run
-route-t3-2 with its ECO, commit b4338ae) unless the row says otherwise.
+Figures are from the fourth whole sign-off run (`make signoff` on run
+route-t6 with its ECO, flow at c0112ab) unless the row says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +17.2 ps at SS, +183.5 ps at TT (func, extracted) | third sign-off run, b4338ae |
-| Hold | met at the fast corner, 8 ps uncertainty | +5.3 ps at FF, +19.6 ps at SS | third sign-off run, b4338ae |
-| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | third sign-off run (bench), b4338ae |
-| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | third sign-off run (bench), b4338ae |
-| Residual latency | 8 cycles or fewer | 7 | third sign-off run (bench), b4338ae |
-| Context switch | 6 cycles or fewer | 6 | third sign-off run (bench), b4338ae |
-| Cells | about 52,000 (estimate) | 69,020 after synthesis at `TAPS_PER_PHASE` = 3; 71,772 placed | third sign-off run, b4338ae |
-| SLVT share | 35% of cells at most | 6.0% of the placed cells (own targets script) | third sign-off run, b4338ae |
-| Starting utilization | 54% | 53.6% at floorplan; 55.1% routed | third sign-off run, b4338ae |
-| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um | third sign-off run, b4338ae |
-| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | third sign-off run, b4338ae |
-| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | third sign-off run, b4338ae |
-| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | third sign-off run, b4338ae |
-| Static IR drop | 3% per rail | 2.00% (14.0 mV) at 62.9 mW | third sign-off run, b4338ae |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass | third sign-off run, b4338ae |
-| Clock tree | about 300 ps insertion, 30 ps skew (plan) | mean arrival 300.4 ps at SS (sign-off); skew 74.6 ps over all flops, 25.3 ps at the port registers (own targets script): skew missed | third sign-off run, b4338ae |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +17.6 ps at SS, +201.4 ps at TT (func, extracted) | fourth sign-off run, c0112ab |
+| Hold | met at the fast corner, 8 ps uncertainty | +5.2 ps at FF, +20.6 ps at SS | fourth sign-off run, c0112ab |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | fourth sign-off run (bench), c0112ab |
+| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | fourth sign-off run (bench), c0112ab |
+| Residual latency | 8 cycles or fewer | 7 | fourth sign-off run (bench), c0112ab |
+| Context switch | 6 cycles or fewer | 6 | fourth sign-off run (bench), c0112ab |
+| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,469 placed | fourth sign-off run, c0112ab |
+| SLVT share | 35% of cells at most | 6.3% of the placed cells (own targets script) | fourth sign-off run, c0112ab |
+| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | fourth sign-off run, c0112ab |
+| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | fourth sign-off run, c0112ab |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | fourth sign-off run, c0112ab |
+| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | fourth sign-off run, c0112ab |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | fourth sign-off run, c0112ab |
+| Static IR drop | 3% per rail | 1.98% (13.8 mV) at 61.9 mW | fourth sign-off run, c0112ab |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass | fourth sign-off run, c0112ab |
+| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 292.8 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 283.5 ps | fourth sign-off run, c0112ab |
+| Clock skew | 30 ps (plan) | 73.7 ps over all flops at SS, 50.9 ps at FF; 20.3 ps at the port registers (own targets script); sign-off's 70.1 ps: missed | fourth sign-off run, c0112ab |
+| Clock-pin slew | 60 ps at TT (sign-off) | 82.9 ps at 34 pins: missed | fourth sign-off run, c0112ab |
 
 ## Test command
 
