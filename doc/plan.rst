@@ -628,9 +628,9 @@ skew.
 
 The synthesized netlist has one clock gate for each enable (44 gates in
 front of 2,804 of the 5,941 ``clk`` flops). Before the tree is built, each
-gate is cloned so that every group of at most 24 neighbouring flops has a
-gate of its own, placed in the middle of the group, and drives the group
-directly. The tree builder then buffers ``clk`` and ``pclk`` down to the
+gate is cloned so that every group of at most 24 neighbouring flops, at most
+20 um wide and high, has a gate of its own, placed in the middle of the
+group, and drives the group directly. The tree builder then buffers ``clk`` and ``pclk`` down to the
 free flops and the gates, and the leaf buffers and gates are sized so that
 the mean arrival at each leaf's flops comes as close as the sizes allow to
 the median of all leaves. The SRAM clock pins hang on buffers of their own

@@ -76,6 +76,11 @@ signoff``.
      - 0
      - 0, 0
      - pass, 215 s; ``equiv`` 6 of 6 in 43 s
+   * - Flat synthesis, final database of route-t6 (fourth sign-off run)
+     - 0
+     - 0
+     - 0, 0
+     - 6 of 6 items pass; the stale pending row failed, since removed
 
 The old-script rows were rebuilt on the frozen RTL with the synthesis script
 of d2500c6 and the unchanged later stages at one thread. Synthesis gave
