@@ -464,6 +464,9 @@ Not checked, and weaknesses
   ``clk`` flops into sevenths, so a change to the stitch needs a change to
   the check. It does not check the order of the chains or their inversions,
   which the scan shift simulation covers.
+- Every stage's stamp hashes the whole of ``flow/settings.tcl``, so a new
+  setting of a late stage (the clock tree's, here) reruns every stage from
+  the synthesized database, with the same results.
 - The CI times were taken with other runs on the machine. ``.ci/run`` on a
   clean clone of e14f05a, beside the detailed route of route-t6, passed in
   582 s.
