@@ -1,0 +1,167 @@
+# Scan chains of the final database
+
+source [file dirname [info script]]/kit.tcl
+
+read_db $::env(OUT_DIR)/final.odb
+set block [ord::get_db_block]
+set scan_masters [dict values $scan_twins]
+set repeaters {BUF* HB* INV* CKINV*}
+set chain_count 8
+
+proc matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
+}
+
+# Follow a clock net back through repeaters and clock gates to its port
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    set master [[$driver getMaster] getName]
+    if {[matches $master $::repeaters]} {
+      set net [pin_net $driver A]
+    } elseif {[string match ICG* $master]} {
+      set net [pin_net $driver CLK]
+    } else {
+      return "[$driver getName] ($master)"
+    }
+  }
+  return none
+}
+
+# Collect the nets of scan_en and its buffers
+set enable_nets [dict create]
+set work [list [[$block findBTerm scan_en] getNet]]
+while {[llength $work]} {
+  set work [lassign $work net]
+  if {$net eq "NULL" || [dict exists $enable_nets $net]} continue
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [matches [[$inst getMaster] getName] {BUF* HB*}]} {
+      lappend work [pin_net $inst Y]
+    }
+  }
+}
+
+# Return the scan inputs and scan_out ports that a net reaches through repeaters and the output gates,
+# each with the number of inverters on the way
+proc successors {net} {
+  set found {}
+  set seen [dict create]
+  set work [list $net 0]
+  while {[llength $work]} {
+    set work [lassign $work net inverters]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inverters]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master in $::scan_masters} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop $inst $inverters]
+        }
+      } elseif {[matches $master $::repeaters]} {
+        lappend work [pin_net $inst Y] [expr {$inverters + [string match *INV* $master]}]
+      } elseif {[string match AND2* $master]} {
+        set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+        if {[dict exists $::enable_nets [pin_net $inst $other]]} {
+          lappend work [pin_net $inst Y] $inverters
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Count the scan flops
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    incr scan_flops
+  }
+}
+
+# Trace each chain from its scan_in port to its scan_out port
+set lines {}
+set chained 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL"} {
+    puts "handoff_scan: no port scan_in\[$chain\]"
+    exit 1
+  }
+  set net [$port getNet]
+  set flops {}
+  set inverters 0
+  set clocks {}
+  while 1 {
+    set found [successors $net]
+    if {[llength $found] != 1} {
+      puts "handoff_scan: chain $chain reaches [llength $found] scan inputs or ports after [llength $flops] flops"
+      exit 1
+    }
+    lassign [lindex $found 0] kind item count
+    incr inverters $count
+    if {$kind eq "port"} {
+      set end $item
+      break
+    }
+    if {[llength $flops] > $scan_flops} {
+      puts "handoff_scan: chain $chain loops"
+      exit 1
+    }
+    lappend flops $item
+    dict set clocks [clock_root [pin_net $item CLK]] 1
+    set net [pin_net $item QN]
+  }
+  if {$end ne "scan_out\[$chain\]" || [dict size $clocks] != 1} {
+    puts "handoff_scan: chain $chain ends at $end with flops on [dict keys $clocks]"
+    exit 1
+  }
+
+  # Every flop gives QN, so the chain inverts when flops and inverters are odd together
+  set polarity [expr {([llength $flops] + $inverters) % 2 ? "inverted" : "true"}]
+  lappend lines [format "%-5d %-11s %-12s %-5s %6d  %s" $chain "scan_in\[$chain\]" $end [dict keys $clocks] [llength $flops] $polarity]
+  incr chained [llength $flops]
+  puts "handoff_scan: chain $chain, [llength $flops] flops on [dict keys $clocks], scan_out $polarity"
+}
+
+# Every scan flop on a chain
+if {$chained != $scan_flops} {
+  puts "handoff_scan: $chained flops on the chains, $scan_flops scan flops in the block"
+  exit 1
+}
+
+set file [open $::env(HANDOFF_SCAN) w]
+puts $file "# Scan chains of $::env(DESIGN), traced from the final database by flow/handoff_scan.tcl"
+puts $file "# Shift with scan_en and test_mode high; scan_out is inverted where the chain has an odd count of QN stages and inverters."
+puts $file [format "# %-3s %-11s %-12s %-5s %6s  %s" chain scan_in scan_out clock flops scan_out]
+puts $file [join $lines \n]
+close $file
+puts "handoff_scan: $chained scan flops on $chain_count chains"
