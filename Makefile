@@ -207,7 +207,7 @@ ci:
 SIGNOFF_OUT ?= build/signoff/full
 
 signoff:
-	$(MAKE) --no-print-directory gds views
+	$(MAKE) --no-print-directory gds views handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -327,7 +327,10 @@ own-checks:
 	    echo "own-checks: $${case%% *} passed its bad case"; status=1; \
 	  else echo "own-checks: $${case%% *} failed on its bad case, as it must"; fi; \
 	done; \
-	for check in scan-sim xsim flat-timing targets; do \
+	for check in scan-sim xsim flat-timing targets check-abstract test-check-abstract test-handoff-checks; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Hand-off views and the node's acceptance of them
+include flow/handoff.mk scripts/check_abstract.mk

@@ -290,24 +290,8 @@ Where requests meet
    * - Counter clear and count in one cycle
      - Cleared.
 
-Integration notes
------------------
+Integration
+-----------
 
-Clock latency
-~~~~~~~~~~~~~
-
-The parent should balance ``clk`` as if the block's clock pin had an
-insertion delay equal to the mean arrival at the port registers at the slow
-corner, as defined in the specification's section "Clock insertion and
-skew". For hold, take the fast corner's mean arrival, measured the same way.
-The figure starts at the input of the driving cell that the block's SDC
-assumes on ``clk`` (``BUFx4_ASAP7_75t_L``), so it includes that buffer's
-delay into the block's ``clk`` net. It also carries the block's late derate,
-so it should not be derated again.
-
-The port budgets in the specification's section "Timing budget" count from
-the same mean arrival. A receive, reference or frame input must be valid at
-its pin within its input budget after the launching ``clk`` edge reaches the
-port registers, and the residual outputs are valid at the pins at least the
-output budget before the next edge reaches them. The arrivals at the SRAM
-clock pins and at the other flops do not enter the interface.
+Placement, supply, clocking, port budgets, scan and the hand-off views are
+described in the Manaus-EC integration notes.

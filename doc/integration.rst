@@ -1,0 +1,249 @@
+Manaus-EC integration notes
+===========================
+
+``manaus_ec`` is a hard macro for the node SoC, which places four copies, one
+for each RF leg. This guide gives what you need to place, supply, clock,
+constrain and test a copy, and how to rebuild its views. The figures come
+from the run named with each, and the README's table gives the latest run.
+
+Outline and placement
+---------------------
+
+The block is 207.792 um wide and 131.760 um high (27,378.7 um2), with its
+origin at the lower-left corner. Its core starts 2.16 um inside the outline on
+every side.
+
+You can place a copy at ``R0`` or ``MY``. Both keep the sample buses, ``clk``
+and ``rst_n`` on the south edge, facing the data-converter interface and the
+upstream demodulator. At ``MY`` the bit order along the south edge runs east
+to west and the APB and scan pins face west. ``MX`` and ``R180`` would turn the
+sample buses to the north edge and are not allowed.
+
+Place a copy so that its signal pins land on the node's routing tracks. At
+``R0`` the origin must lie on the placement site grid, and a mirrored copy
+must be offset by half an M5 pitch so that its pins stay on track. Leave a
+channel of at least 21.6 um between copies and between a copy and other
+macros, for the node's routes to the east-edge pins and its supply straps.
+
+The abstract obstructs M1 to M8 over the whole outline, and M9 everywhere
+except the columns of the supply straps. The node may route nothing across a
+copy. Its own M9 straps may run over the block's supply straps, and only there.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - South
+     - M5
+     - ``rx_valid``, ``rx_data``, ``ref_data``, ``frame_strobe``,
+       ``frame_group``, ``res_valid``, ``res_data``, ``clk``, ``rst_n``
+       (87)
+     - As in ``constraints/pin_order.txt``, bit 0 westmost at ``R0``
+   * - East
+     - M4
+     - APB, ``pclk``, ``presetn``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out`` (101)
+     - As in ``constraints/pin_order.txt``, south to north
+
+Every pin is 24 nm wide on its track and 240 nm deep into the block, and the
+pins are spread evenly along the edge, at least 4 um from each corner. The
+exact order and positions are in ``pin_order.txt`` and the LEF abstract.
+
+Power
+-----
+
+The block's supply pins are its 19 VDD and 19 VSS straps on M9, 1.6 um wide,
+running north to south over the whole core. Each rail repeats every 10.8 um,
+and a VSS strap lies 3.2 um west of each VDD strap. Join every strap of a copy
+to the node's M9 strap of the same net. At ``MY`` the order within each pair is
+reversed, so the node's straps must follow the copy's orientation.
+
+The static drop was analysed with bumps on every fourth M9 strap of each rail,
+at three heights (22, 66 and 110 um), each a 16 um pad centred on its strap.
+At the workload's power, with 4 mW for each 64x256 macro, 3 mW for each
+256x64 macro and 2.5 mW for the register file, the block's own drop from
+those points is 1.98% of the supply (13.8 mV at 61.9 mW, fourth sign-off run).
+The node's grid and bumps must keep the total within the 3% budget, so they
+may add at most 1.0% at the bump positions above.
+
+Clocks
+------
+
+``clk`` runs at 1.024 GHz (976.5625 ps) and ``pclk`` at 100 MHz, and the two
+are asynchronous. In shift mode both run at 100 MHz.
+
+The Liberty views carry the block's clock insertion inside every arc, so the
+node times a copy by propagating its clock to the copy's ``clk`` pin and
+reading the views. The mean arrival at the port registers from the ``clk``
+pin, without a driving cell, is 245.7 ps at the slow corner and 154.8 ps at
+the fast corner (flat timing of the fourth sign-off run's netlist). The
+specification's own insertion figure, which starts at the input of the
+``BUFx4_ASAP7_75t_L`` that the block's SDC assumes on ``clk`` and carries the
+late derate, is 292.8 ps. ``pclk`` reaches its port registers 95.0 ps and
+63.1 ps after its pin.
+
+The node must balance ``clk`` at the four copies' pins as it balances its own
+registers that exchange data with them. The skew inside a copy is the block's
+own and is contained in the views.
+
+Resets
+------
+
+``rst_n`` resets the core and ``presetn`` the APB unit. Each is synchronized
+in the block and may be applied alone, in mid-traffic.
+
+- Hold ``rst_n`` low for at least three ``pclk`` periods. While the core is in
+  reset it ignores the sample and frame inputs, and every APB access to a
+  core register completes with ``pslverr``. An access that the core reset
+  ends also completes with ``pslverr``. Start the first core register access
+  once bit 0 of ``APB_STATUS`` reads 0, which shows that the APB unit sees
+  the core out of reset.
+- While ``presetn`` is low, and for two ``pclk`` edges after it is first
+  sampled high, the APB unit holds ``pready``, ``pslverr`` and ``prdata`` low
+  and does not answer ``psel``. A transfer whose access phase starts
+  afterwards is served normally. The core keeps running on its last
+  configuration.
+
+Port budgets
+------------
+
+The block's SDC counts each budget from the mean ``clk`` arrival at the port
+registers, as defined in the specification's section "Clock insertion and
+skew". A receive, reference or frame input must be valid at its pin within
+its input budget after the launching ``clk`` edge reaches the port registers,
+and the residual outputs are valid at the pins at least the output budget
+before the next edge reaches them. Every sample port meets a register at the
+pin, with no logic between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget (ps)
+   * - ``rx_valid``, ``rx_data``
+     - Input delay
+     - 440
+   * - ``ref_data``
+     - Input delay
+     - 540
+   * - ``frame_strobe``, ``frame_group``
+     - Input delay
+     - 490
+   * - ``res_valid``, ``res_data``
+     - Output delay
+     - 390
+   * - APB inputs and outputs
+     - Input and output delay against ``pclk``
+     - 4,000
+
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on
+every port, with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
+variation on cells and wires (10% on the SRAMs). The Liberty views were
+written without the driving cell and the load, so the node's own drivers and
+wires take their place.
+
+The views carry no on-chip variation, since ``write_timing_model`` leaves the
+derates out. The node must keep at least the block's own share of it as
+slack at the block's ports. ``make check-abstract`` measures that share at
+each corner and requires the node's slack to exceed it.
+
+Scan
+----
+
+Scan is full, with eight chains. Shift with ``test_mode`` and ``scan_en``
+high and ``clk`` and ``pclk`` at 10 ns. Chains 0 to 6 are clocked by ``clk``
+and chain 7 by ``pclk``. The scan flop has only an inverting output, so a
+chain inverts where it holds an odd number of inverting stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out``
+   * - 0
+     - ``clk``
+     - 848
+     - True
+   * - 1, 2
+     - ``clk``
+     - 849
+     - Inverted
+   * - 3
+     - ``clk``
+     - 848
+     - True
+   * - 4, 5, 6
+     - ``clk``
+     - 849
+     - Inverted
+   * - 7
+     - ``pclk``
+     - 80
+     - True
+
+In shift mode every sample, frame and scan port has 4 ns of input or output
+delay against the 10 ns shift clock. With ``test_mode`` high every SRAM's chip
+enable is held low, so the SRAM contents are neither read nor written during
+test.
+
+Views
+-----
+
+``make handoff`` builds the views from the final database into
+``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``manaus_ec.gds``
+     - Layout, merged with the kit's standard cells
+   * - ``manaus_ec.lef``
+     - Abstract: ``CLASS BLOCK``, pins, M9 supply straps, obstructions
+   * - ``manaus_ec_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing models of the functional mode at SS, TT and FF
+   * - ``manaus_ec.v``
+     - Scan-inserted netlist
+   * - ``manaus_ec_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - Extracted parasitics
+   * - ``manaus_ec_func.sdc``, ``manaus_ec_shift.sdc``
+     - Constraints of each mode, standing alone
+   * - ``pin_order.txt``, ``scan_chains.txt``
+     - Pin order, and each chain's ports, clock and length
+   * - ``MANIFEST.txt``
+     - What each file is and where it came from
+
+Each Liberty view is written in a session with only its own corner's
+libraries loaded, so the fast view carries the fast corner's clock-to-output.
+The standalone SDCs name the register nearest the mean ``clk`` and ``pclk``
+arrival as the reference of the port budgets, so they follow the tree at
+every corner. The kit has one set of extraction rules, so the three SPEF
+files hold the same parasitics.
+
+``make check-abstract`` plays a node integration of the views. It places four
+copies at ``R0`` and ``MY`` in a node-sized top, joins a node M8 and M9 grid
+to every supply strap, routes the node's connections to every pin globally,
+times the node at the slow and fast corners with the port budgets, and
+compares the views' arcs at the sample ports with flat timing of the
+netlist and SPEF.
+
+Estimates
+---------
+
+The kit's SRAM views are typical only, and the block's SDC derates them by
+10% at every corner. Every figure that includes an SRAM path is therefore an
+estimate: the setup and hold slack of paths to and from the macros, the
+macros' hold buffers, and the drop, which rests on the assumed macro powers
+above. The SRAM layouts are abstracts, so the GDS holds no SRAM cells. The
+port arcs in the views reach no SRAM, since every sample port meets a
+register at the pin.
