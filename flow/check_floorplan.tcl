@@ -253,76 +253,8 @@ if {$stage ne "floorplan"} {
   set chain_clocks {clk clk clk clk clk clk clk pclk}
   set scan_masters [dict values $scan_twins]
   set sequential_masters {DFF* ASYNC_DFF* SDF* DHL* DLL*}
-  set repeaters {BUF* HB* INV* CKINV*}
-
-  proc matches {name patterns} {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return 1
-      }
-    }
-    return 0
-  }
-
-  proc pin_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
-  }
-
-  # Follow a clock net back through buffers, inverters and clock gates to its port
-  set roots [dict create]
-  proc clock_root {net} {
-    set path {}
-    set root none
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-      if {[dict exists $::roots $net]} {
-        set root [dict get $::roots $net]
-        break
-      }
-      lappend path $net
-      set bterms [$net getBTerms]
-      if {[llength $bterms]} {
-        set root [[lindex $bterms 0] getName]
-        break
-      }
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "NULL"} break
-      set master [[$driver getMaster] getName]
-      if {[matches $master $::repeaters]} {
-        set net [pin_net $driver A]
-      } elseif {[string match ICG* $master]} {
-        set net [pin_net $driver CLK]
-      } else {
-        set root "[$driver getName] ($master)"
-        break
-      }
-    }
-    foreach net $path {
-      dict set ::roots $net $root
-    }
-    return $root
-  }
-
-  # Nets of scan_en and its buffers
-  set enable_nets [dict create]
-  set scan_enable [$block findBTerm scan_en]
-  set work [expr {$scan_enable eq "NULL" ? {} : [list [$scan_enable getNet]]}]
-  while {[llength $work]} {
-    set work [lassign $work net]
-    if {$net eq "NULL" || [dict exists $enable_nets $net]} continue
-    dict set enable_nets $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [matches [[$inst getMaster] getName] {BUF* HB*}]} {
-        lappend work [pin_net $inst Y]
-      }
-    }
-  }
+  source [file dirname [info script]]/scan_trace.tcl
+  set enable_nets [scan_enable_nets $block]
 
   # Every flop a scan flop, enabled by scan_en and clocked from clk or pclk
   set scan_flops {}
@@ -355,39 +287,6 @@ if {$stage ne "floorplan"} {
     [expr {[llength $unenabled] ? "[llength $unenabled] of [llength $scan_flops] scan flops with SE off scan_en, e.g. [lrange $unenabled 0 2]" : "SE of every scan flop on scan_en"}]
   check scan.clocks [expr {![llength $strays]}] \
     [expr {[llength $strays] ? "[llength $strays] of [llength $scan_flops] scan flops clocked from neither clk nor pclk, e.g. [lrange $strays 0 2]" : "[dict get $clock_counts clk] on clk, [dict get $clock_counts pclk] on pclk"}]
-
-  # Find the scan inputs and scan_out ports that a net reaches through repeaters and the scan_en output gate
-  proc chain_successors {net} {
-    set found {}
-    set seen [dict create]
-    set work [list $net 0]
-    while {[llength $work]} {
-      set work [lassign $work net depth]
-      if {$net eq "NULL" || [dict exists $seen $net]} continue
-      dict set seen $net 1
-      foreach bterm [$net getBTerms] {
-        if {[string match {scan_out\[*} [$bterm getName]]} {
-          lappend found [list port [$bterm getName] $depth]
-        }
-      }
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {$master in $::scan_masters} {
-          if {$pin eq "SI"} {
-            lappend found [list flop $inst $depth]
-          }
-        } elseif {[matches $master $::repeaters]} {
-          lappend work [pin_net $inst Y] [expr {$depth + 1}]
-        } elseif {[string match AND2* $master] && [dict exists $::enable_nets [pin_net $inst [expr {$pin eq "A" ? "B" : "A"}]]]} {
-          lappend work [pin_net $inst Y] $depth
-        }
-      }
-    }
-    return $found
-  }
 
   # Trace each chain from scan_in to scan_out. The stitch cuts the clk flops into seven chains by x, so the planned
   # lengths are the sevenths of the clk flop count, rounded as the stitch rounds them.

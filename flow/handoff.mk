@@ -115,7 +115,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(OUT)/final.odb $(O
 	cp $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@
 
 # Scan chains traced from the database
-$(HANDOFF_DIR)/scan_chains.txt: $(OUT)/final.odb flow/handoff_scan.tcl $(HANDOFF_KIT)
+$(HANDOFF_DIR)/scan_chains.txt: $(OUT)/final.odb flow/handoff_scan.tcl flow/scan_trace.tcl $(HANDOFF_KIT)
 	@mkdir -p $(dir $@) $(HANDOFF_WORK)
 	HANDOFF_SCAN=$(HANDOFF_WORK)/scan_chains.txt DESIGN=$(DESIGN) $(OPENROAD) -log $(HANDOFF_WORK)/scan.log flow/handoff_scan.tcl
 	cp $(HANDOFF_WORK)/scan_chains.txt $@

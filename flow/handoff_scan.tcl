@@ -5,99 +5,9 @@ source [file dirname [info script]]/kit.tcl
 read_db $::env(OUT_DIR)/final.odb
 set block [ord::get_db_block]
 set scan_masters [dict values $scan_twins]
-set repeaters {BUF* HB* INV* CKINV*}
 set chain_count 8
-
-proc matches {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc pin_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
-}
-
-# Follow a clock net back through repeaters and clock gates to its port
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-      return [[lindex $bterms 0] getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} break
-    set master [[$driver getMaster] getName]
-    if {[matches $master $::repeaters]} {
-      set net [pin_net $driver A]
-    } elseif {[string match ICG* $master]} {
-      set net [pin_net $driver CLK]
-    } else {
-      return "[$driver getName] ($master)"
-    }
-  }
-  return none
-}
-
-# Collect the nets of scan_en and its buffers
-set enable_nets [dict create]
-set work [list [[$block findBTerm scan_en] getNet]]
-while {[llength $work]} {
-  set work [lassign $work net]
-  if {$net eq "NULL" || [dict exists $enable_nets $net]} continue
-  dict set enable_nets $net 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [matches [[$inst getMaster] getName] {BUF* HB*}]} {
-      lappend work [pin_net $inst Y]
-    }
-  }
-}
-
-# Return the scan inputs and scan_out ports that a net reaches through repeaters and the output gates,
-# each with the number of inverters on the way
-proc successors {net} {
-  set found {}
-  set seen [dict create]
-  set work [list $net 0]
-  while {[llength $work]} {
-    set work [lassign $work net inverters]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach bterm [$net getBTerms] {
-      if {[string match {scan_out\[*} [$bterm getName]]} {
-        lappend found [list port [$bterm getName] $inverters]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master in $::scan_masters} {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          lappend found [list flop $inst $inverters]
-        }
-      } elseif {[matches $master $::repeaters]} {
-        lappend work [pin_net $inst Y] [expr {$inverters + [string match *INV* $master]}]
-      } elseif {[string match AND2* $master]} {
-        set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
-        if {[dict exists $::enable_nets [pin_net $inst $other]]} {
-          lappend work [pin_net $inst Y] $inverters
-        }
-      }
-    }
-  }
-  return $found
-}
+source [file dirname [info script]]/scan_trace.tcl
+set enable_nets [scan_enable_nets $block]
 
 # Count the scan flops
 set scan_flops 0
@@ -121,12 +31,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set inverters 0
   set clocks {}
   while 1 {
-    set found [successors $net]
+    set found [chain_successors $net]
     if {[llength $found] != 1} {
       puts "handoff_scan: chain $chain reaches [llength $found] scan inputs or ports after [llength $flops] flops"
       exit 1
     }
-    lassign [lindex $found 0] kind item count
+    lassign [lindex $found 0] kind item depth count
     incr inverters $count
     if {$kind eq "port"} {
       set end $item
