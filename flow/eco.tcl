@@ -63,6 +63,71 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLA
   }
 }
 
+# Give the far loads of each net whose extracted wire adds more than wire_limit to a failing path a buffer
+# of their own, placed among them. The placement estimate of such a net is far below its routed delay, so
+# repair_timing, which judges the nets that it changes by that estimate, sees nothing to gain by buffering.
+source [file dirname [info script]]/clock_gates.tcl
+proc split_far_loads {block slack_limit wire_limit distance group extent master_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $master_name]
+  set nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -slack_max $slack_limit -group_path_count 500 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property [lindex $previous 0] direction] eq "output"} {
+        set wire [expr {$arrival - [lindex $previous 1]}]
+        set net [get_nets -of_objects $pin]
+        if {$wire > $wire_limit} {
+          dict set nets [get_full_name $net] [sta::sta_to_db_net $net]
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+  }
+  set buffers 0
+  dict for {name net} $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $distance * $dbu} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    if {![llength $far]} continue
+    set first $buffers
+    foreach loads [bisect_sinks $far $group [expr {round($extent * $dbu)}]] {
+      set buffer [odb::dbInst_create $block $master "eco_split_${buffers}"]
+      set split [odb::dbNet_create $block "eco_split_net_${buffers}"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $split
+      foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $split
+      }
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      $buffer setPlacementStatus PLACED
+      incr buffers
+    }
+    puts "eco: $name: [llength $far] loads beyond $distance um split over [expr {$buffers - $first}] buffers"
+  }
+  puts "eco: [dict size $nets] nets with more than $wire_limit ps of wire on a failing path, $buffers buffers added"
+}
+split_far_loads $block 15 25 15 16 15 BUFx4_ASAP7_75t_L
+
 # Repair slew, then setup with a margin for the rerouted nets, then hold at both corners
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
