@@ -144,9 +144,11 @@ dict for {name net} $slow_sta_nets {
   }
 }
 
-# Repair slew, then setup with a margin for the rerouted nets, then hold at both corners
+# Repair slew, then setup with a margin for the rerouted nets, then hold at both corners. The repair judges
+# each net that it changes by its placement estimate, which read 27 ps better than the routed wire on the worst
+# path of run clean-t4 after the split, so the setup margin covers that
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 35 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
