@@ -240,3 +240,58 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - 54.9%
      - Closure pass
+   * - clean-t4 (place, tree, route)
+     - 18d7690 (flow 742eaf0), clean clone
+     - detailed route
+     - 71,285
+     - -24.1 (extracted)
+     - -406.6
+     - -2.4
+     - 0
+     - 0 (router)
+     - 54.9%
+     - Clean rebuild, ECO and release 1.0
+   * - fifth sign-off run
+     - 18d7690
+     - make signoff on clean-t4 after its ECO
+     - 71,293
+     - -16.9
+     - -185.8
+     - +5.1
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - Clean rebuild, ECO and release 1.0
+   * - sixth sign-off run
+     - bb527e8 (ECO split)
+     - make signoff, ECO onward
+     - 71,336
+     - -12.3
+     - -217.6
+     - +6.5
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - Clean rebuild, ECO and release 1.0
+   * - seventh sign-off run (release 1.0)
+     - 02c4c98 (ECO margin 35 ps); release run at aa264d7
+     - make signoff, ECO onward
+     - 71,337
+     - -3.4
+     - -23.0
+     - +6.7
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - Clean rebuild, ECO and release 1.0; Hand-off views and node acceptance
+   * - trial H2 (tree, route)
+     - 18d7690 with a scratch tree script
+     - detailed route, four threads
+     - 71,363 (global route)
+     - -7.3 (extracted)
+     - -7.3
+     - --
+     - 0
+     - 0 (router)
+     - 54.9%
+     - Clean rebuild, ECO and release 1.0

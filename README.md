@@ -8,57 +8,66 @@ every clock. A context store swaps the adaptive state of 64 transmission
 groups at every upstream frame boundary. The block is one flat ASAP7 hard
 macro with five SRAM macros; the node SoC places four of them.
 
-![Placed layout](runs/img/place.png)
+<img src="runs/img/route.png" alt="Routed layout" width="600">
 
-*Placed design, run place-t6: echo taps (orange) west, capture and
-least-squares engine (red) east, notches (green) south of centre, context
-macros on the north edge, capture buffers in the north-east corner. Since
-synthesis is flat, only cells that keep a unit's name (the flops, mostly)
-are coloured, and the logic between them is grey.*
+*Routed design of release 1.0 (run clean-t4b): signal wires on M2 to M7,
+SRAM macros on the north edge and the register file over the reference
+pins. The placed picture and the others are in `runs/`.*
 
-**Status: not signed off.** The RTL is frozen at c7d5110. The fourth whole
-sign-off run (`make signoff` on run route-t6 after its timing ECO, flow at
-c0112ab, configuration at 09a45e7) passes 26 checks, `rtl` among them now
-that synthesis flattens first. It fails `clocks` on the clock-pin slew
-(82.9 ps at the typical corner against 60, behind a clock gate clone whose
-flops spread over 63 um), and `rtl` only on its pending row, since removed.
-Setup (+17.6 ps), hold (+5.2 ps), slew, the static drop (1.98%), DRC, LVS,
-crossings, equivalence and the gate-level bench pass. Of the own checks, the
-scan shift, the four-state start and the flat timing pass, and the targets
-script meets 14 of 16: the clock skew over all flops (73.7 ps at SS against
-the plan's 30 ps) is missed. The flow after that run also bounds the extent
-of each clock gate clone (742eaf0), which has not yet been routed. The open
-items are listed in `signoff/pending`.
-
-![Routed layout](runs/img/route.png)
-
-*Routed design, run route-t6 after its timing ECO (eco-t6).*
+**Release 1.0 is commit aa264d7. The block is not signed off.** Its
+design was built and judged at 02c4c98 by `make signoff` on a clean clone
+(the seventh sign-off run), and the two commits after it list the open items
+and the run's recorded figures. That run passes 26 checks and fails one:
+setup misses by 3.4 ps at the slow corner on 13 endpoints, all from `u_rls.held_field_q` to the enable of the clock gate
+`u_rls.u_solver.u_gate`. The own checks pass except the clock skew over all
+flops, 76.6 ps against the plan's 30 ps. Both items stand in
+`signoff/pending` with their cause. The hand-off views build and a node-style
+integration accepts them (`make check-abstract`). The release run
+(`signoff run signoff/manaus_ec.toml --release` at aa264d7) gives SIGNOFF
+FAIL with 27 checks passing, `record` among them, since the release bars
+allow no open item.
 
 ## Targets and results
 
-Figures are from the fourth whole sign-off run (`make signoff` on run
-route-t6 with its ECO, flow at c0112ab) unless the row says otherwise.
+Figures are from the seventh sign-off run: `make signoff` on a clean clone,
+with the ECO at 02c4c98 and every stage before it as the clean build of
+18d7690 made them (run clean-t4b, in the run record "Clean rebuild, ECO and
+release 1.0").
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +17.6 ps at SS, +201.4 ps at TT (func, extracted) | fourth sign-off run, c0112ab |
-| Hold | met at the fast corner, 8 ps uncertainty | +5.2 ps at FF, +20.6 ps at SS | fourth sign-off run, c0112ab |
-| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | fourth sign-off run (bench), c0112ab |
-| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | fourth sign-off run (bench), c0112ab |
-| Residual latency | 8 cycles or fewer | 7 | fourth sign-off run (bench), c0112ab |
-| Context switch | 6 cycles or fewer | 6 | fourth sign-off run (bench), c0112ab |
-| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,469 placed | fourth sign-off run, c0112ab |
-| SLVT share | 35% of cells at most | 6.3% of the placed cells (own targets script) | fourth sign-off run, c0112ab |
-| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | fourth sign-off run, c0112ab |
-| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | fourth sign-off run, c0112ab |
-| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | fourth sign-off run, c0112ab |
-| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | fourth sign-off run, c0112ab |
-| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | fourth sign-off run, c0112ab |
-| Static IR drop | 3% per rail | 1.98% (13.8 mV) at 61.9 mW | fourth sign-off run, c0112ab |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass | fourth sign-off run, c0112ab |
-| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 292.8 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 283.5 ps | fourth sign-off run, c0112ab |
-| Clock skew | 30 ps (plan) | 73.7 ps over all flops at SS, 50.9 ps at FF; 20.3 ps at the port registers (own targets script); sign-off's 70.1 ps: missed | fourth sign-off run, c0112ab |
-| Clock-pin slew | 60 ps at TT (sign-off) | 82.9 ps at 34 pins: missed | fourth sign-off run, c0112ab |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack -3.4 ps at SS (13 endpoints, TNS -23.0 ps): missed; +202.8 ps at TT | seventh sign-off run, 02c4c98 |
+| Hold | met at the fast corner, 8 ps uncertainty | +6.7 ps at FF, +26.0 ps at SS | seventh sign-off run, 02c4c98 |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | seventh sign-off run (bench), 02c4c98 |
+| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | seventh sign-off run (bench), 02c4c98 |
+| Residual latency | 8 cycles or fewer | 7 | seventh sign-off run (bench), 02c4c98 |
+| Context switch | 6 cycles or fewer | 6 | seventh sign-off run (bench), 02c4c98 |
+| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,337 placed | seventh sign-off run, 02c4c98 |
+| SLVT share | 35% of cells at most | 6.2% of the placed cells (4,391 of 71,337, own targets script) | seventh sign-off run, 02c4c98 |
+| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | seventh sign-off run, 02c4c98 |
+| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | seventh sign-off run, 02c4c98 |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack's port items pass | seventh sign-off run, 02c4c98 |
+| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | seventh sign-off run, 02c4c98 |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | seventh sign-off run, 02c4c98 |
+| Static IR drop | 3% per rail | 1.98% (13.8 mV) at 62.0 mW | seventh sign-off run, 02c4c98 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,456 stock markers) | seventh sign-off run, 02c4c98 |
+| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 297.0 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 282.3 ps | seventh sign-off run, 02c4c98 |
+| Clock skew | 30 ps (plan) | 76.6 ps over all flops at SS, 52.4 ps at FF; at the port registers 21.4 ps at SS and 13.0 ps at FF (own targets script); sign-off's 70.8 ps: missed | seventh sign-off run, 02c4c98 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 57.9 ps | seventh sign-off run, 02c4c98 |
+| Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | built by `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39 items) | seventh sign-off run, 02c4c98 |
+
+## Hand-off views
+
+`make handoff` builds the views from the final database into
+`build/handoff`: the GDS merged with the kit's cells, a `CLASS BLOCK` LEF
+abstract with the M9 supply straps as pins, Liberty timing models at the
+slow, typical and fast corners, the scan-inserted netlist, the SPEF of each
+corner, a standalone SDC for each mode, the pin order and the scan chains,
+with a manifest. `make check-abstract` places four copies in a node-sized
+top, joins a node grid to their supply straps, routes to every pin, times the
+node at both corners and compares the views' port arcs with flat timing.
+Placement, supply, clocks, budgets, scan and the views are described in the
+integration notes.
 
 ## Test command
 
@@ -93,13 +102,14 @@ script and the items that must fail are in `tests/cases/scan_bad/`).
 You can move the build with `OUT` and `WORK`, and the sign-off runs with
 `SIGNOFF_DIR` (default `build/signoff`).
 
-`make signoff` is the whole sign-off. It builds every stage to GDS and the
-extracted views, runs `signoff run signoff/manaus_ec.toml` with every group
-and `--record`, and then `make own-checks`, the project's own checks: the
-scan shift simulation through all eight chains, a four-state Icarus start,
-flat timing of the freeze and load enables, and the targets that sign-off
-does not measure. Each own check is first shown to fail on its bad case under
-`tests/cases/`. A build folder from an earlier run is reused stage by stage
+`make signoff` is the whole sign-off. It builds every stage to GDS, the
+extracted views and the hand-off views, runs `signoff run
+signoff/manaus_ec.toml` with every group and `--record`, and then `make
+own-checks`, the project's own checks: the scan shift simulation through all
+eight chains, a four-state Icarus start, flat timing of the freeze and load
+enables, the targets that sign-off does not measure, and the node's
+acceptance of the hand-off views. Each own check is first shown to fail on
+its bad case under `tests/cases/` or on a broken copy of the views. A build folder from an earlier run is reused stage by stage
 where the inputs' content is unchanged. `make place` and `make final gds`
 stop at detailed placement and at the routed database. `THREADS` (default 8)
 fixes the thread count so that runs repeat exactly.
@@ -118,7 +128,7 @@ The project needs these installed tools:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (plan), interface guide, design review |
+| `doc/` | specification (plan), interface guide, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | reference model, SRAM behavioural models, sine table generator |
 | `scripts/` | the project's own checks |
