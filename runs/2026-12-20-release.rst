@@ -5,9 +5,10 @@ The flow with clone groups bounded to 20 um (742eaf0) was rebuilt from a
 clean clone of 18d7690 with ``make signoff`` at eight threads (run
 clean-t4). Its sign-off run closed the clock-pin slew but failed setup and
 the slew at a few clock gate enables, which led to two changes of the ECO.
-The same clone was then updated to each ECO change in turn, so that ``make``
-reran the ECO and every stage after it and left the earlier stages, whose
-inputs were unchanged, as the clean build made them.
+The clone was then updated to the first ECO change, and a copy of its build
+folder to the second, so that ``make`` reran the ECO and every stage after it
+and left the earlier stages, whose inputs were unchanged, as the clean build
+made them.
 
 Clean rebuild
 -------------
@@ -189,6 +190,19 @@ Trial H2 is not in the flow. It was not taken through the ECO, sign-off or
 the own checks, and the 30 ps of the plan is still missed after routing.
 The late end is now the echo replica gates at the west edge, whose own
 tree reaches them 20 to 30 ps after the other gates.
+
+Padding toward the median also moves the port registers, whose mean arrival
+is the insertion that the plan bounds at 300 ps. At the tree stage (late
+side, estimated wires) their mean rose from 318.2 ps with the flow's tree to
+323.2 ps with H2. A faster form of H2 that pads every early leaf of a pass
+at once, judged on one estimate of the wires (eight threads, tree stage
+only), gave 31.5 ps over all flops (298.2 to 329.7 ps) and 4,081 hold
+buffers, but padded 350 leaves and raised the port registers' mean to
+332.1 ps. The seventh run's routed insertion is 297.0 ps where its tree
+stage read 318.2 ps on estimated wires, so a rise of 5 to 14 ps at the tree
+stage would likely take the routed insertion over 300 ps. A tree that meets both targets has to bring
+the late end earlier as well as the early end later, with the port
+registers' mean as the target. That form was not committed.
 
 Sixth and seventh sign-off runs
 -------------------------------
