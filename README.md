@@ -46,7 +46,7 @@ release 1.0").
 | SLVT share | 35% of cells at most | 6.2% of the placed cells (4,391 of 71,337, own targets script) | seventh sign-off run, 02c4c98 |
 | Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | seventh sign-off run, 02c4c98 |
 | Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | seventh sign-off run, 02c4c98 |
-| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack's port items pass | seventh sign-off run, 02c4c98 |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc and constrained pass, and no port path is among the 13 failing endpoints | seventh sign-off run, 02c4c98 |
 | Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | seventh sign-off run, 02c4c98 |
 | Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | seventh sign-off run, 02c4c98 |
 | Static IR drop | 3% per rail | 1.98% (13.8 mV) at 62.0 mW | seventh sign-off run, 02c4c98 |
