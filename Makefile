@@ -25,7 +25,7 @@ SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: all synth floorplan global_place place cts route eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
+.PHONY: all synth floorplan global_place place cts route clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -114,19 +114,35 @@ $(OUT)/route.odb: $(WORK)/route.stamp
 
 route: $(OUT)/route.odb
 
-# Timing ECO on the extracted routed wires
-$(WORK)/eco.stamp: $(OUT)/route.odb FORCE
-	@$(STAMP) $@ $(OUT)/route.odb flow/eco.tcl flow/extract.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
+# Up to four attempts of an ECO script on the routed database; an attempt that finds pins without access
+# lists their nets, and the next one routes those nets again too
+eco_attempts = rm -f $(WORK)/$(1)_nets.txt; \
+  for attempt in 1 2 3 4; do \
+    echo "$(1): attempt $$attempt"; \
+    listed=$$(cat $(WORK)/$(1)_nets.txt 2>/dev/null | wc -l); \
+    $(2) ECO_NETS=$(WORK)/$(1)_nets.txt $(OPENROAD) -log $(OUT)/logs/$(1)_$$attempt.log flow/$(1).tcl && exit 0; \
+    [ "$$(cat $(WORK)/$(1)_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" ] || exit 1; \
+  done; exit 1
+
+# Clock leaf ECO on the extracted routed wires
+$(WORK)/clock_eco.stamp: $(OUT)/route.odb FORCE
+	@$(STAMP) $@ $(OUT)/route.odb flow/clock_eco.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
+	  flow/reports.tcl $(FUNC_SDC) $(SETUP)
+
+$(OUT)/clock_eco.odb: $(WORK)/clock_eco.stamp
+	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/clock_eco_extract.log flow/extract.tcl
+	@$(call eco_attempts,clock_eco,EXTRACT_SPEF=$(WORK)/route.spef)
+
+clock_eco: $(OUT)/clock_eco.odb
+
+# Timing ECO on the extracted wires after the clock ECO
+$(WORK)/eco.stamp: $(OUT)/clock_eco.odb FORCE
+	@$(STAMP) $@ $(OUT)/clock_eco.odb flow/eco.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
+	  flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/eco.odb: $(WORK)/eco.stamp
-	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/eco_extract.log flow/extract.tcl
-	@rm -f $(WORK)/eco_nets.txt
-	@for attempt in 1 2 3 4; do \
-	  echo "eco: attempt $$attempt"; \
-	  listed=$$(cat $(WORK)/eco_nets.txt 2>/dev/null | wc -l); \
-	  EXTRACT_SPEF=$(WORK)/route.spef ECO_NETS=$(WORK)/eco_nets.txt $(OPENROAD) -log $(OUT)/logs/eco_$$attempt.log flow/eco.tcl && exit 0; \
-	  [ "$$(cat $(WORK)/eco_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" ] || exit 1; \
-	done; exit 1
+	EXTRACT_STAGE=clock_eco EXTRACT_SPEF=$(WORK)/clock_eco.spef $(OPENROAD) -log $(OUT)/logs/eco_extract.log flow/extract.tcl
+	@$(call eco_attempts,eco,ECO_STAGE=clock_eco EXTRACT_SPEF=$(WORK)/clock_eco.spef)
 
 eco: $(OUT)/eco.odb
 

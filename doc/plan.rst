@@ -636,6 +636,27 @@ the mean arrival at each leaf's flops comes as close as the sizes allow to
 the median of all leaves. The SRAM clock pins hang on buffers of their own
 beside the nearest register leaf.
 
+The tree stage judges the tree on wires estimated from placement. Those
+estimates place the input of a leaf up to 25 ps away from where the
+extracted wires put it, while the leaf's own stage, from its input to its
+flops, is estimated to within a few picoseconds. So the leaves are balanced
+a second time once the design is routed, by the clock ECO stage, on the
+extracted wires. It aims every ``clk`` register leaf at a window of 283 to
+305 ps at the slow corner (late arrival with the SDC's derates, the measure
+below), whose middle, 294 ps, keeps the port registers' mean under 300 ps. A
+leaf whose flops reach outside the window, less a 2 ps guard for the
+prediction, is given the cheapest change that brings it in: its other
+threshold flavour (LVT or SLVT, the same outline and pins, so no new
+wires), another size, or one to three buffers ahead of it. A parent buffer
+whose leaves stay late may change its flavour or size, or take its input
+one level up the tree. A clock gate whose enable has less than 20 ps of
+setup slack is aimed at the top of the window instead, which gives its
+enable that much more time. Each change is judged by the arrival that it
+predicts: the extracted arrival plus the change that the edit makes to the
+placement estimate. The changed cells are legalized with every other cell
+locked, and only the nets that they touch are routed again. The timing ECO
+then repairs setup and hold on the wires extracted after this stage.
+
 The insertion delay of a sink is the arrival time of the rising ``clk`` edge
 at its clock pin. It is taken with the functional SDC as read after the tree
 is built: clocks propagated, no source latency, and the late side of the

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
-load_stage route
+load_stage $::env(ECO_STAGE)
 set ::clock_tree_built 1
 read_repair_constraints
 set_dont_use $dont_use
@@ -15,22 +15,8 @@ foreach corner {slow fast} {
 report_stage_timing eco_before
 
 # Note each cell's place and each net's pins, to find what the repair touches
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set connections [$net getName] [net_pins $net]
-}
+source [file dirname [info script]]/eco_route.tcl
+eco_snapshot $block
 
 # Track the edits for incremental global routing
 global_route -start_incremental
@@ -153,101 +139,8 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 
-# Drop the wires of every net whose pins changed, whose cells moved or were resized, or whose cells stand
-# next to those; the router finds no access point on an untouched neighbour's pin otherwise (DRT-1231)
-proc drop_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name] || [dict get $places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    lappend changed $inst
-  }
-}
-set dbu [$block getDbUnitsPerMicron]
-set reach [expr {2 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box yMin] / (5 * $dbu)}],[expr {[$box xMin] / (5 * $dbu)}] $inst
-}
-set nearby [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  for {set y [expr {([$box yMin] - $reach) / (5 * $dbu) - 1}]} {$y <= ([$box yMax] + $reach) / (5 * $dbu)} {incr y} {
-    for {set x [expr {([$box xMin] - $reach) / (5 * $dbu) - 1}]} {$x <= ([$box xMax] + $reach) / (5 * $dbu)} {incr x} {
-      if {![dict exists $bins $y,$x]} continue
-      foreach other [dict get $bins $y,$x] {
-        set near [$other getBBox]
-        if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach &&
-            [$near yMax] >= [$box yMin] - $reach && [$near yMin] <= [$box yMax] + $reach} {
-          dict set nearby [$other getName] $other
-        }
-      }
-    }
-  }
-}
-set touched [dict create]
-dict for {name inst} $nearby {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-# Nets that an earlier attempt found with a pin without access
-if {[file exists $::env(ECO_NETS)]} {
-  set listed [open $::env(ECO_NETS)]
-  foreach name [split [string trim [read $listed]] "\n"] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
-    }
-  }
-  close $listed
-}
-drop_wires [dict values $touched]
-puts "eco: [llength $changed] cells changed, [dict size $nearby] cells near them, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Route the dropped nets. Where the router finds a pin without access, it stops with wires half written,
-# so the nets of those pins are listed for the next attempt, which starts again from the routed database.
-set route_output ""
-if {[catch {tee -variable route_output [list detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1]} message]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_output]
-  if {![llength $pins]} {
-    error "eco: detailed_route failed: $message"
-  }
-  set listed [open $::env(ECO_NETS) a]
-  foreach {match pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} continue
-    set term [$inst findITerm [file tail $pin]]
-    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-      puts $listed [[$term getNet] getName]
-    }
-  }
-  close $listed
-  error "eco: [expr {[llength $pins] / 2}] pins without access; their nets are listed in $::env(ECO_NETS) for the next attempt"
-}
-set markers 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report_dir/eco_drc.rpt]]]
-}
-puts "eco: $markers violations left by the router"
+# Route again the nets that the edits touched
+eco_route $block $::env(ECO_NETS) eco
 
 # Save, then report on the wires that the ECO estimates
 write_db $out_dir/eco.odb
