@@ -295,3 +295,25 @@ not reach the stage that gives the figure.
      - 0 (router)
      - 54.9%
      - Clean rebuild, ECO and release 1.0
+   * - clock ECO (t5)
+     - dff3347
+     - clock ECO on the route database of clean-t4b
+     - --
+     - -13.2 (extracted)
+     - -25.8
+     - -2.7
+     - 0
+     - 0 (router)
+     - --
+     - Clock leaf ECO after routing
+   * - eighth sign-off run
+     - dff3347
+     - make eco, gds, views, handoff; signoff run --record
+     - 71,372
+     - -35.4
+     - -1,736.4
+     - +4.8
+     - 0
+     - 0 (router); drc pass
+     - --
+     - Clock leaf ECO after routing

@@ -27,6 +27,17 @@ integration accepts them (`make check-abstract`). The release run
 FAIL with 27 checks passing, `record` among them, since the release bars
 allow no open item.
 
+**Since release 1.0** the flow has a clock ECO stage (`make clock_eco`,
+dff3347) that balances the `clk` register leaves on the extracted wires after
+routing, ahead of the timing ECO. Its first run, on the route database of
+release 1.0 (the eighth sign-off run, run t5), brought the skew over all
+flops from 76.6 ps to 34.6 ps at SS and from 52.4 ps to 36.8 ps at FF, with
+the port registers' mean at 295.5 ps. The timing ECO after it lost setup:
+the eighth run fails slack at -35.4 ps on 96 endpoints. Main's flow is
+therefore not better than release 1.0 on setup; both items stand in
+`signoff/pending`, and the run record "Clock leaf ECO after routing" gives
+the figures and the next steps. The table below is release 1.0's.
+
 ## Targets and results
 
 Figures are from the seventh sign-off run: `make signoff` on a clean clone,
@@ -110,7 +121,10 @@ eight chains, a four-state Icarus start, flat timing of the freeze and load
 enables, the targets that sign-off does not measure, and the node's
 acceptance of the hand-off views. Each own check is first shown to fail on
 its bad case under `tests/cases/` or on a broken copy of the views. A build folder from an earlier run is reused stage by stage
-where the inputs' content is unchanged. `make place` and `make final gds`
+where the inputs' content is unchanged. After detailed route, `make
+clock_eco` balances the clock leaves on the extracted wires and `make eco`
+repairs timing on the wires extracted after it; each routes only the nets
+that its edits touch. `make place` and `make final gds`
 stop at detailed placement and at the routed database. `THREADS` (default 8)
 fixes the thread count so that runs repeat exactly.
 
