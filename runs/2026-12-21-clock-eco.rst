@@ -172,6 +172,12 @@ ECO's database and its extracted SPEF (four threads). It would change 27
 flavours, 16 sizes and one buffer, and predicts 285.7 to 311.1 ps (25.4 ps).
 The late end stays at the leaves under the sized-up parents.
 
+A scratch trial of the timing ECO on the clock ECO's database with
+``repair_timing -skip_gate_cloning`` (four threads) repaired to +35.3 ps by
+its estimate with 161 cells resized and no clone, then stopped in detailed
+route on a pin without access (DRT-1231). It was not retried, so it gives no
+extracted figure.
+
 Open
 ----
 
