@@ -8,10 +8,14 @@ read_repair_constraints
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
-# Time on the routed wires, extracted in a session of its own
+# Time on the routed wires, extracted in a session of its own. The repair commands are told to estimate each
+# net that they change by placement and keep the extracted wires of all others; without that they took a
+# changed net for one without wire (EST-0027, "Using wire load models"), and in the eighth sign-off run a clone
+# 16 um from its driver's other loads read +35.3 ps and came out -35.4
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(EXTRACT_SPEF)
 }
+est::set_parasitics_src placement
 report_stage_timing eco_before
 
 # Note each cell's place and each net's pins, to find what the repair touches
@@ -20,6 +24,17 @@ eco_snapshot $block
 
 # Track the edits for incremental global routing
 global_route -start_incremental
+
+# Repair slew and capacitance on the extracted wires first; this also readies the estimator for the single
+# nets that the edits below make, each estimated by placement as soon as it is made
+repair_design -slew_margin 10 -cap_margin 10
+proc estimate_db_net {net} {
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "" || $sta_net eq "NULL"} {
+    error "eco: net [$net getName] not found for its estimate"
+  }
+  est::estimate_parasitic_net $sta_net
+}
 
 # Give the far loads of a net a buffer for each group, placed among them. On a long net the extracted wire
 # is far slower than the placement estimate, so repair_timing and repair_design, which judge the nets that
@@ -62,8 +77,10 @@ proc split_far_loads {block nets distance group extent master_name} {
       set ys [lmap load $loads {lindex $load 2}]
       $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       $buffer setPlacementStatus PLACED
+      estimate_db_net $split
       incr buffers
     }
+    estimate_db_net $net
     lappend split_nets $name
     puts "eco: $name: [llength $far] loads beyond $distance um split over $buffers buffers"
   }
@@ -106,8 +123,8 @@ puts "eco: [dict size $slow_nets] nets near the slew limit, [dict size $long_net
 set split [split_far_loads $block [dict merge $slow_nets $long_nets] 15 16 15 BUFx4_ASAP7_75t_L]
 puts "eco: [llength $split] nets split with $eco_splits buffers"
 
-# Upsize the driver of each other net near the slew limit about three times; repair_design judges a net on
-# its own wire estimate, so it leaves a long wire from a small driver
+# Upsize the driver of each other net still near the slew limit about three times; repair_design judges a net
+# that it buffers or sizes by its placement estimate, so it can leave a long routed wire from a small driver
 set upsized [dict create]
 dict for {name net} $slow_sta_nets {
   if {$name in $split} continue
@@ -130,11 +147,79 @@ dict for {name net} $slow_sta_nets {
   }
 }
 
-# Repair slew, then setup with a margin for the rerouted nets, then hold at both corners. The repair judges
-# each net that it changes by its placement estimate, which read 27 ps better than the routed wire on the worst
-# path of run clean-t4 after the split, so the setup margin covers that
+# Remove a buffer by moving its loads to its input net. This is done on the database, since remove_buffers
+# asks the global router to merge the two nets' routes, which it holds only for nets that it routed in this
+# session (GRT-0703); the merged net is estimated at once and routed again with the others.
+proc remove_buffer {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} {
+    return 0
+  }
+  set loads [lsearch -all -inline -not -exact [$output_net getITerms] [$inst findITerm Y]]
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  estimate_db_net $input_net
+  return 1
+}
+
+# Take out the tree stage's hold buffers that a near-failing setup path runs through and that hold no longer
+# needs. The tree stage repaired hold with a 15 ps margin against the skew that it left; once the clock ECO has
+# balanced the leaves on the extracted wires, some of these buffers only delay a setup path (four of them, 94 ps,
+# on the worst path after the clock ECO of run t5). A buffer goes when the hold slack through it, less its own
+# delay, keeps the margin; the hold repair below puts back what the margin misses.
+proc remove_spare_hold_buffers {setup_margin hold_margin} {
+  set removed 0
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set candidates {}
+    foreach inst [get_cells -quiet hold*] {
+      set output [get_pins -quiet [get_full_name $inst]/Y]
+      if {[llength $output] != 1} continue
+      set setup [get_property $output slack_max]
+      if {$setup < $setup_margin} {
+        lappend candidates [list $setup [get_full_name $inst]]
+      }
+    }
+    set count 0
+    foreach candidate [lsort -real -index 0 $candidates] {
+      set name [lindex $candidate 1]
+      set input [get_pins $name/A]
+      set output [get_pins $name/Y]
+      if {[get_property $output slack_max] >= $setup_margin} continue
+      set delay 0.0
+      foreach edge {rise fall} {
+        foreach side {min max} {
+          set delay [expr {max($delay, [get_property $output arrival_${side}_$edge] - [get_property $input arrival_${side}_$edge])}]
+        }
+      }
+      if {[get_property $output slack_min] - $delay < $hold_margin} continue
+      if {[remove_buffer $name]} {
+        incr count
+      }
+    }
+    incr removed $count
+    puts [format "eco: hold buffers, pass %d: %d of %d under %.0f ps of setup slack removed; setup %.1f ps, hold %.1f ps" \
+            $pass $count [llength $candidates] $setup_margin [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+            [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    if {!$count} break
+  }
+  return $removed
+}
+puts "eco: [remove_spare_hold_buffers 30 10] hold buffers removed"
+
+# Repair slew on the new nets, then setup with a margin for the rerouted nets, then hold at both corners. Gate
+# cloning is left out: it places the clone among its loads, away from the routed wire, and in the eighth
+# sign-off run the clone's extracted wire cost 70 ps on the worst path
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 35 -repair_tns 100
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
