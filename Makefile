@@ -131,7 +131,8 @@ $(WORK)/clock_eco.stamp: $(OUT)/route.odb FORCE
 
 $(OUT)/clock_eco.odb: $(WORK)/clock_eco.stamp
 	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/clock_eco_extract.log flow/extract.tcl
-	@$(call eco_attempts,clock_eco,EXTRACT_SPEF=$(WORK)/route.spef)
+	@rm -f $(WORK)/clock_eco_choices.tcl
+	@$(call eco_attempts,clock_eco,EXTRACT_SPEF=$(WORK)/route.spef CLOCK_ECO_CHOICES=$(WORK)/clock_eco_choices.tcl)
 
 clock_eco: $(OUT)/clock_eco.odb
 

@@ -20,10 +20,10 @@ source [file dirname [info script]]/eco_route.tcl
 set clock_leaf_aim_ps 294.0
 set clock_leaf_half_window_ps 11.0
 set clock_leaf_guard_ps 2.0
-# Larger clock gates for a late gated leaf, beyond the tree stage's sizes
-set clock_late_gates {ICGx5p33DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
-# Sizes for the parent of a leaf that stays late
-set clock_parent_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# A late leaf takes only the tree stage's sizes, and a parent only its other flavour: a larger gate or parent
+# adds input load at the far end of a routed trunk net, which the prediction misses (the first run of this
+# stage put a dozen such leaves 8 to 21 ps later than predicted, and an ICGx5p33DC leaf over the clock-pin
+# slew limit)
 # A clock gate whose enable has less setup slack than this is aimed at the top of the window, which gives the
 # enable the time by which its clock comes later
 set clock_gate_slack_ps 20.0
@@ -90,18 +90,38 @@ foreach leaf $leaves {
   lappend extracted [arrivals [dict get $leaf sinks]]
 }
 
-# Estimates on the same netlist give each register's offset from extracted to estimated
+# Clock-pin slews on the extracted wires: a leaf keeps its registers under the leaf limit, or under what they
+# had if they were over it already
+proc slews {pins} {
+  lmap pin $pins {get_property $pin slew_max_rise}
+}
+set extracted_slews {}
+foreach leaf $leaves {
+  lappend extracted_slews [slews [dict get $leaf sinks]]
+}
+
+# Estimates on the same netlist give each register's offset from extracted to estimated, for arrival and slew
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set offsets {}
-foreach leaf $leaves values $extracted {
+set slew_offsets {}
+set slew_limits {}
+foreach leaf $leaves values $extracted slew_values $extracted_slews {
   lappend offsets [lmap estimate [arrivals [dict get $leaf sinks]] value $values {expr {$value - $estimate}}]
+  lappend slew_offsets [lmap estimate [slews [dict get $leaf sinks]] value $slew_values {expr {$value - $estimate}}]
+  lappend slew_limits [tcl::mathfunc::max $clock_leaf_max_slew {*}$slew_values]
 }
 
 # Predicted arrivals of leaf i: its estimate now plus its offsets
 proc predict {i} {
   set leaf [lindex $::leaves $i]
   lmap estimate [arrivals [dict get $leaf sinks]] offset [lindex $::offsets $i] {expr {$estimate + $offset}}
+}
+
+# Predicted worst clock-pin slew of leaf i
+proc predict_slew {i} {
+  set leaf [lindex $::leaves $i]
+  tcl::mathfunc::max {*}[lmap estimate [slews [dict get $leaf sinks]] offset [lindex $::slew_offsets $i] {expr {$estimate + $offset}}]
 }
 
 proc summarize {label per_leaf} {
@@ -217,9 +237,6 @@ proc candidates {i late} {
   set padded [llength [dict get $leaf pads]]
   set configs {}
   if {$late || $padded} {
-    if {[string match ICG* $original]} {
-      lappend sizes {*}$::clock_late_gates
-    }
     lappend configs [list [with_flavour $original SL] {}]
     foreach flavour {SL L} {
       foreach size $sizes {
@@ -316,7 +333,7 @@ proc balance_round {round} {
     foreach i $tried {
       set values [predict $i]
       set leaf [lindex $::leaves $i]
-      if {[worst_slew [dict get $leaf sinks]] > $::clock_leaf_max_slew} continue
+      if {[predict_slew $i] > [lindex $::slew_limits $i] + 0.05} continue
       lassign [stats $values] low mean high
       set ::cost_leaf $i
       set config [lindex [dict get $options $i] $k]
@@ -359,8 +376,8 @@ proc balance_round {round} {
   return [dict size $options]
 }
 
-# Parents of the leaves that stay late: a flavour, a size, or the input moved up to the grandparent's net, which
-# saves the grandparent's stage. Each parent keeps the trial that brings its latest child furthest in.
+# Parents of the leaves that stay late: the SLVT flavour, which keeps the outline and the input load. Each parent
+# keeps the trial that brings its latest child furthest in.
 set parents [dict create]
 proc parent_config {inst} {
   set input [$inst findITerm A]
@@ -409,23 +426,11 @@ proc parent_round {} {
     }
     lassign $original master net_name
     set configs [list [list [with_flavour $master SL] $net_name]]
-    foreach flavour {SL L} {
-      foreach size $::clock_parent_buffers {
-        if {[drive $size] > [drive $master]} {
-          lappend configs [list [with_flavour $size $flavour] $net_name]
-        }
-      }
-    }
-    set grandparent [driver_inst [$::block findNet $net_name]]
-    if {$grandparent ne "NULL" && [string match BUF* [[$grandparent getMaster] getName]]} {
-      set up [[[$grandparent findITerm A] getNet] getName]
-      lappend configs [list $master $up] [list [with_flavour $master SL] $up]
-    }
     dict set options $name [lsearch -all -inline -not -exact $configs $original]
     set worst [tcl::mathfunc::max {*}[lmap i [dict get $children $name] {excess [predict $i]}]]
     dict set chosen $name [list $worst 0 $original]
   }
-  # Cost: a flavour swap, a size, a move up
+  # Cost: 1 for a flavour swap, 2 for a size, 3 for a move up
   set trials [tcl::mathfunc::max 0 {*}[lmap {name list} $options {llength $list}]]
   for {set k 0} {$k < $trials} {incr k} {
     set tried {}
@@ -466,13 +471,50 @@ proc report_predicted {label} {
   }
   summarize $label $predicted
 }
-balance_round 1
-report_predicted "predicted after leaf round 1"
-parent_round
-report_predicted "predicted after the parents"
-for {set round 2} {$round <= 3} {incr round} {
-  if {![balance_round $round]} break
-  report_predicted "predicted after leaf round $round"
+# The rounds, or the choices that an earlier attempt of this stage made on the same database: an attempt that
+# the router stops (DRT-1231) starts again from the route database, and the trials repeat exactly
+set choices_file [expr {[info exists ::env(CLOCK_ECO_CHOICES)] ? $::env(CLOCK_ECO_CHOICES) : ""}]
+if {$choices_file ne "" && [file exists $choices_file]} {
+  source $choices_file
+  dict for {name config} $clock_eco_parent_choices {
+    set inst [$block findInst $name]
+    dict set parents $name [parent_config $inst]
+    apply_parent $inst $config
+  }
+  for {set i 0} {$i < [llength $leaves]} {incr i} {
+    set name [[dict get [lindex $leaves $i] inst] getName]
+    if {[dict exists $clock_eco_leaf_choices $name]} {
+      apply_config $i [dict get $clock_eco_leaf_choices $name]
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock_eco: choices of an earlier attempt read from $choices_file"
+  report_predicted "predicted with those choices"
+} else {
+  balance_round 1
+  report_predicted "predicted after leaf round 1"
+  parent_round
+  report_predicted "predicted after the parents"
+  for {set round 2} {$round <= 3} {incr round} {
+    if {![balance_round $round]} break
+    report_predicted "predicted after leaf round $round"
+  }
+  if {$choices_file ne ""} {
+    set choices [open $choices_file.tmp w]
+    puts $choices "# Clock ECO choices, written by flow/clock_eco.tcl for a later attempt on the same route database"
+    set leaf_choices [dict create]
+    for {set i 0} {$i < [llength $leaves]} {incr i} {
+      dict set leaf_choices [[dict get [lindex $leaves $i] inst] getName] [current_config $i]
+    }
+    set parent_choices [dict create]
+    dict for {name original} $parents {
+      dict set parent_choices $name [parent_config [$block findInst $name]]
+    }
+    puts $choices [list set clock_eco_leaf_choices $leaf_choices]
+    puts $choices [list set clock_eco_parent_choices $parent_choices]
+    close $choices
+    file rename -force $choices_file.tmp $choices_file
+  }
 }
 
 # What changed, leaf by leaf
