@@ -647,15 +647,31 @@ below), whose middle, 294 ps, keeps the port registers' mean under 300 ps. A
 leaf whose flops reach outside the window, less a 2 ps guard for the
 prediction, is given the cheapest change that brings it in: its other
 threshold flavour (LVT or SLVT, the same outline and pins, so no new
-wires), another size, or one to three buffers ahead of it. A parent buffer
-whose leaves stay late may change its flavour or size, or take its input
-one level up the tree. A clock gate whose enable has less than 20 ps of
-setup slack is aimed at the top of the window instead, which gives its
-enable that much more time. Each change is judged by the arrival that it
-predicts: the extracted arrival plus the change that the edit makes to the
-placement estimate. The changed cells are legalized with every other cell
-locked, and only the nets that they touch are routed again. The timing ECO
-then repairs setup and hold on the wires extracted after this stage.
+wires), another of the tree stage's sizes, or one to three buffers ahead of
+it. A parent buffer whose leaves stay late may take its SLVT flavour. Larger
+gates (the DC clock gates) and larger parents are not used: they add input
+load at the far end of a routed trunk net, which the prediction misses, and
+in the stage's first run they put a dozen leaves 8 to 21 ps later than
+predicted and one leaf over the clock-pin slew limit. A clock gate whose
+enable has less than 20 ps of setup slack is aimed at the top of the window
+instead, which gives its enable that much more time. Each change is judged
+by the arrival and the clock-pin slew that it predicts: the extracted value
+plus the change that the edit makes to the placement estimate. A leaf's
+predicted slew stays under 60 ps at the slow corner, or under the extracted
+slew that it had if that was higher. The changed cells are legalized with
+every other cell locked, and only the nets that they touch are routed
+again; an attempt that the router stops on a pin without access starts
+again with the same choices, kept in the build folder.
+
+The timing ECO then works on the wires extracted after the clock ECO. It
+keeps the extracted wires of every net that it does not change and
+estimates each net that it changes from placement. It first repairs slew,
+splits long nets with far loads, and takes out the hold buffers of the tree
+stage that a setup path within 30 ps of failing runs through, where the hold
+slack through the buffer less its delay stays above 10 ps; those buffers
+were sized for the skew before the clock ECO. It then repairs setup with a
+20 ps margin for the rerouted nets, without gate cloning (a clone is placed
+among its loads, away from the routed wire), and hold with a 5 ps margin.
 
 The insertion delay of a sink is the arrival time of the rising ``clk`` edge
 at its clock pin. It is taken with the functional SDC as read after the tree
