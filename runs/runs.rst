@@ -317,3 +317,36 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - --
      - Clock leaf ECO after routing
+   * - clock ECO (t6)
+     - 792ee59
+     - clock ECO on the route database of clean-t4b, three attempts
+     - --
+     - -13.7 (extracted)
+     - -13.7
+     - -1.0
+     - 0
+     - 0 (router)
+     - --
+     - Clock ECO on the routed load, and a timing ECO on kept wires
+   * - timing ECO scratch (eco5)
+     - d8827f8
+     - timing ECO on the clock ECO database of t5, four threads
+     - 71,355
+     - +3.1 (extracted)
+     - 0.0
+     - +4.7
+     - 0
+     - 0 (router)
+     - 54.9%
+     - Clock ECO on the routed load, and a timing ECO on kept wires
+   * - ninth sign-off run
+     - 792ee59 (run t6); signoff/pending at aa8954a
+     - make eco, gds, views, handoff; signoff run --record
+     - 71,368
+     - +12.0
+     - 0.0
+     - +5.2
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - Clock ECO on the routed load, and a timing ECO on kept wires

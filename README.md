@@ -27,16 +27,19 @@ integration accepts them (`make check-abstract`). The release run
 FAIL with 27 checks passing, `record` among them, since the release bars
 allow no open item.
 
-**Since release 1.0** the flow has a clock ECO stage (`make clock_eco`,
-dff3347) that balances the `clk` register leaves on the extracted wires after
-routing, ahead of the timing ECO. Its first run, on the route database of
-release 1.0 (the eighth sign-off run, run t5), brought the skew over all
-flops from 76.6 ps to 34.6 ps at SS and from 52.4 ps to 36.8 ps at FF, with
-the port registers' mean at 295.5 ps. The timing ECO after it lost setup:
-the eighth run fails slack at -35.4 ps on 96 endpoints. Main's flow is
-therefore not better than release 1.0 on setup; both items stand in
-`signoff/pending`, and the run record "Clock leaf ECO after routing" gives
-the figures and the next steps. The table below is release 1.0's.
+**Since release 1.0** the flow has a clock ECO stage (`make clock_eco`)
+that balances the `clk` register leaves on the extracted wires after
+routing, ahead of the timing ECO, and the timing ECO keeps the extracted
+wires of every net that it does not change. The ninth sign-off run, on the
+databases that the flow at 792ee59 built from release 1.0's route database
+(run t6), gives **SIGNOFF PASS** with 28 checks: setup +12.0 ps at SS, hold
++5.2 ps at FF, clock-pin slew 50.2 ps. Its own checks pass except the skew
+over all flops at the fast corner, 32.2 ps against the plan's 30 ps (29.5 ps
+at SS); that item stands in `signoff/pending`. Main after it (d65ab78) also
+keeps the clock wires in the timing ECO's routing, which moved that skew;
+that flow has not yet been run to sign-off. The run record "Clock ECO on the
+routed load, and a timing ECO on kept wires" gives the figures. No release
+has been cut from main since 1.0, and the table below is release 1.0's.
 
 ## Targets and results
 
