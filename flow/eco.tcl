@@ -224,8 +224,8 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 
-# Route again the nets that the edits touched, keeping the clock wires that the clock ECO balanced
-eco_route $block $::env(ECO_NETS) eco 1
+# Route again the nets that the edits touched
+eco_route $block $::env(ECO_NETS) eco
 
 # Save, then report on the wires that the ECO estimates
 write_db $out_dir/eco.odb
