@@ -171,3 +171,48 @@ of 39 items), as they must. The targets meet 15 of 16: the
 skew over all flops is 29.5 ps at SS and misses at FF with 32.2 ps; the port
 registers are within 13.1 ps (SS, mean 295.9 ps) and 7.9 ps (FF); SLVT
 6.5% (4,665 of 71,368). The routed picture is ``runs/img/route-t6.png``.
+
+Run t7: the timing ECO keeping the clock wires (tenth sign-off run)
+-------------------------------------------------------------------
+
+Run t7 is a copy of run t6's build up to the route database, built with
+``make clock_eco eco`` at d65ab78 in a scratch clone (eight threads), then
+``make signoff`` there at 65c968b (which changes only records and
+``signoff/pending``). ``flow/eco_route.tcl`` is an input of the clock ECO
+stage, so the clock ECO ran again: it made the same choices, stopped twice
+on DRT-1231 like run t6, and its database measures the same (26.2 ps slow,
+28.3 ps fast). The timing ECO made the same edits as in run t6 (6 hold
+buffers out, 33 split buffers, 128 cells changed) and kept the clock wires
+on 675 pins near them; 7,125 nets were routed again (7,306 in run t6), 0
+violations.
+
+Measured on the final database and the views' SPEF (targets script): skew
+over all flops 26.1 ps at the slow corner and 28.3 ps at the fast corner,
+both under 30 ps; port registers 13.4 ps (mean 295.7 ps) and 8.1 ps. Setup
++12.2 ps and hold +5.1 ps by the final stage's report.
+
+The sign-off run of ``make signoff`` in the clone (``--record`` there; its
+``runs/signoff.csv`` was not taken into the repository, which keeps the
+ninth run's) failed ``electrical``: 6 pins at SS and TT and 7 at FF over the
+320 ps slew limit, all scan enable pins (``SE``) of the clock gates
+``u_rls.u_accumulator.u_stage_gate`` and its clones, worst 337.5 ps at FF.
+``lock`` was not applicable in the clone, which has no locked limits folder
+beside it. Every other check passed, slack and clocks among them.
+
+The scan enable net of those gates (``net13486``, 63 pins, driven by a
+BUFx24 buffer) has the same extracted capacitance in both runs (38.5 fF) and
+the same total resistance (11.3 kohm), but its route differs between the two
+runs (292 and 296 resistors): in run t7 its far pins sit behind 5.0 kohm of
+wire against 3.8 kohm in run t6. A scratch STA (FF cells, functional SDC, the views' SPEF)
+puts 147.8 ps on the worst ``SE`` pin in run t6 and 337.5 ps in run t7. So the net was already slow in run t6, and the
+variation of one ECO reroute took it over the limit. That keeping the clock
+wires changed which tracks this net could take is likely but was not
+shown. The
+timing ECO judges slew only before it routes, so it does not see this.
+
+d65ab78 is therefore reverted on main (743d596), so that main's flow is again the one
+that the ninth run signed off. The next steps are to let the timing ECO
+check slew, setup and hold once more on the wires extracted after its own
+routing (a second pass where they fail), and then to keep the clock wires
+again; and to buffer the scan enable net of the accumulator's clock gates
+so that it is not near the limit to begin with.

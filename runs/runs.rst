@@ -350,3 +350,14 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - 54.9%
      - Clock ECO on the routed load, and a timing ECO on kept wires
+   * - tenth sign-off run (t7)
+     - d65ab78 (reverted in 743d596); records at 65c968b
+     - make clock_eco eco signoff in a scratch clone; signoff run --record there
+     - 71,368
+     - +12.2 (final stage)
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (router); electrical fails (7 SE pins, 337.5 ps)
+     - --
+     - Clock ECO on the routed load, and a timing ECO on kept wires

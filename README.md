@@ -31,44 +31,48 @@ allow no open item.
 that balances the `clk` register leaves on the extracted wires after
 routing, ahead of the timing ECO, and the timing ECO keeps the extracted
 wires of every net that it does not change. The ninth sign-off run, on the
-databases that the flow at 792ee59 built from release 1.0's route database
+databases that this flow (792ee59) built from release 1.0's route database
 (run t6), gives **SIGNOFF PASS** with 28 checks: setup +12.0 ps at SS, hold
-+5.2 ps at FF, clock-pin slew 50.2 ps. Its own checks pass except the skew
-over all flops at the fast corner, 32.2 ps against the plan's 30 ps (29.5 ps
-at SS); that item stands in `signoff/pending`. Main after it (d65ab78) also
-keeps the clock wires in the timing ECO's routing, which moved that skew;
-that flow has not yet been run to sign-off. The run record "Clock ECO on the
-routed load, and a timing ECO on kept wires" gives the figures. No release
-has been cut from main since 1.0, and the table below is release 1.0's.
++5.2 ps at FF, clock-pin slew 50.2 ps. It was not run from a clean clone:
+the stages up to routing are those of the clean build of 18d7690, whose
+inputs main has not changed. Its own checks pass except the skew over all
+flops at the fast corner, 32.2 ps against the plan's 30 ps (29.5 ps at SS),
+which stands in `signoff/pending`. A trial that kept the clock wires in the
+timing ECO's routing (run t7, the tenth sign-off run) met the skew (26.1 ps
+and 28.3 ps) but failed `electrical` on one scan enable net, and was
+reverted, so main's flow (743d596) is the one that the ninth run passed.
+The run record "Clock ECO on the routed load, and a timing ECO on kept
+wires" gives the figures. No release has been cut from main since 1.0; the
+table below gives the ninth run.
 
 ## Targets and results
 
-Figures are from the seventh sign-off run: `make signoff` on a clean clone,
-with the ECO at 02c4c98 and every stage before it as the clean build of
-18d7690 made them (run clean-t4b, in the run record "Clean rebuild, ECO and
-release 1.0").
+Figures are from the ninth sign-off run: `signoff run --record` on run t6,
+whose clock ECO and timing ECO ran at 792ee59 on the route database of the
+clean build of 18d7690 (run clean-t4b, in the run record "Clean rebuild, ECO
+and release 1.0"); release 1.0's figures are in that record.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack -3.4 ps at SS (13 endpoints, TNS -23.0 ps): missed; +202.8 ps at TT | seventh sign-off run, 02c4c98 |
-| Hold | met at the fast corner, 8 ps uncertainty | +6.7 ps at FF, +26.0 ps at SS | seventh sign-off run, 02c4c98 |
-| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | seventh sign-off run (bench), 02c4c98 |
-| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | seventh sign-off run (bench), 02c4c98 |
-| Residual latency | 8 cycles or fewer | 7 | seventh sign-off run (bench), 02c4c98 |
-| Context switch | 6 cycles or fewer | 6 | seventh sign-off run (bench), 02c4c98 |
-| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,337 placed | seventh sign-off run, 02c4c98 |
-| SLVT share | 35% of cells at most | 6.2% of the placed cells (4,391 of 71,337, own targets script) | seventh sign-off run, 02c4c98 |
-| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | seventh sign-off run, 02c4c98 |
-| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | seventh sign-off run, 02c4c98 |
-| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc and constrained pass, and no port path is among the 13 failing endpoints | seventh sign-off run, 02c4c98 |
-| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | seventh sign-off run, 02c4c98 |
-| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | seventh sign-off run, 02c4c98 |
-| Static IR drop | 3% per rail | 1.98% (13.8 mV) at 62.0 mW | seventh sign-off run, 02c4c98 |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,456 stock markers) | seventh sign-off run, 02c4c98 |
-| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 297.0 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 282.3 ps | seventh sign-off run, 02c4c98 |
-| Clock skew | 30 ps (plan) | 76.6 ps over all flops at SS, 52.4 ps at FF; at the port registers 21.4 ps at SS and 13.0 ps at FF (own targets script); sign-off's 70.8 ps: missed | seventh sign-off run, 02c4c98 |
-| Clock-pin slew | 60 ps at TT (sign-off) | 57.9 ps | seventh sign-off run, 02c4c98 |
-| Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | built by `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39 items) | seventh sign-off run, 02c4c98 |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.0 ps at SS; +204.5 ps at TT, +267.1 ps at FF | ninth sign-off run, 792ee59 |
+| Hold | met at the fast corner, 8 ps uncertainty | +5.2 ps at FF, +10.7 ps at TT, +16.3 ps at SS | ninth sign-off run, 792ee59 |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | ninth sign-off run (bench), 792ee59 |
+| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | ninth sign-off run (bench), 792ee59 |
+| Residual latency | 8 cycles or fewer | 7 | ninth sign-off run (bench), 792ee59 |
+| Context switch | 6 cycles or fewer | 6 | ninth sign-off run (bench), 792ee59 |
+| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,368 placed | ninth sign-off run, 792ee59 |
+| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,368, own targets script) | ninth sign-off run, 792ee59 |
+| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | ninth sign-off run, 792ee59 |
+| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | ninth sign-off run, 792ee59 |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | ninth sign-off run, 792ee59 |
+| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | ninth sign-off run, 792ee59 |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | ninth sign-off run, 792ee59 |
+| Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | ninth sign-off run, 792ee59 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,602 stock markers) | ninth sign-off run, 792ee59 |
+| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.9 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.2 ps | ninth sign-off run, 792ee59 |
+| Clock skew | 30 ps (plan) | 29.5 ps over all flops at SS; 32.2 ps at FF: missed; at the port registers 13.1 ps at SS and 7.9 ps at FF (own targets script) | ninth sign-off run, 792ee59 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 50.2 ps | ninth sign-off run, 792ee59 |
+| Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | built by `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39 items) | ninth sign-off run, 792ee59 |
 
 ## Hand-off views
 
