@@ -197,7 +197,14 @@ ninth run's) failed ``electrical``: 6 pins at SS and TT and 7 at FF over the
 320 ps slew limit, all scan enable pins (``SE``) of the clock gates
 ``u_rls.u_accumulator.u_stage_gate`` and its clones, worst 337.5 ps at FF.
 ``lock`` was not applicable in the clone, which has no locked limits folder
-beside it. Every other check passed, slack and clocks among them.
+beside it. Every other check passed, slack and clocks among them: SIGNOFF
+FAIL, 26 passed.
+
+Its own checks (``make own-checks`` in the clone) all pass: scan shift,
+four-state start, flat timing, the targets (16 of 16, the skew figures
+above), the node's acceptance of the views (39 of 39) and the hand-off
+checks; each failed on its bad case first, as it must. So run t7 meets every
+own check and run t6 every sign-off check, and neither both.
 
 The scan enable net of those gates (``net13486``, 63 pins, driven by a
 BUFx24 buffer) has the same extracted capacitance in both runs (38.5 fF) and
