@@ -152,9 +152,11 @@ t5 (commit dff3347) gave SIGNOFF FAIL with 26 checks passing:
 Hold (+4.8 ps at FF), electrical, DRC (38,565 stock markers, none judged),
 LVS, ``rtl``, ``equiv``, the gate-level bench, mutants, coverage, drop and
 goals passed; power 62.4 mW. The clock-pin slew misses on five pins of one
-leaf that neither ECO resized (the clock ECO's slew guard reads the estimated
-leaf net at the slow corner; the seventh run had 57.9 ps against 60), so the
-guard needs a margin or the extracted slew. The figures are in
+leaf (the clock ECO's slew guard reads the estimated leaf net at the slow
+corner; the seventh run had 57.9 ps against 60), so the guard needs a margin
+or the extracted slew. This record first said that neither ECO resized that
+leaf; the clock ECO had made its gate an ICGx5p33DC (record "Clock ECO on
+the routed load, and a timing ECO on kept wires"). The figures are in
 ``runs/signoff.csv``.
 
 Own checks (``make own-checks``, four threads): scan shift, four-state start,

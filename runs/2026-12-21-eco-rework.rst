@@ -1,5 +1,5 @@
 Clock ECO on the routed load, and a timing ECO on kept wires
-===========================================================
+============================================================
 
 The eighth sign-off run (record "Clock leaf ECO after routing") left three
 items open: setup at -35.4 ps after the timing ECO, a clock-pin slew of
