@@ -114,13 +114,13 @@ $(OUT)/route.odb: $(WORK)/route.stamp
 
 route: $(OUT)/route.odb
 
-# Up to four attempts of an ECO script on the routed database; an attempt that finds pins without access
-# lists their nets, and the next one routes those nets again too
+# Up to four attempts of an ECO script (flow/$(3).tcl, or flow/$(1).tcl) on the routed database; an attempt
+# that finds pins without access lists their nets, and the next one routes those nets again too
 eco_attempts = rm -f $(WORK)/$(1)_nets.txt; \
   for attempt in 1 2 3 4; do \
     echo "$(1): attempt $$attempt"; \
     listed=$$(cat $(WORK)/$(1)_nets.txt 2>/dev/null | wc -l); \
-    $(2) ECO_NETS=$(WORK)/$(1)_nets.txt $(OPENROAD) -log $(OUT)/logs/$(1)_$$attempt.log flow/$(1).tcl && exit 0; \
+    $(2) ECO_NETS=$(WORK)/$(1)_nets.txt $(OPENROAD) -log $(OUT)/logs/$(1)_$$attempt.log flow/$(or $(3),$(1)).tcl && exit 0; \
     [ "$$(cat $(WORK)/$(1)_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" ] || exit 1; \
   done; exit 1
 
@@ -136,14 +136,17 @@ $(OUT)/clock_eco.odb: $(WORK)/clock_eco.stamp
 
 clock_eco: $(OUT)/clock_eco.odb
 
-# Timing ECO on the extracted wires after the clock ECO
+# Timing ECO on the extracted wires after the clock ECO, then a second pass on the first pass's own routing,
+# extracted, which repairs only what fails there
 $(WORK)/eco.stamp: $(OUT)/clock_eco.odb FORCE
 	@$(STAMP) $@ $(OUT)/clock_eco.odb flow/eco.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
 	  flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/eco.odb: $(WORK)/eco.stamp
 	EXTRACT_STAGE=clock_eco EXTRACT_SPEF=$(WORK)/clock_eco.spef $(OPENROAD) -log $(OUT)/logs/eco_extract.log flow/extract.tcl
-	@$(call eco_attempts,eco,ECO_STAGE=clock_eco EXTRACT_SPEF=$(WORK)/clock_eco.spef)
+	@$(call eco_attempts,eco,ECO_STAGE=clock_eco EXTRACT_SPEF=$(WORK)/clock_eco.spef ECO_OUT=eco_pass1)
+	EXTRACT_STAGE=eco_pass1 EXTRACT_SPEF=$(WORK)/eco_pass1.spef $(OPENROAD) -log $(OUT)/logs/eco_pass2_extract.log flow/extract.tcl
+	@$(call eco_attempts,eco_pass2,ECO_PASS=2 ECO_STAGE=eco_pass1 EXTRACT_SPEF=$(WORK)/eco_pass1.spef ECO_OUT=eco,eco)
 
 eco: $(OUT)/eco.odb
 

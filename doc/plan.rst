@@ -672,6 +672,21 @@ slack through the buffer less its delay stays above 10 ps; those buffers
 were sized for the skew before the clock ECO. It then repairs setup with a
 20 ps margin for the rerouted nets, without gate cloning (a clone is placed
 among its loads, away from the routed wire), and hold with a 5 ps margin.
+It routes again the nets that its edits touch and the nets of the cells
+within 2 um of them, but keeps the clock wires that the clock ECO balanced:
+a clock net is routed again only if its own pins changed. Routing the clock
+nets near its edits again moved the late end of the tree by 3 to 4 ps in
+run t6.
+
+The routing of the first pass is extracted and timed once more, and a
+second pass repairs only what fails on those wires: slew within 10% of the
+limit, capacitance over the limit, setup below 0 or hold below 0. The first
+pass judges the nets that it changes by their placement estimates and
+routes again many nets that it did not change, so a net can come out
+slower than either figure; in run t7 the scan enable net of the
+accumulator's clock gates, which no edit touched, came out 337.5 ps at the
+fast corner against the 320 ps limit on a longer route. If nothing fails,
+the second pass keeps the first pass's database as it is.
 
 The insertion delay of a sink is the arrival time of the rising ``clk`` edge
 at its clock pin. It is taken with the functional SDC as read after the tree

@@ -3,6 +3,15 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
 load_stage $::env(ECO_STAGE)
+
+# The stage runs this script twice. The first pass repairs the database after the clock ECO; the second reads
+# the first pass's own routing, extracted, and repairs only what fails there: the first pass judges the nets
+# that it changes by placement estimates and routes again every net near its edits, so a net that it did not
+# change can come out slower (in run t7 a scan enable net of 63 pins went from 147.8 to 337.5 ps of slew at the
+# fast corner, over the 320 ps limit, on a longer route)
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_tag [expr {$eco_pass == 1 ? "eco" : "eco_pass$eco_pass"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
 set ::clock_tree_built 1
 read_repair_constraints
 set_dont_use $dont_use
@@ -16,7 +25,27 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(EXTRACT_SPEF)
 }
 est::set_parasitics_src placement
-report_stage_timing eco_before
+report_stage_timing ${eco_tag}_before
+
+# What fails on the extracted wires: slew within 10% of its limit, capacitance over its limit, setup or hold
+proc eco_electrical_violators {} {
+  set_max_transition 288 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+  set report [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  return [llength [regexp -all -inline -line {\(VIOLATED\)$} $report]]
+}
+set start_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set start_electrical [eco_electrical_violators]
+puts [format "$eco_tag: on the extracted wires setup %.1f ps, hold %.1f ps, %d pins near the slew or capacitance limit" \
+        $start_setup $start_hold $start_electrical]
+if {$eco_pass > 1 && $start_setup >= 0 && $start_hold >= 0 && $start_electrical == 0} {
+  puts "$eco_tag: nothing fails; the first pass's database is kept as it is"
+  file copy -force $out_dir/$::env(ECO_STAGE).odb $out_dir/$eco_out.odb
+  exit 0
+}
 
 # Note each cell's place and each net's pins, to find what the repair touches
 source [file dirname [info script]]/eco_route.tcl
@@ -119,9 +148,12 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 15 -group_path_co
     set previous [list $pin $arrival]
   }
 }
+if {$eco_pass > 1 && $start_setup >= 0} {
+  set long_nets [dict create]
+}
 puts "eco: [dict size $slow_nets] nets near the slew limit, [dict size $long_nets] with long wires on near-failing paths"
 set split [split_far_loads $block [dict merge $slow_nets $long_nets] 15 16 15 BUFx4_ASAP7_75t_L]
-puts "eco: [llength $split] nets split with $eco_splits buffers"
+puts "$eco_tag: [llength $split] nets split with $eco_splits buffers"
 
 # Upsize the driver of each other net still near the slew limit about three times; repair_design judges a net
 # that it buffers or sizes by its placement estimate, so it can leave a long routed wire from a small driver
@@ -213,19 +245,24 @@ proc remove_spare_hold_buffers {setup_margin hold_margin} {
   }
   return $removed
 }
-puts "eco: [remove_spare_hold_buffers 30 10] hold buffers removed"
+if {$eco_pass == 1} {
+  puts "eco: [remove_spare_hold_buffers 30 10] hold buffers removed"
+}
 
 # Repair slew on the new nets, then setup with a margin for the rerouted nets, then hold at both corners. Gate
 # cloning is left out: it places the clone among its loads, away from the routed wire, and in the eighth
-# sign-off run the clone's extracted wire cost 70 ps on the worst path
+# sign-off run the clone's extracted wire cost 70 ps on the worst path. The second pass repairs setup only
+# where its extracted wires fail it.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
+if {$eco_pass == 1 || $start_setup < 0} {
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 detailed_placement
 check_placement -verbose
 
-# Route again the nets that the edits touched
-eco_route $block $::env(ECO_NETS) eco
+# Route again the nets that the edits touched, keeping the clock wires that the clock ECO balanced
+eco_route $block $::env(ECO_NETS) $eco_tag 1
 
-# Save, then report on the wires that the ECO estimates
-write_db $out_dir/eco.odb
+# Save
+write_db $out_dir/$eco_out.odb

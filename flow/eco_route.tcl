@@ -62,8 +62,11 @@ proc eco_legalize {block} {
 # stand next to those; the router finds no access point on an untouched neighbour's pin otherwise
 # (DRT-1231). Then route the dropped nets. Where the router finds a pin without access, it stops with wires
 # half written, so the nets of those pins are listed in nets_file for the next attempt, which starts again
-# from the stage's database and drops their wires too.
-proc eco_route {block nets_file tag} {
+# from the stage's database and drops their wires too. With keep_clock set, a clock net is routed again only
+# if its pins changed or an attempt listed it: the timing ECO keeps the clock wires that the clock ECO
+# balanced (routing the clock nets near its edits again moved the skew of run t6 from 26.2 to 29.5 ps at the
+# slow corner and from 28.3 to 32.2 ps at the fast corner).
+proc eco_route {block nets_file tag {keep_clock 0}} {
   set changed [eco_changed_insts $block]
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {2 * $dbu}]
@@ -89,12 +92,16 @@ proc eco_route {block nets_file tag} {
     }
   }
   set touched [dict create]
+  set kept 0
   dict for {name inst} $nearby {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$keep_clock && [$net getSigType] eq "CLOCK"} {
+        incr kept
+        continue
       }
+      dict set touched [$net getName] $net
     }
   }
   foreach net [$block getNets] {
@@ -121,6 +128,9 @@ proc eco_route {block nets_file tag} {
     }
   }
   puts "$tag: [llength $changed] cells changed, [dict size $nearby] cells near them, [dict size $touched] nets to route again"
+  if {$keep_clock} {
+    puts "$tag: clock wires kept on $kept pins near the changed cells"
+  }
   global_route -end_incremental -congestion_report_file $::report_dir/${tag}_congestion.rpt
 
   set route_output ""
