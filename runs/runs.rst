@@ -361,3 +361,25 @@ not reach the stage that gives the figure.
      - 0 (router); electrical fails (7 SE pins, 337.5 ps)
      - --
      - Clock ECO on the routed load, and a timing ECO on kept wires
+   * - eleventh sign-off run (t8)
+     - 45a2729 (flow, uncommitted in the scratch clone)
+     - make eco (two passes) on t7's clock ECO database, then make signoff; signoff run --record there
+     - 71,370
+     - +12.2
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - A second timing ECO pass on its own routing, and a clean rebuild
+   * - clean9
+     - f40163d, clean clone
+     - stopped in the clock ECO; route database equal to t7's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - A second timing ECO pass on its own routing, and a clean rebuild

@@ -1,0 +1,97 @@
+A second timing ECO pass on its own routing, and a clean rebuild
+================================================================
+
+The ninth sign-off run (record "Clock ECO on the routed load, and a timing
+ECO on kept wires") passed sign-off, and its own checks missed only the
+skew over all ``clk`` flops at the fast corner, 32.2 ps against the plan's
+30 ps. The timing ECO had routed again the clock nets within 2 um of its
+edits. Run t7 kept those clock wires and met the skew (26.1 ps slow,
+28.3 ps fast), but its reroute left the scan enable net of the
+accumulator's clock gates at 337.5 ps of slew at the fast corner, over the
+320 ps limit, so it was reverted. This record changes the timing ECO so
+that it finds such a net on its own routing, and rebuilds from a clean
+clone.
+
+Cause of the t7 miss
+--------------------
+
+The net (``net13486`` in t7, 63 pins, driven by the BUFx24 ``wire13486``)
+was not edited by the timing ECO. It was routed again only because some of
+its pins stand within 2 um of edited cells, and its new route had 5.0 kohm
+to the far pins against 3.8 kohm before, with the same 38.5 fF. The first
+pass judges the nets that it edits by placement estimates and cannot see
+what the router then does to the nets that it only routes again, so
+nothing in the stage measured that net after its reroute.
+
+Change (45a2729)
+----------------
+
+- The timing ECO keeps the clock wires that the clock ECO balanced, as in
+  d65ab78: a clock net is routed again only if its own pins changed or an
+  attempt listed it after DRT-1231.
+- The stage extracts the first pass's routing and runs ``flow/eco.tcl``
+  again (``ECO_PASS=2``, log ``eco_pass2_N.log``). The second pass repairs
+  only what fails on those wires: slew within 10% of the 320 ps limit,
+  capacitance over its limit, setup below 0 or hold below 0. It takes out
+  no hold buffers, splits long nets only if setup fails, and repairs setup
+  only if setup fails; hold repair and the slew repair always run. If
+  nothing fails, it keeps the first pass's database unchanged. Its edits are
+  routed like the first pass's, keeping the clock wires.
+- The description in the plan ("Clock insertion and skew") says the same.
+
+Run t8: the two passes on t7's clock ECO database
+-------------------------------------------------
+
+Run t8 is a scratch clone of 45a2729's flow with run t7's build folder, so
+the stages to the clock ECO are t7's (whose route database is byte for
+byte that of the clean build of 18d7690, and whose clock ECO database is
+the one that the clock ECO stage at 792ee59 makes from it). ``make eco``
+then ``make signoff``, eight threads.
+
+First pass, on the clock ECO database's extracted wires: setup -13.7 ps,
+hold -1.0 ps (as in run t6). Slew repair added 3 buffers, four long nets
+were split over 33 buffers, 6 of the 16 hold buffers under 30 ps of setup
+slack went, the setup repair resized 19 cells (3 up, 16 to SLVT) and added
+2 buffers, and hold repair added 14 buffers. 128 cells changed, 7,125 nets
+routed again, clock wires kept on 675 pins near the changed cells, 0
+violations in one attempt (25 minutes).
+
+Second pass, on the first pass's extracted wires: setup +12.2 ps, hold
++5.1 ps, and 7 scan enable pins of ``u_rls.u_accumulator.u_stage_gate``
+and its clones over the 320 ps limit (337.5 ps at most), the same pins as
+in t7, among 215 pins over 288 ps. The slew repair inserted two BUFx24
+(``load_slew13503`` and ``wire13504``) on 2 nets near the accumulator; no
+setup repair, no hold violation. 17 cells changed (2 new, 15 moved by
+legalization), 491 nets routed again, clock wires kept on 27 pins, 0
+violations in one attempt (18 minutes).
+
+Eleventh sign-off run (``make signoff`` on run t8, ``--record`` into the
+scratch clone's ``runs/signoff.csv``; the clone's tree held 45a2729's flow
+files uncommitted): **SIGNOFF PASS**, 28 checks; not applicable: frozen,
+antenna, rebuilt, levels, faults, record.
+
+- setup +12.2 ps at SS (``notch0_state[4]`` to
+  ``u_notch0.product_low[18]``), +204.6 ps at TT, +267.3 ps at FF; hold
+  +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS;
+- electrical: worst slew 276.7 ps at SS, 259.6 ps at FF (limit 320 ps), no
+  pin over;
+- clock-pin slew 48.9 ps at TT (limit 60 ps); sign-off's skew 26.4 ps;
+- power 62.33 mW, IR drop 1.98% (13.9 mV), DRC 0 violations (38,612 stock
+  markers on 59 of 294 windows), 71,370 cells, utilization 54.9%.
+
+Own checks (same ``make signoff``): all pass. Scan shift, four-state start
+and flat timing pass; node acceptance 39 of 39; the bad cases fail as they
+must; targets 16 of 16: skew over all ``clk`` flops 26.1 ps at the slow
+corner and 28.3 ps at the fast corner (limit 30 ps), port registers
+13.4 ps and 8.1 ps, insertion (mean at the port registers, slow) 295.7 ps
+(limit 300 ps), SLVT share 6.5%.
+
+Clean clone of f40163d (run clean9)
+-----------------------------------
+
+A clean clone of f40163d (the flow of the ninth run) was started with
+``make signoff`` at eight threads before run t8. Its route database
+(sha256 ``72ccbef3...``) is byte for byte t7's and that of the clean build
+of 18d7690. It was stopped during its clock ECO stage, once run t8 had
+passed, to give its cores to the clean build of 45a2729; it gives no
+sign-off figure.
