@@ -95,3 +95,12 @@ A clean clone of f40163d (the flow of the ninth run) was started with
 of 18d7690. It was stopped during its clock ECO stage, once run t8 had
 passed, to give its cores to the clean build of 45a2729; it gives no
 sign-off figure.
+
+Clean clone of 45a2729 (run clean10)
+------------------------------------
+
+A clean clone of 45a2729 was started with ``make signoff`` at eight
+threads. Its route database differs from clean9's in bytes, but the DEF
+that ``write_def`` gives of the two is identical, so the routing is the
+same. The machine was replaced during its clock ECO stage, and with it
+every build folder; clean10 gives no sign-off figure.

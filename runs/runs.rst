@@ -383,3 +383,14 @@ not reach the stage that gives the figure.
      - --
      - --
      - A second timing ECO pass on its own routing, and a clean rebuild
+   * - clean10
+     - 45a2729, clean clone
+     - lost with the machine during the clock ECO; routing (DEF) equal to clean9's
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - A second timing ECO pass on its own routing, and a clean rebuild
