@@ -70,7 +70,7 @@ The static drop was analysed with bumps on every fourth M9 strap of each rail,
 at three heights (22, 66 and 110 um), each a 16 um pad centred on its strap.
 At the workload's power, with 4 mW for each 64x256 macro, 3 mW for each
 256x64 macro and 2.5 mW for the register file, the block's own drop from
-those points is 1.98% of the supply (13.8 mV at 62.0 mW, seventh sign-off
+those points is 1.98% of the supply (13.9 mV at 62.3 mW, twelfth sign-off
 run). The node's grid and bumps must keep the total within the 3% budget, so
 they may add at most 1.0% at the bump positions above.
 
@@ -83,12 +83,13 @@ are asynchronous. In shift mode both run at 100 MHz.
 The Liberty views carry the block's clock insertion inside every arc, so the
 node times a copy by propagating its clock to the copy's ``clk`` pin and
 reading the views. The mean arrival at the port registers from the ``clk``
-pin, without a driving cell, is 249.1 ps at the slow corner and 157.0 ps at
-the fast corner (flat timing of the seventh sign-off run's netlist and SPEF).
+pin, without a driving cell, is 247.9 ps at the slow corner and 156.6 ps at
+the fast corner (flat timing of the twelfth sign-off run's netlist and SPEF,
+in ``make check-abstract``).
 The specification's own insertion figure, which starts at the input of the
 ``BUFx4_ASAP7_75t_L`` that the block's SDC assumes on ``clk`` and carries the
-late derate, is 297.0 ps. ``pclk`` reaches its port registers 95.4 ps and
-62.8 ps after its pin.
+late derate, is 295.7 ps. ``pclk`` reaches its port registers 96.7 ps and
+63.7 ps after its pin.
 
 The node must balance ``clk`` at the four copies' pins as it balances its own
 registers that exchange data with them. The skew inside a copy is the block's
@@ -153,9 +154,9 @@ wires take their place.
 
 The views carry no on-chip variation, since ``write_timing_model`` leaves the
 derates out. The node must keep at least the block's own share of it as
-slack at the block's ports: 17.4 ps on setup and hold and 19.0 ps on the
-clock-to-output arcs at the slow corner, and 10.5 ps and 11.1 ps at the fast
-corner (seventh sign-off run). ``make check-abstract`` measures that share at
+slack at the block's ports: 16.7 ps on setup, 16.9 ps on hold and 19.1 ps
+on the clock-to-output arcs at the slow corner, and 10.0 ps, 10.1 ps and
+11.1 ps at the fast corner (twelfth sign-off run). ``make check-abstract`` measures that share at
 each corner and requires the node's slack to exceed it.
 
 The clock-to-output arcs are indexed by the load beyond the pin. Add the

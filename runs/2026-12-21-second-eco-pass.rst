@@ -104,3 +104,74 @@ threads. Its route database differs from clean9's in bytes, but the DEF
 that ``write_def`` gives of the two is identical, so the routing is the
 same. The machine was replaced during its clock ECO stage, and with it
 every build folder; clean10 gives no sign-off figure.
+
+Clean clone of 5248144 (run clean11): twelfth sign-off run
+----------------------------------------------------------
+
+After the machine was replaced, a clean clone of 5248144 (45a2729's flow,
+with the ``clock_skew`` row taken out of ``signoff/pending``, since run t8
+had met the skew) ran ``make signoff THREADS=8`` with an empty build folder
+and its own empty HOME: synthesis at 11:23, route database at 12:28, clock
+ECO at 13:51 (three attempts after DRT-1231, as in run t6), timing ECO at
+14:33, sign-off from 14:47 to 15:07, own checks to 15:19, exit status 0.
+
+Every stage after routing repeated run t8's figures: the clock ECO
+predicted 25.7 ps over the 5,941 register leaves (170 leaves changed
+flavour, 60 resized, 36 given 37 buffers ahead); the timing ECO's first
+pass started at setup -13.7 ps and hold -1.0 ps and changed 128 cells
+(7,125 nets routed again, 0 violations); the second pass started at
+setup +12.2 ps and hold +5.1 ps, changed 17 cells (491 nets, 0
+violations).
+
+Twelfth sign-off run (``signoff run --record`` inside that ``make
+signoff``): **SIGNOFF PASS**, 28 checks, none pending; not applicable:
+frozen, antenna, rebuilt, levels, faults, record. Its figures equal the
+eleventh run's (``runs/signoff.csv`` differs from the ninth run's only in
+cell area, hold, power, setup and wire length):
+
+- setup +12.2 ps at SS (``notch0_state[4]`` to
+  ``u_notch0.product_low[18]``), +204.6 ps at TT, +267.3 ps at FF; hold
+  +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS; worst paths in
+  ``runs/2026-12-21-clean11-paths.txt``;
+- clock-pin slew 48.9 ps at TT; sign-off's skew 26.4 ps and mean arrival
+  278.0 ps at SS;
+- power 62.33 mW, IR drop 1.98% (13.85 mV), DRC 0 violations (38,612
+  stock markers), 69,111 cells after synthesis, 71,370 placed,
+  utilization 54.9%, wire 418,935 um.
+
+Own checks (same run): scan shift through the 8 chains (6,021 flops),
+four-state start and flat timing of the freeze and load enables pass;
+targets 16 of 16: skew over all ``clk`` flops 26.1 ps at SS and 28.3 ps
+at FF, port registers 13.4 ps and 8.1 ps, insertion 295.7 ps, SLVT share
+6.5% (4,665 of 71,370); node acceptance of the hand-off views 39 of 39
+(node setup +260.8 ps against an OCV share of 19.1 ps, node hold +29.6 ps
+against 10.1 ps). Each own check failed on its bad case, as it must.
+
+The routed picture is ``runs/img/route-clean11.png``.
+
+Release 1.1
+-----------
+
+With the twelfth run's ``runs/signoff.csv``, worst paths and picture
+committed (8cdcb38, which changes only ``runs/`` after 5248144), the clean
+clone was brought to 8cdcb38 and ``signoff run signoff/manaus_ec.toml
+--release -j 8 --out build/signoff/release`` was run on its build folder
+(started while the own checks still ran, ended 15:26): **SIGNOFF PASS**, 29 checks, ``record`` among them (21 of
+21 items); not applicable: frozen, antenna, rebuilt, levels, faults.
+Setup +12.2 ps at SS and hold +5.1 ps at FF, as in the twelfth run.
+Release 1.1 is 8cdcb38, tagged ``release-1.1``.
+
+Left open
+---------
+
+- The second ECO pass still prints a few lines labelled ``eco:`` among
+  its ``eco_pass2:`` lines (for example the count of nets near the slew
+  limit); only the label is wrong.
+- Hold at the fast corner is +5.1 ps inside the block. The node acceptance
+  check found +29.6 ps at the node's ports, but flat timing of a node with
+  the block inside was not run.
+- The three hold buffers of the tree stage on the worst setup path were
+  not split from the loads that do not need them; with setup at +12.2 ps
+  this was not needed for sign-off.
+- Every figure here is from eight threads; other thread counts were not
+  run.

@@ -394,3 +394,25 @@ not reach the stage that gives the figure.
      - --
      - --
      - A second timing ECO pass on its own routing, and a clean rebuild
+   * - twelfth sign-off run (clean11)
+     - 5248144, clean clone
+     - make signoff THREADS=8 from an empty build folder; signoff run --record and own checks inside it
+     - 71,370
+     - +12.2
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - A second timing ECO pass on its own routing, and a clean rebuild
+   * - release 1.1 (clean11)
+     - 8cdcb38 (tag release-1.1)
+     - signoff run --release on the build folder of run clean11
+     - 71,370
+     - +12.2
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - A second timing ECO pass on its own routing, and a clean rebuild

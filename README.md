@@ -8,71 +8,70 @@ every clock. A context store swaps the adaptive state of 64 transmission
 groups at every upstream frame boundary. The block is one flat ASAP7 hard
 macro with five SRAM macros; the node SoC places four of them.
 
-<img src="runs/img/route.png" alt="Routed layout" width="600">
+<img src="runs/img/route-clean11.png" alt="Routed layout" width="600">
 
-*Routed design of release 1.0 (run clean-t4b): signal wires on M2 to M7,
-SRAM macros on the north edge and the register file over the reference
-pins. The placed picture and the others are in `runs/`.*
+*Routed design of the twelfth sign-off run (run clean11, a clean clone of
+5248144): signal wires on M2 to M7, SRAM macros on the north edge and the
+register file over the reference pins. The placed picture and the others are
+in `runs/`.*
 
-**Release 1.0 is commit aa264d7. The block is not signed off.** Its
-design was built and judged at 02c4c98 by `make signoff` on a clean clone
-(the seventh sign-off run), and the two commits after it list the open items
-and the run's recorded figures. That run passes 26 checks and fails one:
-setup misses by 3.4 ps at the slow corner on 13 endpoints, all from `u_rls.held_field_q` to the enable of the clock gate
-`u_rls.u_solver.u_gate`. The own checks pass except the clock skew over all
-flops, 76.6 ps against the plan's 30 ps. Both items stand in
-`signoff/pending` with their cause. The hand-off views build and a node-style
-integration accepts them (`make check-abstract`). The release run
-(`signoff run signoff/manaus_ec.toml --release` at aa264d7) gives SIGNOFF
-FAIL with 27 checks passing, `record` among them, since the release bars
-allow no open item.
+**The block is signed off at 5248144.** `make signoff` on a clean clone of
+5248144 (run clean11, eight threads) built every stage from synthesis to the
+hand-off views and gave **SIGNOFF PASS** with `--record`, 28 checks passing
+and none open (the twelfth sign-off run): setup +12.2 ps at SS, hold +5.1 ps
+at FF, clock-pin slew 48.9 ps, IR drop 1.98%, DRC 0 violations. The own
+checks of the same `make signoff` all pass, 16 of 16 targets among them:
+skew over all `clk` flops 26.1 ps at SS and 28.3 ps at FF against the plan's
+30 ps, and insertion 295.7 ps against 300 ps. `signoff/pending` is empty and
+has been taken out. The run record "A second timing ECO pass on its own
+routing, and a clean rebuild" gives the run, and the worst setup and hold
+paths are in `runs/2026-12-21-clean11-paths.txt`.
 
-**Since release 1.0** the flow has a clock ECO stage (`make clock_eco`)
-that balances the `clk` register leaves on the extracted wires after
-routing, ahead of the timing ECO, and the timing ECO keeps the extracted
-wires of every net that it does not change. The ninth sign-off run, on the
-databases that this flow (792ee59) built from release 1.0's route database
-(run t6), gives **SIGNOFF PASS** with 28 checks: setup +12.0 ps at SS, hold
-+5.2 ps at FF, clock-pin slew 50.2 ps. It was not run from a clean clone:
-the stages up to routing are those of the clean build of 18d7690, whose
-inputs main has not changed. Its own checks pass except the skew over all
-flops at the fast corner, 32.2 ps against the plan's 30 ps (29.5 ps at SS),
-which stands in `signoff/pending`. A trial that kept the clock wires in the
-timing ECO's routing (run t7, the tenth sign-off run) met the skew (26.1 ps
-and 28.3 ps) but failed `electrical` on one scan enable net, and was
-reverted, so main's flow (743d596) is the one that the ninth run passed.
-The run record "Clock ECO on the routed load, and a timing ECO on kept
-wires" gives the figures. No release has been cut from main since 1.0; the
-table below gives the ninth run.
+**Release 1.1 is commit 8cdcb38** (tag `release-1.1`), which adds only the
+run's records to 5248144. On the clean clone's build of run clean11,
+`signoff run signoff/manaus_ec.toml --release` at 8cdcb38 gives **SIGNOFF
+PASS** with 29 checks, `record` among them (21 of 21 figures as recorded).
+
+**Release 1.0 is commit aa264d7 and is not signed off**: its release run
+gave SIGNOFF FAIL on setup, 3.4 ps short at SS, and its own checks missed
+the clock skew over all flops, 76.6 ps (run record "Clean rebuild, ECO and
+release 1.0"). Since
+then the flow has gained a clock ECO stage (`make clock_eco`) that balances
+the `clk` register leaves on the extracted wires after routing, and a timing
+ECO (`make eco`) that keeps the extracted wires of every net that it does not
+change, keeps the clock wires that the clock ECO balanced, and runs a second
+pass on its own extracted routing (run records "Clock leaf ECO after
+routing", "Clock ECO on the routed load, and a timing ECO on kept wires" and
+"A second timing ECO pass on its own routing, and a clean rebuild").
 
 ## Targets and results
 
-Figures are from the ninth sign-off run: `signoff run --record` on run t6,
-whose clock ECO and timing ECO ran at 792ee59 on the route database of the
-clean build of 18d7690 (run clean-t4b, in the run record "Clean rebuild, ECO
-and release 1.0"); release 1.0's figures are in that record.
+Figures are from the twelfth sign-off run: `make signoff` on a clean clone
+of 5248144 (run clean11), sign-off with `--record` and the own checks.
+Release 1.0's figures are in the run record "Clean rebuild, ECO and release
+1.0".
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.0 ps at SS; +204.5 ps at TT, +267.1 ps at FF | ninth sign-off run, 792ee59 |
-| Hold | met at the fast corner, 8 ps uncertainty | +5.2 ps at FF, +10.7 ps at TT, +16.3 ps at SS | ninth sign-off run, 792ee59 |
-| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | ninth sign-off run (bench), 792ee59 |
-| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | ninth sign-off run (bench), 792ee59 |
-| Residual latency | 8 cycles or fewer | 7 | ninth sign-off run (bench), 792ee59 |
-| Context switch | 6 cycles or fewer | 6 | ninth sign-off run (bench), 792ee59 |
-| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,368 placed | ninth sign-off run, 792ee59 |
-| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,368, own targets script) | ninth sign-off run, 792ee59 |
-| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | ninth sign-off run, 792ee59 |
-| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | ninth sign-off run, 792ee59 |
-| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | ninth sign-off run, 792ee59 |
-| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | ninth sign-off run, 792ee59 |
-| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | ninth sign-off run, 792ee59 |
-| Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | ninth sign-off run, 792ee59 |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,602 stock markers) | ninth sign-off run, 792ee59 |
-| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.9 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.2 ps | ninth sign-off run, 792ee59 |
-| Clock skew | 30 ps (plan) | 29.5 ps over all flops at SS; 32.2 ps at FF: missed; at the port registers 13.1 ps at SS and 7.9 ps at FF (own targets script) | ninth sign-off run, 792ee59 |
-| Clock-pin slew | 60 ps at TT (sign-off) | 50.2 ps | ninth sign-off run, 792ee59 |
-| Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | built by `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39 items) | ninth sign-off run, 792ee59 |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.2 ps at SS; +204.6 ps at TT, +267.3 ps at FF | twelfth sign-off run, 5248144 |
+| Hold | met at the fast corner, 8 ps uncertainty | +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS | twelfth sign-off run, 5248144 |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 | twelfth sign-off run (bench), 5248144 |
+| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles | twelfth sign-off run (bench), 5248144 |
+| Residual latency | 8 cycles or fewer | 7 | twelfth sign-off run (bench), 5248144 |
+| Context switch | 6 cycles or fewer | 6 | twelfth sign-off run (bench), 5248144 |
+| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,370 placed | twelfth sign-off run, 5248144 |
+| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,370, own targets script) | twelfth sign-off run, 5248144 |
+| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | twelfth sign-off run, 5248144 |
+| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | twelfth sign-off run, 5248144 |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | twelfth sign-off run, 5248144 |
+| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | twelfth sign-off run, 5248144 |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | twelfth sign-off run, 5248144 |
+| Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | twelfth sign-off run, 5248144 |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,612 stock markers) | twelfth sign-off run, 5248144 |
+| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.7 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.0 ps | twelfth sign-off run, 5248144 |
+| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; at the port registers 13.4 ps at SS and 8.1 ps at FF (own targets script); sign-off's skew 26.4 ps | twelfth sign-off run, 5248144 |
+| Clock-pin slew | 60 ps at TT (sign-off) | 48.9 ps | twelfth sign-off run, 5248144 |
+| Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | built by `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39 items) | twelfth sign-off run, 5248144 |
 
 ## Hand-off views
 
@@ -129,9 +128,11 @@ enables, the targets that sign-off does not measure, and the node's
 acceptance of the hand-off views. Each own check is first shown to fail on
 its bad case under `tests/cases/` or on a broken copy of the views. A build folder from an earlier run is reused stage by stage
 where the inputs' content is unchanged. After detailed route, `make
-clock_eco` balances the clock leaves on the extracted wires and `make eco`
-repairs timing on the wires extracted after it; each routes only the nets
-that its edits touch. `make place` and `make final gds`
+clock_eco` balances the clock leaves on the extracted wires, and `make eco`
+repairs timing on the wires extracted after it in two passes: the second
+pass times the first pass's own extracted routing and repairs only what
+fails there (slew, capacitance, setup or hold). Each routes only the nets
+that its edits touch, and the timing ECO keeps the clock wires. `make place` and `make final gds`
 stop at detailed placement and at the routed database. `THREADS` (default 8)
 fixes the thread count so that runs repeat exactly.
 
@@ -156,6 +157,6 @@ The project needs these installed tools:
 | `tb/` | self-checking top-level testbench |
 | `constraints/` | SDC for the `func` and `shift` modes, pin order |
 | `flow/` | Tcl flow library and its settings |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits; open items, when there are any, in `signoff/pending` |
 | `runs/` | table of runs and their records |
 | `tests/cases/` | test inputs written by the project |
