@@ -211,8 +211,8 @@ The rtl check
 different from the RTL, and notes 63 RTL registers and 34 netlist registers
 without a partner (``skipped_count``, ``u_notch1.count_ahead``,
 ``u_notch1.phase``, the residual unit's valid flags and others, none of them
-in the change). A rerun gave the same. To find where it comes from, the same
-check was run on other databases of the ECO against the same patched RTL,
+in the change). A rerun gave the same. In the first attempt to find where
+it comes from, the same check was run on other databases of the ECO against the same patched RTL,
 each with a scratch copy of the configuration:
 
 .. list-table::
@@ -237,12 +237,72 @@ each with a scratch copy of the configuration:
 ``equiv`` proves the final netlist equal to ``files.synth`` register by
 register, and both have the same 6,039 flop names, so by the check's own
 results the final netlist matches the RTL. The registers that ``rtl`` leaves
-unpaired are the same whether or not the change is in the database, so the
-fault lies in how the check pairs the registers of a netlist built from
-release 1.1's synthesis with this RTL; its cause inside the check was not
-found. ``signoff/pending`` keeps ``manaus_ec_eco1:rtl`` as a ``tool:`` row,
-and ``make eco-rtl-synth`` (the check on ``files.synth``, failing on release
-1.1's database as it must) together with ``equiv`` stands in.
+unpaired are the same whether or not the change is in the database.
+
+Two further attempts followed on 2026-12-22, on run eco12's build (a clean
+clone of 2a241e2) with ``signoff`` 1.6d and ``--only rtl``, each with its own
+``--out``; scratch copies of the configuration, not committed, changed only
+what the table names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt and run
+     - Netlist against the patched RTL
+     - rtl
+   * - 2: rerun, configuration as committed
+     - the ECO's final database
+     - fails, 150 s: 2,332 of 6,078 registers and 14 SRAM address inputs
+       differ, 63 RTL and 34 netlist registers without a partner, as in
+       run eco12
+   * - 2: ``patience = 16`` in place of 4
+     - the ECO's final database
+     - fails, 152 s, the same figures
+   * - 3: bisection over release 1.1's stages
+     - release 1.1's ``synth.odb``, ``floorplan.odb``,
+       ``global_place.odb``, ``cts.odb``
+     - each fails with the same 34 netlist registers without a partner
+       (``synth.odb`` 41, with seven more in the RLS phase counter) beside
+       the expected differences of the change (``pready``, ``pslverr``,
+       ``prdata[1:0]``, the APB command, the 18 new flops)
+   * - 3: ``[[retimed]]`` naming the 11 RTL registers (29 bits) that have
+       no flop of their own in the netlist, synthesis having merged them
+       into equal ones (``err_valid`` into ``capture_valid``,
+       ``u_residual.pin_valid`` into ``rx_pin_valid``,
+       ``u_notch1.count_ahead`` into ``u_notch0.count_ahead``,
+       ``u_rls.held_q``, loaded like ``held_field_q`` and ``held_data_q``,
+       and others)
+     - the ECO's final database
+     - fails, the same figures; the same with the nine renamed bits
+       (``u_notch1.product_low[7:0]``, named ``u_notch1.phase[28:21]`` in
+       the netlist, and ``captured_q[4]``, named ``write_now``) added
+   * - 3: ``[[retimed]]`` naming all 15 register groups left without a
+       partner (``skipped_count``, ``u_residual.repeat_valid``, the RLS tags'
+       ``valid``, ``captured_q``, ``frame_start_q`` and the above)
+     - the ECO's final database
+     - passes, 7 of 7, 260 s, with 1 of 19,186 compare points resting on
+       random cycles (``u_notch0.product_low[18]``)
+
+The unpaired set therefore comes from release 1.1's synthesis netlist, not
+from the layout or the ECO's edits, and the rest of the design matches the
+RTL once the check no longer has to pair those groups. A comparison of the
+cones of 70 registers in and beside those groups in release 1.1's
+netlist and in the ECO's ``files.synth`` (a script in a scratch folder, not
+kept) found 49 built from other gates over the same register inputs: ABC mapped the
+unchanged logic differently in the fresh synthesis, on which the check
+pairs every register. The ``[[retimed]]`` entry is not used: most of the
+listed registers (``skipped_count``, ``repeat_valid``, the tags) stand
+under their own names in the netlist and were neither moved nor merged, so
+the entry would misstate the synthesis. Copying the fresh synthesis's cones
+of the unpaired netlist registers into the ECO would add about 469 cells
+(the union of those cones in ``files.synth``) to the 338 added now, above
+the ECO's goal of 640 cells added, with no assurance that the check then
+pairs them, and was not tried.
+
+``signoff/pending`` keeps ``manaus_ec_eco1:rtl`` as a ``tool:`` row with the
+figure above (unchanged over the three attempts) and this cause, and ``make
+eco-rtl-synth`` (the check on ``files.synth``, failing on release 1.1's
+database as it must) together with ``equiv`` stands in.
 
 Release 1.2
 -----------
