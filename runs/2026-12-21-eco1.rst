@@ -241,68 +241,91 @@ unpaired are the same whether or not the change is in the database.
 
 Two further attempts followed on 2026-12-22, on run eco12's build (a clean
 clone of 2a241e2) with ``signoff`` 1.6d and ``--only rtl``, each with its own
-``--out``; scratch copies of the configuration, not committed, changed only
-what the table names:
+``--out``. Scratch copies of the configuration, not committed, changed only
+what the tables name.
+
+The second attempt ran the check again, as committed and with more time:
 
 .. list-table::
    :header-rows: 1
 
-   * - Attempt and run
-     - Netlist against the patched RTL
-     - rtl
-   * - 2: rerun, configuration as committed
-     - the ECO's final database
+   * - Run
+     - rtl on the ECO's final database
+   * - Configuration as committed
      - fails, 150 s: 2,332 of 6,078 registers and 14 SRAM address inputs
        differ, 63 RTL and 34 netlist registers without a partner, as in
        run eco12
-   * - 2: ``patience = 16`` in place of 4
-     - the ECO's final database
+   * - ``patience = 16`` in place of 4
      - fails, 152 s, the same figures
-   * - 3: bisection over release 1.1's stages
-     - release 1.1's ``synth.odb``, ``floorplan.odb``,
-       ``global_place.odb``, ``cts.odb``
+
+The third attempt looked for the structure that the check trips on, and for
+an ECO that avoids it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist against the patched RTL
+     - rtl
+   * - Release 1.1's ``synth.odb``, ``floorplan.odb``, ``global_place.odb``
+       and ``cts.odb``
      - each fails with the same 34 netlist registers without a partner
-       (``synth.odb`` 41, with seven more in the RLS phase counter) beside
-       the expected differences of the change (``pready``, ``pslverr``,
+       (``synth.odb`` 41, seven more in the RLS phase counter) beside the
+       expected differences of the change (``pready``, ``pslverr``,
        ``prdata[1:0]``, the APB command, the 18 new flops)
-   * - 3: ``[[retimed]]`` naming the 11 RTL registers (29 bits) that have
-       no flop of their own in the netlist, synthesis having merged them
-       into equal ones (``err_valid`` into ``capture_valid``,
-       ``u_residual.pin_valid`` into ``rx_pin_valid``,
-       ``u_notch1.count_ahead`` into ``u_notch0.count_ahead``,
-       ``u_rls.held_q``, loaded like ``held_field_q`` and ``held_data_q``,
-       and others)
-     - the ECO's final database
+   * - The ECO's final netlist with ``[[retimed]]`` naming the 11 RTL
+       registers (29 bits) that have no flop of their own in it, synthesis
+       having merged them into equal ones (``err_valid`` into
+       ``capture_valid``, ``u_residual.pin_valid`` into ``rx_pin_valid``,
+       ``u_notch1.count_ahead`` into ``u_notch0.count_ahead``, and others)
      - fails, the same figures; the same with the nine renamed bits
        (``u_notch1.product_low[7:0]``, named ``u_notch1.phase[28:21]`` in
        the netlist, and ``captured_q[4]``, named ``write_now``) added
-   * - 3: ``[[retimed]]`` naming all 15 register groups left without a
-       partner (``skipped_count``, ``u_residual.repeat_valid``, the RLS tags'
-       ``valid``, ``captured_q``, ``frame_start_q`` and the above)
-     - the ECO's final database
+   * - The same with ``[[retimed]]`` naming all 15 register groups left
+       without a partner (``skipped_count``, ``u_residual.repeat_valid``,
+       the RLS tags' ``valid``, ``captured_q``, ``frame_start_q`` and the
+       above)
      - passes, 7 of 7, 260 s, with 1 of 19,186 compare points resting on
        random cycles (``u_notch0.product_low[18]``)
+   * - The ECO's final netlist read into a database without placement, as
+       the next rows are (control)
+     - fails, the same figures as the final database
+   * - That netlist with the next-state cones of 35 registers (the 34
+       netlist registers without a partner, and ``write_now_q``) rebuilt
+       gate for gate from ``files.synth``, keeping a start gate where the
+       same cell function stands on the same inputs: 253 gates added, the
+       old cones' gates left in place with no load
+     - passes, 6 of 6, every point proved
+   * - The same rebuilt for one or two of the three groups alone
+       (``skipped_count``, 89 gates; the valid flags, tags and capture
+       shift, 214; ``u_notch1.phase``, 190; each pair)
+     - each fails (63/34 or 65/38 registers without a partner)
+   * - The passing netlist with the 91 gates that nothing reads removed
+       (the old cones' gates, which the ECO's sweep removes)
+     - fails, 65 RTL and 38 netlist registers without a partner
+   * - The rebuild as a stage of the ECO (a scratch option of the cone
+       script, not kept), after the cone copy (549 cells copied, 323
+       swept) and the stitch
+     - fails, 2,329 registers, 63 and 34 without a partner
 
-The unpaired set therefore comes from release 1.1's synthesis netlist, not
-from the layout or the ECO's edits, and the rest of the design matches the
-RTL once the check no longer has to pair those groups. A comparison of the
-cones of 70 registers in and beside those groups in release 1.1's
-netlist and in the ECO's ``files.synth`` (a script in a scratch folder, not
-kept) found 49 built from other gates over the same register inputs: ABC mapped the
-unchanged logic differently in the fresh synthesis, on which the check
-pairs every register. The ``[[retimed]]`` entry is not used: most of the
-listed registers (``skipped_count``, ``repeat_valid``, the tags) stand
-under their own names in the netlist and were neither moved nor merged, so
-the entry would misstate the synthesis. Copying the fresh synthesis's cones
-of the unpaired netlist registers into the ECO would add about 469 cells
-(the union of those cones in ``files.synth``) to the 338 added now, above
-the ECO's goal of 640 cells added, with no assurance that the check then
-pairs them, and was not tried.
+The unpaired set comes from release 1.1's synthesis netlist, not from the
+layout or the ECO's edits, and the rest of the design matches the RTL once
+the check no longer has to pair those groups. A comparison of the cones of
+70 registers in and beside those groups in release 1.1's netlist and in the
+ECO's ``files.synth`` found 49 built from other gates over the same
+register inputs: ABC mapped the unchanged logic differently in the fresh
+synthesis, on which the check pairs every register. But the check's verdict
+also turns on gates that no compared point reads: one netlist passes with
+91 unloaded gates and fails without them. Whether an ECO passes therefore
+depends on logic outside every compared cone, and a layout that kept dead
+gates to sway the check would not be a fix. The ``[[retimed]]`` entry is not used either:
+most of the listed registers stand under their own names in the netlist
+and were neither moved nor merged, so it would misstate the synthesis.
 
 ``signoff/pending`` keeps ``manaus_ec_eco1:rtl`` as a ``tool:`` row with the
-figure above (unchanged over the three attempts) and this cause, and ``make
+figure above, unchanged over the three attempts, and this cause; ``make
 eco-rtl-synth`` (the check on ``files.synth``, failing on release 1.1's
-database as it must) together with ``equiv`` stands in.
+database as it must) together with ``equiv`` stands in. The netlist probes
+used scratch scripts outside the repository, which were not kept.
 
 Release 1.2
 -----------
