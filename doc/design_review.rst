@@ -207,9 +207,14 @@ sign-off run (run record "ECO 1: residual saturation count").
      - medium
      - The new flops are clocked only from leaves of the ungated register
        tree (``clk_regs``).
-     - The ECO's ``equiv`` and ``rtl`` checks, and ``test=regs`` of the
-       patched testbench, which counts clips of each sample and of both with
-       the LMS, the captures and both notches disabled
+     - The ECO's ``equiv`` check (final netlist against the patched
+       synthesis, clocks and edges included) and ``rtl`` of that synthesis
+       (``make eco-rtl-synth``), since ``rtl`` of the final netlist stays
+       open as a ``tool:`` row; ``clocks`` of that open ``rtl`` run passes
+       (6,009 of 6,009 registers' clocks and edges equal to the RTL); and
+       ``test=regs`` of the patched testbench, which counts clips of each
+       sample and of both with the LMS, the captures and both notches
+       disabled
    * - E5
      - The patched netlist's new flops are non-scan (DFFHQNx1, 1.08 um wide).
        Swapped for SDFHx1 (1.35 um) after legalization, they overlap locked

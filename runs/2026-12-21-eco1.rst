@@ -336,7 +336,9 @@ e863f7c. ``signoff run signoff/manaus_ec_eco1.toml --release`` on run
 eco12's build at 2a241e2 gave SIGNOFF FAIL: 29 checks pass, ``record``
 among them (21 of 21 figures within their bounds of ``runs/signoff.csv``),
 and only ``rtl`` fails, which stays open as a ``tool:`` row and which the
-release bars do not excuse. Release 1.2 is therefore not signed off.
+release bars do not excuse. The same release run on run clean13's build
+(at 6f7f62b) gave the same: SIGNOFF FAIL, 29 passed, ``record`` 21 of 21,
+only ``rtl`` failing. Release 1.2 is therefore not signed off.
 
 Own checks of ECO 1
 -------------------
@@ -361,6 +363,37 @@ base unchanged since 5248144) with an empty build folder, 19:48 to 22:36.
 It repeated run clean11: SIGNOFF PASS with 28 checks, ``runs/signoff.csv``
 rewritten with the same figures, every own check (targets 16 of 16), and a
 final DEF equal to clean11's.
+
+Both levels in one clean build (run clean13)
+--------------------------------------------
+
+Run clean13 is ``make signoff`` THREADS=8 on a clean clone of 6f7f62b with
+an empty build folder (a link to a new folder under ``/var/cache``) and an
+empty home, 2026-12-22 00:58 to 04:30: the base's stages, its sign-off with
+``--record`` and its own checks, then ``make eco-signoff`` (the ECO's
+sources, synthesis, stages, hand-off, frozen exceptions check, sign-off with
+``--record`` and own checks). Lines of the run:
+
+::
+
+   SIGNOFF PASS manaus_ec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   targets: 16 of 16 targets met
+   check-abstract: PASS, 0 of 39 items failed
+   eco1_image: 338 cells added (314 by the cone copy), 232 removed, 2 resized, 9 flavours swapped, 0 moved
+   SIGNOFF OPEN manaus_ec_eco1 (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+   scan-sim: all 8 chains shift (6039 flops)
+   targets: 16 of 16 targets met
+   check-abstract: PASS, 0 of 39 items failed
+   check_floorplan: all passed
+   eco-lef-pins: 190 pins, equal to the base's
+   eco-rtl-synth: the patched synthesis passes rtl against the patched RTL
+
+The base's final DEF equals runs clean11's and clean12's, and the ECO's
+final DEF equals run eco12's; both ``--record`` runs left
+``runs/signoff.csv`` unchanged, and every figure of the tables above and of
+the own checks came out as in runs clean12 and eco12. ``rtl`` of the ECO
+gave the same 2,332 registers and 14 SRAM address inputs (733 s). Every own
+check of both levels passed, and each check with a bad case failed on it.
 
 What failed on the way
 ----------------------
@@ -424,15 +457,9 @@ each fix. In order:
 Left open
 ---------
 
-- ``rtl`` of the ECO (above), a ``tool:`` row in ``signoff/pending``; so
-  release 1.2 (2a241e2) is not signed off, and its release run fails on that
-  check alone. One attempt was made at it (the run and a rerun, and the
-  probes above); no fix was tried in the flow, since the check's own results
-  place the fault in the check.
-- The ECO level ran on a copy of run clean11's build rather than in the same
-  clean build as the base; ``make signoff`` of both levels in one clean build
-  was not run. Run clean12 shows the base that ``make`` builds today equal
-  to run clean11's.
+- ``rtl`` of the ECO (above), a ``tool:`` row in ``signoff/pending`` after
+  three attempts; so release 1.2 (2a241e2) is not signed off, and its
+  release run fails on that check alone.
 - The cone tool's simulation can miss a change that only rare inputs show;
   ABC's proof of every kept endpoint and reused net closes that, and
   ``equiv`` judges the result.

@@ -460,3 +460,36 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - 55.0%
      - ECO 1: residual saturation count
+   * - fourteenth sign-off run (clean13), base
+     - 6f7f62b, clean clone
+     - make signoff THREADS=8 from an empty build folder, both levels; base SIGNOFF PASS, 28 checks, final DEF equal to clean12's
+     - 71,370
+     - +12.2
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (router); drc pass
+     - 54.9%
+     - ECO 1: residual saturation count
+   * - fourteenth sign-off run (clean13), ECO 1
+     - 6f7f62b, clean clone
+     - the same make signoff, ECO level; SIGNOFF OPEN, 28 checks, rtl pending (tool row); final DEF equal to eco12's
+     - 71,476
+     - +20.4
+     - 0.0
+     - +5.2
+     - 0
+     - 0 (router); drc pass
+     - 55.0%
+     - ECO 1: residual saturation count
+   * - release 1.2 (clean13)
+     - 6f7f62b (release 1.2 is 2a241e2; 6f7f62b adds records only)
+     - signoff run --release on run clean13's build; SIGNOFF FAIL, 29 passed, record 21 of 21, rtl failing (open, tool row)
+     - 71,476
+     - +20.4
+     - 0.0
+     - +5.2
+     - 0
+     - 0 (router); drc pass
+     - 55.0%
+     - ECO 1: residual saturation count

@@ -12,7 +12,7 @@ adds the `SATURATED` register, which counts the residual samples clipped to
 
 <img src="runs/img/route-eco1.png" alt="Routed layout of release 1.2 with the ECO's cells marked" width="600">
 
-*Release 1.2 (run eco12): release 1.1's routed design with the cells of ECO 1
+*Release 1.2 (runs eco12 and clean13, the same final DEF): release 1.1's routed design with the cells of ECO 1
 marked. Magenta: cells copied from the patched netlist (the read select
 under the SRAMs, the count beside the APB unit, the clip flags at the east
 edge); black: buffers added by the repair; blue: the start gates that the
@@ -23,25 +23,31 @@ sweep removed. Signal wires are grey. Release 1.1's own picture is
 
 **Release 1.2 is commit 2a241e2 and is not signed off.** It differs
 from release 1.1 only by the `SATURATED` register (0x058) and the `ID` value
-0x4D454302 (specification, "Saturation count"). `make eco-signoff` on run
-eco12 (a clean clone whose build folder is a copy of run clean11's, the
-clean build of release 1.1, whose final DEF run clean12 rebuilt exactly)
-built ECO 1 and gave **SIGNOFF OPEN** on `signoff/manaus_ec_eco1.toml` with
-`--record`: 28 checks pass and one, `rtl`, fails and stands in
-`signoff/pending` as a `tool:` row. The `rtl` check reports registers far
-from the change (`skipped_count`, `u_notch1.count_ahead` and others) as
-unpaired and different; it reports the same for release 1.1's unchanged
-database against the patched RTL, while it passes on the ECO's
-`files.synth` against the same RTL, and `equiv` proves the ECO's final
-netlist equal to that `files.synth` register by register. Until the cause
-is found, `make eco-rtl-synth` (the `rtl` check on `files.synth`) together
-with `equiv` stands in. Every own check of the ECO passes. The release run `signoff run signoff/manaus_ec_eco1.toml --release` at 2a241e2 (which adds only the run's records and documents to e863f7c) gave SIGNOFF FAIL with 29 checks passing, `record` among them (21 of 21 figures as recorded), and only `rtl` failing, which the release bars do not excuse while it is open. The run record "ECO 1: residual saturation count" gives
-the runs.
+0x4D454302 (specification, "Saturation count"). `make signoff` on a clean
+clone of 6f7f62b (run clean13, the fourteenth sign-off run, which adds only
+records to 2a241e2) built and signed off both levels in one empty build
+folder: the base gave **SIGNOFF PASS** with 28 checks, and ECO 1 gave
+**SIGNOFF OPEN** on `signoff/manaus_ec_eco1.toml` with `--record`: 28 checks
+pass and one, `rtl`, fails and stands in `signoff/pending` as a `tool:` row.
+Every own check of both levels passes. The `rtl` check leaves registers far
+from the change (`skipped_count`, `u_notch1.count_ahead`, the residual
+unit's valid flags and others) without a partner on any netlist built from
+release 1.1's synthesis against the patched RTL, while it pairs them on the
+ECO's `files.synth`; and in three attempts its verdict was seen to turn on
+gates that nothing reads (a probe netlist passed with 91 unloaded gates and
+failed without them), so no change to the ECO was adopted. `equiv` proves
+the ECO's final netlist equal to that `files.synth` register by register,
+and `make eco-rtl-synth` (the `rtl` check on `files.synth`) with `equiv`
+stands in. The release run `signoff run signoff/manaus_ec_eco1.toml
+--release` gave SIGNOFF FAIL on run eco12's build at 2a241e2 and again on run
+clean13's (29 checks passing, `record` among them, and only `rtl` failing,
+which the release bars do not excuse while it is open). The run record "ECO
+1: residual saturation count" gives the runs and the attempts.
 
 **Release 1.1 is commit 8cdcb38.** `make signoff` on a clean clone of
 5248144 (run clean11) gave **SIGNOFF PASS** with 28 checks and every own
 check, and `signoff run signoff/manaus_ec.toml --release` at 8cdcb38 gave
-SIGNOFF PASS with 29. `make signoff` on a clean clone of 43e3ffe, whose base is unchanged (run clean12, the thirteenth sign-off run), gave SIGNOFF PASS again with the same 28 checks, the same recorded figures and the same final DEF, and every own check.
+SIGNOFF PASS with 29. `make signoff` on clean clones of 43e3ffe and 6f7f62b, whose base is unchanged (runs clean12 and clean13), gave SIGNOFF PASS again with the same 28 checks, the same recorded figures and the same final DEF, and every own check.
 
 **Release 1.0 is commit aa264d7 and is not signed off**: its release run
 gave SIGNOFF FAIL on setup, 3.4 ps short at SS, and its own checks missed
@@ -91,17 +97,34 @@ touched.
 ## Targets and results
 
 Release 1.1's figures are from the twelfth sign-off run (`make signoff` on a
-clean clone of 5248144, run clean11); run clean12 repeated every one of them.
-Release 1.2's are from run eco12's sign-off of ECO 1 (`signoff run
-signoff/manaus_ec_eco1.toml --record`, which gave SIGNOFF OPEN with `rtl`
-pending) and its own checks, with the ECO's flow at 29faa20. Release 1.0's
-figures are in the run record "Clean rebuild, ECO and release 1.0".
+clean clone of 5248144, run clean11); runs clean12 and clean13 repeated every
+one of them. Release 1.2's are from the fourteenth sign-off run (`make
+signoff` on a clean clone of 6f7f62b, run clean13), whose ECO level gave
+SIGNOFF OPEN with `rtl` pending, and its own checks; run eco12 gave the same
+figures and the same final DEF. Release 1.0's figures are in the run record
+"Clean rebuild, ECO and release 1.0".
 
-
-| SLVT share | 35% of cells at most | 6.5% of the placed cells (own targets script) | 6.6% of the placed cells (own targets script) |
-| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.7 ps mean at the port registers at SS (own targets script) | 294.4 ps mean at the port registers at SS (own targets script) |
-| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script) | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script) |
+| Target | Specification | Release 1.1 (run clean11, 5248144) | Release 1.2 (run clean13, 6f7f62b) |
+|---|---|---|---|
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.2 ps at SS; +204.6 ps at TT, +267.3 ps at FF | setup slack +20.4 ps at SS; +204.7 ps at TT, +268.3 ps at FF |
+| Hold | met at the fast corner, 8 ps uncertainty | +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS | +5.2 ps at FF, +9.9 ps at TT, +15.5 ps at SS |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 (bench) | the same (patched bench) |
+| Workload length | under 50,000 cycles, 64 groups | 48,240 cycles (bench) | 48,240 cycles (patched bench) |
+| Residual latency | 8 cycles or fewer | 7 (bench) | 7 (patched bench) |
+| Context switch | 6 cycles or fewer | 6 (bench) | 6 (patched bench) |
+| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,370 placed | 69,684 in the patched synthesis; 71,476 placed |
+| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,370, own targets script) | 6.6% of the placed cells (4,689 of 71,476, own targets script) |
+| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | 55.0% routed |
+| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | the same outline (frozen) |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | the same SDC; sdc, constrained and slack pass |
 | Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | the same (own flat timing script on the ECO's views) |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | the same, routing passes |
+| Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | 1.98% (13.9 mV) at 62.4 mW |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,612 stock markers) | pass (0 violations, 38,891 stock markers) |
+| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.7 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.0 ps | 294.4 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 277.5 ps |
+| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script); sign-off's skew 26.4 ps | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script); sign-off's skew 26.6 ps |
+| Clock-pin slew | 60 ps at TT (sign-off) | 48.9 ps | 48.9 ps |
+| Function against the RTL | `equiv` and `rtl` (sign-off) | both pass | `equiv` passes against the patched synthesis; `rtl` fails (tool row, below), and `rtl` of the patched synthesis passes |
 | Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39) | `make eco-handoff`; node acceptance 39 of 39; LEF pins equal release 1.1's |
 | ECO: cells added | 640 at most (specification, "ECO 1 targets") | -- | 338 (314 copied from the patched netlist, the rest repair buffers) |
 | ECO: cells moved | 0 | -- | 0 |
