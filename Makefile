@@ -221,10 +221,9 @@ CI_JOBS ?= 6
 CI_SIGNOFF_JOBS ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check eco-function-check ci-place early-check
+	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check ci-place early-check
 
-# Whole sign-off: every stage to GDS and views, the command with every group and its record, then the own checks;
-# then the same for ECO 1 on the base's final database
+# Whole sign-off: every stage to GDS and views, the command with every group and its record, then the own checks
 SIGNOFF_OUT ?= build/signoff/full
 
 signoff:
@@ -232,7 +231,6 @@ signoff:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Floorplan check, and its own failure case
@@ -359,6 +357,3 @@ own-checks:
 
 # Hand-off views and the node's acceptance of them
 include flow/handoff.mk scripts/check_abstract.mk
-
-# ECO 1 on the base's final database
-include eco/eco1.mk

@@ -33,9 +33,11 @@ module apb_regs
   input  logic [15:0]           results_applied,
   input  logic [15:0]           results_discarded,
   input  logic [GROUPS-1:0]     written_flags,
+  input  logic [15:0]           saturated_count,
   output logic                  clear_dropped,
   output logic                  clear_skipped,
   output logic                  clear_results,
+  output logic                  clear_saturated,
 
   output logic                  sw_valid,
   output logic                  sw_write,
@@ -121,6 +123,7 @@ module apb_regs
       10'h013: decoded_register = REG_RESULTS;
       10'h014: decoded_register = REG_WRITTEN0;
       10'h015: decoded_register = REG_WRITTEN1;
+      10'h016: decoded_register = REG_SATURATED;
       default: core_hit = 1'b0;
     endcase
   end
@@ -282,6 +285,7 @@ module apb_regs
   assign clear_dropped = register_write & (command_register == REG_DROPPED);
   assign clear_skipped = register_write & (command_register == REG_SKIPPED);
   assign clear_results = register_write & (command_register == REG_RESULTS);
+  assign clear_saturated = register_write & (command_register == REG_SATURATED);
 
   // Pass state commands to the context store
   assign sw_valid = pending & state_command;
@@ -305,6 +309,7 @@ module apb_regs
       REG_RESULTS: status_data = {results_discarded, results_applied};
       REG_WRITTEN0: status_data = written_flags[31:0];
       REG_WRITTEN1: status_data = written_flags[63:32];
+      REG_SATURATED: status_data = {16'd0, saturated_count};
       default: status_data = '0;
     endcase
   end

@@ -73,6 +73,8 @@ module manaus_ec #(
   logic [15:0]                results_discarded;
   logic [GROUPS-1:0]          written_flags;
   logic                       clear_dropped;
+  logic                       clear_saturated;
+  logic [15:0]                saturated_count;
   logic                       clear_skipped;
   logic                       clear_results;
 
@@ -163,9 +165,11 @@ module manaus_ec #(
     .results_applied   (results_applied),
     .results_discarded (results_discarded),
     .written_flags     (written_flags),
+    .saturated_count   (saturated_count),
     .clear_dropped     (clear_dropped),
     .clear_skipped     (clear_skipped),
     .clear_results     (clear_results),
+    .clear_saturated   (clear_saturated),
     .sw_valid          (sw_valid),
     .sw_write          (sw_write),
     .sw_notch_ctrl     (sw_notch_ctrl),
@@ -303,7 +307,9 @@ module manaus_ec #(
     .err_valid        (err_valid),
     .capture_sample0  (capture_sample0),
     .capture_sample1  (capture_sample1),
-    .capture_valid    (capture_valid)
+    .capture_valid    (capture_valid),
+    .clear_saturated  (clear_saturated),
+    .saturated_count  (saturated_count)
   );
 
   // Copy the receive valid pin register for the capture decision

@@ -54,8 +54,9 @@ package manaus_ec_pkg;
   localparam logic [3:0] REG_RESULTS = 4'd9;
   localparam logic [3:0] REG_WRITTEN0 = 4'd10;
   localparam logic [3:0] REG_WRITTEN1 = 4'd11;
+  localparam logic [3:0] REG_SATURATED = 4'd12;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D45_4301;
+  localparam logic [31:0] BLOCK_ID = 32'h4D45_4302;
 
 endpackage
 /* verilator lint_on UNUSEDPARAM */

@@ -18,7 +18,9 @@ module residual (
   output logic        err_valid,
   output logic [15:0] capture_sample0,
   output logic [15:0] capture_sample1,
-  output logic        capture_valid
+  output logic        capture_valid,
+  input  logic        clear_saturated,
+  output logic [15:0] saturated_count
 );
 
   localparam int REPEATERS = 3;
@@ -37,6 +39,8 @@ module residual (
   logic [13:0] residual_saturated [2];
   logic        stage_valid;
   logic [27:0] stage_data;
+  logic [1:0]  clip_flag;
+  logic [16:0] saturated_sum;
 
   // Register the receive pins; inputs are ignored in reset
   always_ff @(posedge clk) begin
@@ -127,6 +131,28 @@ module residual (
     end else begin
       stage_valid <= capture_valid;
       stage_data <= capture_valid ? {residual_saturated[1], residual_saturated[0]} : 28'd0;
+    end
+  end
+
+  // Flag each valid sample whose 16-bit capture lies outside the 14-bit range, beside the output stage
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      clip_flag <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        clip_flag[s] <= capture_valid && capture[s][15:13] != {3{capture[s][13]}};
+      end
+    end
+  end
+
+  // Count the flagged samples one stage later, holding at 0xFFFF; a clear wins over that cycle's flags
+  assign saturated_sum = {1'b0, saturated_count} + 17'(clip_flag[0]) + 17'(clip_flag[1]);
+
+  always_ff @(posedge clk) begin
+    if (core_reset || clear_saturated) begin
+      saturated_count <= '0;
+    end else begin
+      saturated_count <= saturated_sum[16] ? 16'hffff : saturated_sum[15:0];
     end
   end
 
