@@ -10,10 +10,24 @@ module ram_capture (
   output logic [63:0] read_data
 );
 
+  logic chip_enable;
+  logic macro_clock;
+
   // Hold the chip enable low in test mode
-  fakeram_256x64 u_macro (
+  assign chip_enable = enable & ~test_mode;
+
+  // Clock the macro only in the cycles that it is enabled: its view charges the access energy on every clock
+  // edge, and the macro does nothing at an edge without its chip enable
+  clock_gate u_clock_gate (
     .clk     (clk),
-    .ce_in   (enable & ~test_mode),
+    .enable  (chip_enable),
+    .scan_en (1'b0),
+    .gclk    (macro_clock)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clock),
+    .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
     .wd_in   (write_data),
