@@ -90,7 +90,8 @@ place: $(OUT)/place.odb
 
 # Clock trees, then repair at both corners
 $(WORK)/cts.stamp: $(OUT)/place.odb FORCE
-	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_reports.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
+	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/scan_order.tcl \
+	  flow/scan_trace.tcl flow/clock_reports.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/cts.odb: $(WORK)/cts.stamp
 	$(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
@@ -126,7 +127,7 @@ eco_attempts = rm -f $(WORK)/$(1)_nets.txt; \
 
 # Clock leaf ECO on the extracted routed wires
 $(WORK)/clock_eco.stamp: $(OUT)/route.odb FORCE
-	@$(STAMP) $@ $(OUT)/route.odb flow/clock_eco.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
+	@$(STAMP) $@ $(OUT)/route.odb flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
 	  flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/clock_eco.odb: $(WORK)/clock_eco.stamp
@@ -311,7 +312,7 @@ CLOCK_DATABASE ?= $(firstword $(wildcard $(filter-out $(OUT)/place.odb,$(STAGE_D
 CLOCK_FINAL = $(filter $(abspath $(OUT)/final.odb),$(abspath $(CLOCK_DATABASE)))
 CLOCK_SPEF_SLOW ?= $(if $(CLOCK_FINAL),$(wildcard $(OUT)/final_slow.spef))
 CLOCK_SPEF_FAST ?= $(if $(CLOCK_FINAL),$(wildcard $(OUT)/final_fast.spef))
-TARGETS_ONLY ?= flavours floorplan clock workload
+TARGETS_ONLY ?= flavours floorplan clock workload holdbuf
 TARGETS_WORKLOAD_LOG ?=
 TARGETS_OUT ?= $(SCRIPTS_OUT)/targets
 WORKLOAD_DIR := $(SCRIPTS_OUT)/workload
@@ -327,7 +328,14 @@ $(WORKLOAD_DIR)/obj/bench: $(BENCH_FILES) $(wildcard $(BENCH_INC)/*.svh) design.
 
 TARGETS_BENCH := $(if $(filter workload,$(TARGETS_ONLY)),$(if $(TARGETS_WORKLOAD_LOG),,$(WORKLOAD_DIR)/obj/bench))
 
-targets: $(LIB_DIR)/.unpacked $(TARGETS_BENCH)
+# Hold buffer case: a database generated with one hold buffer past the limit
+HOLD_CASE := $(SCRIPTS_OUT)/cases/hold_buffers/final.odb
+
+$(HOLD_CASE): tests/cases/targets/hold_buffers_bad.tcl
+	@mkdir -p $(dir $@)
+	CASE_OUT=$@ openroad -no_init -exit -threads $(SCRIPT_THREADS) -log $(dir $@)generate.log tests/cases/targets/hold_buffers_bad.tcl
+
+targets: $(LIB_DIR)/.unpacked $(TARGETS_BENCH) $(filter $(HOLD_CASE),$(TARGETS_DATABASE))
 	$(if $(TARGETS_BENCH),$(TARGETS_BENCH) +test=workload +period_ns=0.9765625 > $(WORKLOAD_DIR)/run_workload.log 2>&1 \
 	  || echo "targets: the workload run exited with $$?")
 	python3 scripts/targets.py --only $(TARGETS_ONLY) --database $(TARGETS_DATABASE) --floorplan $(OUT)/floorplan.odb \
@@ -341,16 +349,17 @@ OWN_CHECK_CASES := \
   "xsim XSIM_FILES=tests/cases/xsim/manaus_ec_unreset.sv XSIM_ELABORATE= XSIM_OUT=$(SCRIPTS_OUT)/cases/xsim" \
   "flat-timing FLAT_SDC=tests/cases/flat_timing/exceptions.sdc FLAT_OUT=$(SCRIPTS_OUT)/cases/flat_timing" \
   "targets TARGETS_ONLY=workload TARGETS_WORKLOAD_LOG=tests/cases/targets/run_workload.log TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets" \
-  "targets TARGETS_ONLY=clock CLOCK_SPEF_SLOW=tests/cases/targets/clock_unannotated.spef CLOCK_SPEF_FAST=tests/cases/targets/clock_unannotated.spef TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets_clock"
+  "targets TARGETS_ONLY=clock CLOCK_SPEF_SLOW=tests/cases/targets/clock_unannotated.spef CLOCK_SPEF_FAST=tests/cases/targets/clock_unannotated.spef TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets_clock" \
+  "targets TARGETS_ONLY=holdbuf TARGETS_DATABASE=$(HOLD_CASE) TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets_holdbuf"
 
-own-checks:
+own-checks: $(HOLD_CASE)
 	@status=0; \
 	for case in $(OWN_CHECK_CASES); do \
 	  if $(MAKE) --no-print-directory $$case; then \
 	    echo "own-checks: $${case%% *} passed its bad case"; status=1; \
 	  else echo "own-checks: $${case%% *} failed on its bad case, as it must"; fi; \
 	done; \
-	for check in scan-sim xsim flat-timing targets check-abstract test-check-abstract test-handoff-checks; do \
+	for check in scan-sim xsim flat-timing targets check-abstract test-check-abstract test-handoff-checks lef-pins test-lef-pins; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status

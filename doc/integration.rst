@@ -3,8 +3,13 @@ Manaus-EC integration notes
 
 ``manaus_ec`` is a hard macro for the node SoC, which places four copies, one
 for each RF leg. This guide gives what you need to place, supply, clock,
-constrain and test a copy, and how to rebuild its views. The figures come
-from the run named with each, and the README's table gives the latest run.
+constrain and test a copy, and how to rebuild its views. It describes
+release 2.0, which builds release 1.2's function again from a fresh
+synthesis. Release 2.0 keeps release 1.1's outline, pins, pin order, macro
+places and supply straps. The figures come from the run named with each,
+and the README's table gives the latest run. Where these notes give a
+release's figure, it is release 1.1's or 1.2's; release 2.0's figures are in
+the README.
 
 Outline and placement
 ---------------------
@@ -70,9 +75,11 @@ The static drop was analysed with bumps on every fourth M9 strap of each rail,
 at three heights (22, 66 and 110 um), each a 16 um pad centred on its strap.
 At the workload's power, with 4 mW for each 64x256 macro, 3 mW for each
 256x64 macro and 2.5 mW for the register file, the block's own drop from
-those points is 1.98% of the supply (13.9 mV at 62.3 mW, twelfth sign-off
-run). The node's grid and bumps must keep the total within the 3% budget, so
-they may add at most 1.0% at the bump positions above.
+those points is 1.98% of the supply (release 1.1: 13.9 mV at 62.3 mW,
+twelfth sign-off run, run clean11; release 1.2: 13.9 mV at 62.4 mW, run
+clean13; release 2.0: see the README). The node's grid and bumps must keep
+the total within the 3% budget, so they may add at most 1.0% at the bump
+positions above.
 
 Clocks
 ------
@@ -82,18 +89,22 @@ are asynchronous. In shift mode both run at 100 MHz.
 
 The Liberty views carry the block's clock insertion inside every arc, so the
 node times a copy by propagating its clock to the copy's ``clk`` pin and
-reading the views. The mean arrival at the port registers from the ``clk``
-pin, without a driving cell, is 247.9 ps at the slow corner and 156.6 ps at
-the fast corner (flat timing of the twelfth sign-off run's netlist and SPEF,
-in ``make check-abstract``).
-The specification's own insertion figure, which starts at the input of the
-``BUFx4_ASAP7_75t_L`` that the block's SDC assumes on ``clk`` and carries the
-late derate, is 295.7 ps. ``pclk`` reaches its port registers 96.7 ps and
-63.7 ps after its pin.
+reading the views. In release 1.1 the mean arrival at the port registers
+from the ``clk`` pin, without a driving cell, is 247.9 ps at the slow corner
+and 156.6 ps at the fast corner (flat timing of the twelfth sign-off run's
+netlist and SPEF, run clean11, in ``make check-abstract``). The
+specification's own insertion figure, which starts at the input of the
+``BUFx4_ASAP7_75t_L`` that the block's SDC assumes on ``clk`` and carries
+the late derate, is 295.7 ps in release 1.1 (run clean11) and 294.4 ps in
+release 1.2 (run clean13). ``pclk`` reaches its port registers 96.7 ps and
+63.7 ps after its pin in release 1.1. Release 2.0: see the README.
 
 The node must balance ``clk`` at the four copies' pins as it balances its own
 registers that exchange data with them. The skew inside a copy is the block's
-own and is contained in the views.
+own and is contained in the views. In release 2.0 the clocks of the four
+single-port SRAMs pass through clock gates of their own, enabled with each
+macro's chip enable. The gates are internal to the block: they add no port,
+pin or constraint at the node, and the views contain their timing.
 
 Resets
 ------
@@ -154,10 +165,12 @@ wires take their place.
 
 The views carry no on-chip variation, since ``write_timing_model`` leaves the
 derates out. The node must keep at least the block's own share of it as
-slack at the block's ports: 16.7 ps on setup, 16.9 ps on hold and 19.1 ps
-on the clock-to-output arcs at the slow corner, and 10.0 ps, 10.1 ps and
-11.1 ps at the fast corner (twelfth sign-off run). ``make check-abstract`` measures that share at
-each corner and requires the node's slack to exceed it.
+slack at the block's ports. In release 1.1 that share is 16.7 ps on setup,
+16.9 ps on hold and 19.1 ps on the clock-to-output arcs at the slow corner,
+and 10.0 ps, 10.1 ps and 11.1 ps at the fast corner (twelfth sign-off run,
+run clean11); release 2.0: see the README. ``make check-abstract`` measures
+that share at each corner on the views that it is given and requires the
+node's slack to exceed it.
 
 The clock-to-output arcs are indexed by the load beyond the pin. Add the
 output pin's own capacitance from the view to the node's wire and load, as
@@ -170,7 +183,8 @@ Scan
 Scan is full, with eight chains. Shift with ``test_mode`` and ``scan_en``
 high and ``clk`` and ``pclk`` at 10 ns. Chains 0 to 6 are clocked by ``clk``
 and chain 7 by ``pclk``. The scan flop has only an inverting output, so a
-chain inverts where it holds an odd number of inverting stages.
+chain inverts where it holds an odd number of inverting stages. Release
+1.1's chains are these:
 
 .. list-table::
    :header-rows: 1
@@ -203,10 +217,22 @@ chain inverts where it holds an odd number of inverting stages.
 In release 1.2, chain 2 holds the 18 flops of the saturation count and its
 clip flags as well, so it is 867 flops long; the other chains are as above.
 
+In release 2.0 each chain keeps its ports and its clock, and its length
+follows the new netlist's flop count: chains 0 to 6 each hold a seventh of
+the ``clk`` flops, and chain 7 the ``pclk`` flops. The order of the flops
+in each chain follows the clock leaves, since the chains are ordered after
+the clock tree so that consecutive flops share a leaf. The lengths, and so
+the polarity of each ``scan_out``, can differ from release 1.1's and 1.2's,
+and the order of every chain is release 2.0's own. A node that read release 1.1's or 1.2's
+scan description must take release 2.0's ``scan_chains.txt``, which gives
+each chain's ports, clock, length and polarity. Release 2.0's lengths: see
+the README.
+
 In shift mode every sample, frame and scan port has 4 ns of input or output
 delay against the 10 ns shift clock. With ``test_mode`` high every SRAM's chip
 enable is held low, so the SRAM contents are neither read nor written during
-test.
+test; in release 2.0 the four single-port SRAMs then also get no clock edge,
+since their clock gates are enabled by the chip enable.
 
 Views
 -----
@@ -243,14 +269,19 @@ arrival as the reference of the port budgets, so they follow the tree at
 every corner. The kit has one set of extraction rules, so the three SPEF
 files hold the same parasitics.
 
-Release 1.2's views come from ``make eco-handoff`` into
-``build/eco1/handoff``, by the same rules, from the ECO's final database.
-Its outline, pins (the LEF pins are compared with release 1.1's), supply
-straps and pin order are release 1.1's, so a node floorplan made for
-release 1.1 takes it unchanged. Its timing models are written from its own
-database, since ``pready``, ``pslverr`` and ``prdata`` have new cones; the
-node acceptance below passed on them too (run eco12: node setup +261.4 ps against the block's OCV share of
-19.0 ps, node hold +29.3 ps against 10.1 ps).
+Release 2.0's views are rebuilt by ``make handoff`` into ``build/handoff``
+from release 2.0's own final database. Its outline, supply straps and pin
+order are release 1.1's, and its LEF pins are to equal release 1.1's, which
+is checked, so a node floorplan made for release 1.1 or 1.2 takes it
+unchanged. Its timing models, netlist, parasitics and scan description are
+written from its own database and replace those of release 1.1 or 1.2 as a
+set.
+
+Release 1.2's views are rebuilt from its own commit (2a241e2) with ``make
+signoff``, by the same rules, from the ECO's final database. Their outline,
+pins, supply straps and pin order are release 1.1's, and the node acceptance
+below passed on them (run eco12: node setup +261.4 ps against the block's
+OCV share of 19.0 ps, node hold +29.3 ps against 10.1 ps).
 
 ``make check-abstract`` plays a node integration of the views. It places four
 copies at ``R0`` and ``MY`` in a node-sized top, joins a node M8 and M9 grid

@@ -1,10 +1,12 @@
 Manaus-EC interface guide
 =========================
 
-This guide gives what is seen at the ports and registers of ``manaus_ec``.
-The timing of the residual, the context switch and the commands in the core
-is defined in the Manaus-EC specification, and this guide refers to its
-sections by title.
+This guide gives what is seen at the ports and registers of ``manaus_ec``,
+release 2.0. The ports are those of releases 1.1 and 1.2, and the register
+map and ``ID`` are release 1.2's: release 2.0 is release 1.2's function built
+again from a fresh synthesis, and nothing at its ports changes. The timing of
+the residual, the context switch and the commands in the core is defined in
+the Manaus-EC specification, and this guide refers to its sections by title.
 
 Ports
 -----
@@ -166,7 +168,8 @@ Register map
      - 31:0
      - 0x4D454302
      - Block identity and version. Version 2 marks the presence of
-       ``SATURATED`` (release 1.1 reads 0x4D454301).
+       ``SATURATED``; releases 1.2 and 2.0 read 0x4D454302, and release
+       1.1, which has no ``SATURATED``, reads 0x4D454301.
    * - 0x004
      - ``APB_STATUS``
      - RO, APB
@@ -267,9 +270,10 @@ in flight, as a ``NOTCH_CTRL`` write does.
 The count holds at 0xFFFF until you clear it with a write of any value.
 ``rst_n`` clears it, and ``presetn`` alone does not. The exact rule and the
 cycles that a clear loses are in the specification's section on the
-saturation count. Release 1.1 has no ``SATURATED``, and there an access to
-0x058 ends with ``pslverr`` as for any unmapped address, so read ``ID``
-first if your software must run on both releases.
+saturation count. Releases 1.2 and 2.0 have ``SATURATED`` at the same
+address with the same behaviour. Release 1.1 has none, and there an access
+to 0x058 ends with ``pslverr`` as for any unmapped address, so read ``ID``
+first if your software must also run on release 1.1.
 
 Where requests meet
 -------------------

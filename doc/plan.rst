@@ -551,8 +551,17 @@ Clocks and modes
 
 ``clk`` and ``pclk`` are asynchronous. Scan is full, with eight chains:
 chains 0 to 6 hold ``clk`` flops and chain 7 ``pclk`` flops. Clock gates use
-the kit's ICG cell behind ``clock_gate``, with ``scan_en`` on its test
-enable. With ``test_mode`` high every macro's chip enable is held low.
+the kit's ICG cell behind ``clock_gate``, with ``scan_en`` on the test
+enable of every gate in front of flops. With ``test_mode`` high every
+macro's chip enable is held low.
+
+From release 2.0 the clock of each single-port SRAM (the two context macros
+and the two capture buffers) passes through a ``clock_gate`` of its own in
+the macro's wrapper. Its enable is the macro's chip enable (the wrapper's
+enable with ``test_mode`` low) and its test enable is tied low, so a macro
+sees a clock edge only in a cycle in which it is enabled, and none in test
+mode. The register file's clock is not gated. The reason is given in
+section "Release 2.0", below.
 
 Acquisition bound
 -----------------
@@ -567,6 +576,21 @@ every later burst, at the reset ``lambda_shift`` of 3.
 Once ``R`` has settled, a burst corrects about ``2**-L`` of the remaining
 error, so an error below about ``2**(L-1)`` quarter-LSB is no longer
 corrected. This is the resolution of the stored amplitude, not a fault.
+
+Reference model and testbench
+-----------------------------
+
+The reference model is written from this specification. It keeps its state
+in variables that each clock process updates with blocking assignments, in
+the order in which the rules above apply in a cycle. Only values that cross
+between the processes use nonblocking assignments.
+
+The testbench's own check runs the bench on a stand-in design: the reference
+model behind the design's ports, with one fault chosen when the simulation
+starts. The faults are a residual one cycle late, one residual bit flipped
+once, no ``pslverr`` for an access to the unmapped address 0x05C, and
+``SKIPPED`` read one too high. Each fault shows one kind of the bench's
+checks failing.
 
 Floorplan
 ---------
@@ -653,56 +677,85 @@ The ``clk`` tree is planned for about 300 ps of insertion delay and 30 ps of
 skew.
 
 The synthesized netlist has one clock gate for each enable (44 gates in
-front of 2,804 of the 5,941 ``clk`` flops). Before the tree is built, each
-gate is cloned so that every group of at most 24 neighbouring flops, at most
-20 um wide and high, has a gate of its own, placed in the middle of the
-group, and drives the group directly. The tree builder then buffers ``clk`` and ``pclk`` down to the
-free flops and the gates, and the leaf buffers and gates are sized so that
-the mean arrival at each leaf's flops comes as close as the sizes allow to
-the median of all leaves. The SRAM clock pins hang on buffers of their own
-beside the nearest register leaf.
+front of 2,804 of the 5,941 ``clk`` flops in release 1.1's synthesis).
+Before the tree is built, each gate is cloned so that every group of at most
+24 neighbouring flops, at most 20 um wide and high, has a gate of its own,
+placed in the middle of the group, and drives the group directly. The tree
+builder then buffers ``clk`` and ``pclk`` down to the free flops and the
+gates. In release 1.1 the leaf buffers and gates were then sized so that the
+mean arrival at each leaf's flops came as close as the sizes allowed to the
+median of all leaves; release 2.0 balances them instead by the clock ECO's
+procedure (below). The register file's clock pin hangs on a buffer of its
+own beside the nearest register leaf. In release 1.1 the four single-port
+SRAMs did the same; from release 2.0 each hangs on its own clock gate
+(Clocks and modes, above), which the tree clocks as it clocks a register
+clock gate.
 
-The tree stage judges the tree on wires estimated from placement. Those
-estimates place the input of a leaf up to 25 ps away from where the
-extracted wires put it, while the leaf's own stage, from its input to its
-flops, is estimated to within a few picoseconds. So the leaves are balanced
-a second time once the design is routed, by the clock ECO stage, on the
-extracted wires. It aims every ``clk`` register leaf at a window of 283 to
-305 ps at the slow corner (late arrival with the SDC's derates, the measure
-below), whose middle, 294 ps, keeps the port registers' mean under 300 ps. A
-leaf whose flops reach outside the window, less a 2 ps guard for the
-prediction, is given the cheapest change that brings it in: its other
-threshold flavour (LVT or SLVT, the same outline and pins, so no new
-wires), another of the tree stage's sizes, or one to three buffers ahead of
-it. A parent buffer whose leaves stay late may take its SLVT flavour. Larger
-gates (the DC clock gates) and larger parents are not used: they add input
-load at the far end of a routed trunk net, which the prediction misses, and
-in the stage's first run they put a dozen leaves 8 to 21 ps later than
-predicted and one leaf over the clock-pin slew limit. A clock gate whose
+The tree stage judges the tree on wires estimated from placement. Before the
+wires are extracted, the arrival at a leaf's input is off by up to 25 ps at
+the slow corner, while the leaf's own stage, from its input to its flops, is
+estimated to within about a picosecond. Over the 585 ``clk`` register leaves
+of run clean-t4b, the extracted arrival at a leaf's input came 16.8 ps before
+the estimate on average, with a standard deviation of 4.8 ps, and the
+estimate of the leaf's own stage was off by 0.1 ps on average, with a
+standard deviation of 1.3 ps (run record "Clock leaf ECO after routing", no
+derates). On release 1.1's routed database of run clean13, with the SDC's
+derates, the extracted arrival at the 5,941 ``clk`` register leaves' flops
+came 19.2 ps before the estimate on average (standard deviation 5.4 ps, range
+2.2 to 29.4 ps). So
+no balance on estimated wires is finer than the trunk's error. Release 1.1
+therefore balanced the leaves a second time once the design was routed, by
+the clock ECO stage, on the extracted wires.
+
+Release 2.0 runs the clock ECO's balancing at the tree stage as well, on the
+estimated wires with every arrival shifted by that mean offset of -19.2 ps,
+so that the window below means the same at both stages and hold is
+repaired on the skew that the block will have. The clock ECO after routing
+stays, as a touch-up of what the trunk's error leaves outside the window, and
+the buffers and sizes that it gives stay where it puts them.
+
+The balancing aims every ``clk`` register leaf at a window of 283 to 305 ps
+at the slow corner (late arrival with the SDC's derates, the measure below),
+whose middle, 294 ps, keeps the port registers' mean under 300 ps. A leaf
+whose flops reach outside the window, less a 2 ps guard for the prediction,
+is given the cheapest change that brings it in: its other threshold flavour
+(LVT or SLVT, the same outline and pins, so an SLVT swap needs no new wire),
+another of the tree stage's sizes, or one to three buffers ahead of it. A
+parent buffer whose leaves stay late may take its SLVT flavour. After
+routing, larger gates (the DC clock gates) and larger parents are not used:
+they add input load at the far end of a routed trunk net, which the
+prediction misses, and in the clock ECO's first run they put a dozen leaves
+8 to 21 ps later than predicted and one leaf over the clock-pin slew limit.
+At the tree stage, where the estimate sees that load, a parent of late
+leaves may also take a larger size (BUFx10, BUFx12 or BUFx16f, either
+flavour) or its grandparent's input net. A clock gate whose
 enable has less than 20 ps of setup slack is aimed at the top of the window
 instead, which gives its enable that much more time. Each change is judged
-by the arrival and the clock-pin slew that it predicts: the extracted value
-plus the change that the edit makes to the placement estimate. A leaf's
-predicted slew stays under 60 ps at the slow corner, or under the extracted
-slew that it had if that was higher. The changed cells are legalized with
-every other cell locked, and only the nets that they touch are routed
-again; an attempt that the router stops on a pin without access starts
-again with the same choices, kept in the build folder.
+by the arrival and the clock-pin slew that it predicts: the starting value
+(the extracted one after routing, the shifted estimate at the tree stage)
+plus the change that the edit makes to the placement estimate, which only
+the leaf's own stage and its input net see. A leaf's predicted slew stays
+under 60 ps at the slow corner, or under the slew that it had if that was
+higher. In the clock ECO the changed cells are legalized with every other
+cell locked, and only the nets that they touch are routed again; an attempt
+that the router stops on a pin without access starts again with the same
+choices, kept in the build folder.
 
 The timing ECO then works on the wires extracted after the clock ECO. It
-keeps the extracted wires of every net that it does not change and
-estimates each net that it changes from placement. It first repairs slew,
-splits long nets with far loads, and takes out the hold buffers of the tree
-stage that a setup path within 30 ps of failing runs through, where the hold
-slack through the buffer less its delay stays above 10 ps; those buffers
-were sized for the skew before the clock ECO. It then repairs setup with a
-20 ps margin for the rerouted nets, without gate cloning (a clone is placed
-among its loads, away from the routed wire), and hold with a 5 ps margin.
-It routes again the nets that its edits touch and the nets of the cells
-within 2 um of them, but keeps the clock wires that the clock ECO balanced:
-a clock net is routed again only if its own pins changed. Routing the clock
-nets near its edits again moved the late end of the tree by 3 to 4 ps in
-run t6.
+keeps the extracted wires of every net that it does not change and estimates
+each net that it changes from placement. It first repairs slew, splits long
+nets with far loads, and takes out the hold buffers of the tree stage that a
+setup path within 30 ps of failing runs through, where the hold slack
+through the buffer less its delay stays above 10 ps; those buffers were
+sized for the skew before the clock ECO. It then repairs setup with a 20 ps
+margin for the rerouted nets, without gate cloning (a clone is placed among
+its loads, away from the routed wire), and hold with a 5 ps margin; from
+release 2.0 that hold repair keeps the setup guard of section "Release 2.0",
+below. It routes again the nets that its edits touch and the nets of the
+cells within 2 um of them, but keeps the clock wires that the clock ECO
+balanced: a clock net is routed again only if its own pins changed. Routing
+the clock nets near its edits again moved the late end of the tree by 3 to
+4 ps in run t6.
 
 The routing of the first pass is extracted and timed once more, and a
 second pass repairs only what fails on those wires: slew within 10% of the
@@ -775,6 +828,26 @@ of the supply on each rail. The worst drop is at the register file, the only
 macro away from the north edge, which stands over the reference pins among
 the FIR taps.
 
+Build and own checks
+--------------------
+
+Each flow stage is rerun on content alone. Its input stamp records the hash
+of every input file and setting of the stage, and is rewritten only when one
+of them changes, so ``make`` reruns a stage when an input's content changes
+and not when only its time does.
+
+The project's own checks measure what sign-off does not: the scan shift
+through every chain, the four-state RTL after reset, the timing of the
+freeze and load enables, the targets (cell flavours, floorplan, clock tree
+and the bench workload), the hand-off views' own checks and the node's
+acceptance of the views. Each must fail on a bad case of its own (``make
+own-checks``). The bad case
+of the scan shift is a scan netlist in which the clock gate ahead of chain
+3's second flop has its enable and test enable tied low, so that chain
+cannot shift. The node acceptance never takes the hand-off views as
+prerequisites, so that ``make`` never rebuilds them, or a flow stage, for
+it; it reads the views as they are.
+
 RTL freeze
 ----------
 
@@ -785,32 +858,39 @@ review or a failing test, given in its commit message and in the run record
 of the run that follows it.
 
 Release 1.2 differs from release 1.1 only by the ``SATURATED`` register
-(Saturation count, above) and the ``ID`` value.
+(Saturation count, above) and the ``ID`` value. Release 2.0 takes that
+change into its RTL, with the SRAM clock gates (Clocks and modes, above),
+each for the reason given in section "Release 2.0", below.
 
-Release 1.2 is built as an ECO on the final database of release 1.1. The fill
-cells are removed first, so that the new cells find free sites, and are put
-back last. The cones of the new and changed registers are taken from the
-synthesis of the release 1.2 RTL and copied in by register name. The new flops
-are mapped to the scan flop before they are placed, stitched into the nearest
-``clk`` chain and clocked from the nearest leaf of the ungated register tree
-(``clk_regs``). A flop behind a clock gate would miss clips or count a held
-flag over and over. Timing is then repaired at both corners in both modes, the
-touched nets are routed incrementally, and the base's two-pass timing ECO
-follows.
+Release 1.2 was built as an ECO on the final database of release 1.1. The
+fill cells were removed first, so that the new cells found free sites, and
+were put back last. The cones of the new and changed registers were taken
+from the synthesis of the release 1.2 RTL and copied in by register name.
+The new flops were mapped to the scan flop before they were placed, stitched
+into the nearest ``clk`` chain and clocked from the nearest leaf of the
+ungated register tree (``clk_regs``). A flop behind a clock gate would miss
+clips or count a held flag over and over. Timing was then repaired at both
+corners in both modes, the touched nets were routed incrementally, and the
+base's two-pass timing ECO followed.
 
 ECO 1 targets
 -------------
 
-The ECO's own targets bound how much of release 1.1's layout it may disturb.
-They are sized from the patch. Synthesised, the release 1.2 RTL differs from
-release 1.1's final netlist in 18 new flops (the 16-bit count and the two
-clip flags) and in 24 endpoints whose function changes: bits 15:0 of the
-core's read data, which take the count through the rebuilt read select, two
-bits of the held register code, ``apb_busy`` and ``apb_request``, which now
-start a core access for 0x058, and the ``pready``, ``pslverr`` and
-``prdata[1:0]`` outputs (the new decode and ``ID``). Copied back to the first
-nets that release 1.1 already carries, their cones hold 296 gates, 201 of
-them in the read select.
+This section is the history of ECO 1, which built release 1.2. The ECO level
+retired from the main line with release 2.0, which takes ECO 1's change into
+its RTL (Release 2.0, below). Release 1.2 is rebuilt from its own commit,
+2a241e2.
+
+The ECO's own targets bounded how much of release 1.1's layout it might
+disturb. They were sized from the patch. Synthesised, the release 1.2 RTL
+differs from release 1.1's final netlist in 18 new flops (the 16-bit count
+and the two clip flags) and in 24 endpoints whose function changes: bits
+15:0 of the core's read data, which take the count through the rebuilt read
+select, two bits of the held register code, ``apb_busy`` and
+``apb_request``, which now start a core access for 0x058, and the
+``pready``, ``pslverr`` and ``prdata[1:0]`` outputs (the new decode and
+``ID``). Copied back to the first nets that release 1.1 already carries,
+their cones hold 296 gates, 201 of them in the read select.
 
 .. list-table::
    :header-rows: 1
@@ -835,5 +915,92 @@ them in the read select.
        the die, and its second pass 29. The copied cones are placed
        together, so 30 nets are allowed for each of the 640 cells above.
 
-The sign-off configuration of the ECO holds these bounds as goals on the
+The sign-off configuration of the ECO held these bounds as goals on the
 frozen check's figures.
+
+Release 2.0
+-----------
+
+Release 2.0 re-implements release 1.2's function from a fresh synthesis.
+Release 1.2 carries the ``SATURATED`` register only as a netlist ECO, whose
+``rtl`` check stayed open; a fresh synthesis of the same function closes that
+and lets hold and power be recovered at their cause.
+
+The function is release 1.2's: ECO 1's RTL and model changes are in the RTL
+and the reference model, the testbench is release 1.2's and locked, and
+``ID`` reads 0x4D454302. The one further change is the SRAM clock gates
+(Clocks and modes, above). The sign-off power run of release 1.2 (run
+clean13) puts 33.7 of its 62.37 mW in the macros. Their views charge the
+access energy on every clock edge, while the workload enables the context
+macros in 1.3% of its cycles and the capture buffers in about 47%. A macro
+acts on no edge without its chip enable, so the gates change no function:
+the sign-off bench check on the gated RTL passes 16 of 16 items with the
+same workload figures as before. The gain rests on the macro views charging
+every edge whatever the chip enable; a memory whose view charges only
+enabled edges would gain only its clock pin's load.
+
+The recovery measures below are the plan of release 2.0's flow; no routed
+run of release 2.0 has measured them yet.
+
+1. Tree balance. At the tree stage the ``clk`` register leaves are balanced
+   by the clock ECO's own procedure on the estimated wires, shifted by the
+   trunk's mean offset (Clock insertion and skew, above). The clock ECO after
+   routing stays as a touch-up, and the buffers ahead of leaves and the sizes
+   that it gives are kept.
+2. Hold repair. Hold is repaired with the sign-off's 8 ps hold uncertainty
+   and, at the tree stage, a margin for what routing takes, derived from
+   release 2.0's first routed run; the value is given in the run record of
+   that run. The last hold repair is made on the extracted wires, in the
+   timing ECO. A hold buffer goes in only where the setup slack after its
+   insertion, in ``func`` at the slow corner, stays at least +12.2 ps, the
+   release's setup target. The tree stage guards each hold buffer with
+   20 ps, its setup margin for the extracted wires; the timing ECO guards it
+   with 15 ps, the target and 3 ps for the nets that it routes again.
+3. Scan order after the tree. After the balance, each scan chain is
+   reordered so that consecutive flops share a clock leaf, which takes the
+   leaves' skew out of most shift-mode links. Each chain keeps its flops,
+   and so its clock and its planned length (a seventh of the ``clk`` flops
+   for each of chains 0 to 6, the ``pclk`` flops for chain 7), and its last
+   flop. The groups of flops on one clock leaf net are visited nearest first
+   from the chain's scan input, and repeaters left without loads are
+   removed.
+4. Clock power. The SRAM clock gates (above). Flops with a load enable and
+   oversized leaf buffers are further candidates, each judged by the power
+   breakdown.
+
+The outline, the pins and their order, the places of the macros, the power
+grid and the clocks of the eight scan chains are release 1.1's.
+
+Release 2.0's targets are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.1 (run clean11)
+     - Release 2.0
+   * - Power on the locked workload
+     - 62.33 mW
+     - at most 59.2 mW
+   * - Hold buffers in the final netlist
+     - about 4,000 (4,124 in release 1.1's final database)
+     - at most 1,500
+   * - Setup slack at SS
+     - +12.2 ps
+     - at least +12.2 ps
+   * - Hold slack at FF
+     - +5.1 ps
+     - at least 0 ps, with 8 ps uncertainty
+   * - Standard cell area
+     - 9,348.6 um2
+     - less than release 1.1's
+   * - ``rtl`` and ``equiv``
+     - pass
+     - pass, with the function of release 1.2
+
+The power target is 5% under release 1.1's power. The sign-off
+configuration holds the power, setup, hold and area targets as
+the project's own goals on the figures ``power_mw``, ``setup_slack_ns``,
+``hold_slack_ns`` and ``cell_area_um2``. Sign-off does not count hold
+buffers, so that bound goes into the own targets script.

@@ -20,12 +20,13 @@ source [file dirname [info script]]/clock_gates.tcl
 clone_clock_gates $block $clock_gate_group $clock_gate_extent $clock_gate_master
 global_connect
 
-# Take the SRAM clock pins off clk, so that the tree builder puts no macro tree ahead of the registers
+# Take the SRAM clock pins that sit on clk itself off it, so that the tree builder puts no macro tree ahead of
+# the registers; an SRAM behind its own clock gate stays on the gate, which the tree clocks like a register
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [llength [[$iterm getNet] getBTerms]]} {
       lappend sram_clock_pins $iterm [$iterm getNet]
       $iterm disconnect
     }
@@ -123,15 +124,27 @@ read_repair_constraints
 estimate_parasitics -placement
 report_clock_tree cts_pre_repair
 
-# Size leaf buffers and clock gates toward the median arrival of the clk leaves
-balance_clock_leaves $block *pclk* $clock_leaf_buffers $clock_leaf_gates $clock_leaf_max_slew 2
+# Bring the clk register leaves into the clock ECO's window on the estimated wires, by the clock ECO's own
+# edits (flavour, size, buffers ahead), so that hold is repaired on the skew that the block will have
+set db [ord::get_db]
+set clock_balance_stage cts
+set clock_balance_tag cts_clock_balance
+source [file dirname [info script]]/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_balanced
 
-# Repair setup with a margin for the extracted wires, then hold at both corners with a margin
-repair_timing -setup -setup_margin 20 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+# Order each scan chain so that consecutive flops share a clock leaf, which takes the leaves' skew out of most
+# shift-mode links
+source [file dirname [info script]]/scan_order.tcl
+order_scan_chains $block 8
+estimate_parasitics -placement
+
+# Repair setup with a margin for the extracted wires, then hold at both corners with the margin that routing
+# takes; a hold buffer goes in only where the setup slack after it stays above the setup margin
+repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin_ps -setup_margin $cts_setup_margin_ps -max_buffer_percent 30
+report_hold_buffer_setup cts $cts_setup_margin_ps
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -257,7 +257,8 @@ repair_design -slew_margin 10 -cap_margin 10
 if {$eco_pass == 1 || $start_setup < 0} {
   repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_setup_guard_ps -max_buffer_percent 5
+report_hold_buffer_setup $eco_tag $setup_target_ps
 detailed_placement
 check_placement -verbose
 

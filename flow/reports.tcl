@@ -135,3 +135,27 @@ proc write_layout_boxes {file_name} {
   }
   close $file
 }
+
+# Count the hold buffers and those whose output has less setup slack than the guard, at the slow corner
+proc report_hold_buffer_setup {stage guard_ps} {
+  set count 0
+  set under {}
+  foreach inst [get_cells -quiet hold*] {
+    set output [get_pins -quiet [get_full_name $inst]/Y]
+    if {[llength $output] != 1} continue
+    incr count
+    set slack [get_property $output slack_max]
+    if {$slack < $guard_ps} {
+      lappend under [format "%s %.1f" [get_full_name $inst] $slack]
+    }
+  }
+  set file [open $::report_dir/${stage}_hold_buffers.txt w]
+  puts $file "# $stage: hold buffers and those with setup slack under $guard_ps ps at their output (slow corner), written by flow/reports.tcl"
+  puts $file "hold_buffers $count"
+  puts $file "hold_buffers_under_guard [llength $under]"
+  foreach line $under {
+    puts $file $line
+  }
+  close $file
+  puts "$stage: $count hold buffers, [llength $under] with setup slack under $guard_ps ps"
+}

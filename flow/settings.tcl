@@ -35,3 +35,20 @@ set clock_gate_master ICGx4_ASAP7_75t_L
 set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_leaf_gates {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set clock_leaf_max_slew 60
+# Mean change of a clk register's arrival at the slow corner from the placement estimate to the extracted
+# wires, on release 1.1's routed database of run clean13 (5,941 registers; standard deviation 5.4 ps, range
+# -29.4 to -2.2 ps)
+set clock_tree_trunk_offset_ps -19.2
+
+# Timing repair at the tree stage: setup margin for the extracted wires, which also guards each hold buffer,
+# and hold margin for what routing takes: the 99th percentile of the hold slack lost from the tree stage to
+# the extracted route, before either ECO, at FF over the endpoints within 20 ps at the tree stage (8.1 ps in
+# func, 5.4 ps in shift; release 2.0's first routed run, r20a)
+set cts_setup_margin_ps 20.0
+set cts_hold_margin_ps 8.0
+
+# Timing ECO on the extracted wires: the release's setup target, the guard that a hold buffer must leave
+# (the target and 3 ps for the nets that the ECO routes again), and the hold margin for those nets
+set setup_target_ps 12.2
+set eco_hold_setup_guard_ps 15.0
+set eco_hold_margin_ps 5.0

@@ -1,6 +1,6 @@
 #!/bin/sh
 # Input stamp
-# Rewrites STAMP only when the hash of an input file or setting changes, so make reruns a stage on content alone.
+
 set -eu
 stamp=$1
 shift

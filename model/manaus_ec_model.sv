@@ -1,8 +1,5 @@
 // Manaus-EC reference model
 
-// The model keeps its state in variables that each clock process updates
-// with blocking assignments, in the order in which the rules apply in a cycle.
-// Only values that cross between the processes use nonblocking assignments.
 /* verilator lint_off BLKSEQ */
 /* verilator lint_off UNUSEDSIGNAL */
 module manaus_ec_model

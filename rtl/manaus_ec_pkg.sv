@@ -1,6 +1,6 @@
 // Manaus-EC shared constants
-// Units read only the constants they need, so unused ones are expected here.
-/* verilator lint_off UNUSEDPARAM */
+
+/* verilator lint_off UNUSEDPARAM */  // units read only the constants that they need, so unused ones are expected here
 package manaus_ec_pkg;
 
   localparam int TAPS_PER_PHASE_DEFAULT = 3;

@@ -1,6 +1,5 @@
 # Node acceptance of the hand-off views
 
-# The views are never prerequisites here, so that make never rebuilds them or a flow stage
 ABSTRACT_DIR ?= build/handoff
 ABSTRACT_OUT ?= $(or $(SCRIPTS_OUT),build/scripts)/check_abstract
 ABSTRACT_THREADS ?= 4

@@ -11,6 +11,7 @@ from pathlib import Path
 SLVT_MAX_PCT = 35.0
 INSERTION_MAX_PS = 300.0
 SKEW_MAX_PS = 30.0
+HOLD_BUFFERS_MAX = 1500
 FLOORPLAN_ITEMS = ["outline.aspect", "outline.utilization", "pins.south.place", "pins.south.order",
                    "pins.east.place", "pins.east.order"]
 WORKLOAD_FIGURES = ["workload_cycles", "residual_samples", "residual_cycles", "switch_cycles", "latency_cycles"]
@@ -134,6 +135,35 @@ def clock_tree(database, sdc, spefs, out_dir, threads):
                 f"over {sinks:.0f} pins")
 
 
+def hold_buffers(database, out_dir, threads):
+    target, limit = "hold buffers", f"at most {HOLD_BUFFERS_MAX}"
+    # The count is of the final database; an earlier stage has not had all its hold repair
+    if not database:
+        record(target, limit, "not measured", False, "no database given")
+        return
+    if Path(database).name != "final.odb":
+        record(target, limit, "not measured", False, f"{database} is not a final database")
+        return
+    if not Path(database).is_file():
+        record(target, limit, "not measured", False, f"{database} is missing")
+        return
+    say(f"counting hold buffers in {database}")
+    log = out_dir / "hold_buffers.log"
+    result, error = openroad("scripts/hold_buffers.tcl", {"HOLD_DATABASE": database,
+                                                          "HOLD_OUT": str(out_dir / "hold_buffers.md")}, log, threads)
+    output = result.stdout if result else ""
+    totals = re.findall(r"^hold_buffers: total (\d+)$", output, re.M)
+    rows = re.findall(r"^hold_buffers: class (.+) (\d+)$", output, re.M)
+    if error or result.returncode or len(totals) != 1 or not rows or sum(int(count) for _, count in rows) != int(
+            totals[0]):
+        record(target, limit, "not measured", False, error or f"no hold buffer count from {database} (log {log})")
+        return
+    count = int(totals[0])
+    largest = sorted(((int(number), name) for name, number in rows if int(number)), reverse=True)[:3]
+    detail = f"{count}" + (f" ({', '.join(f'{name} {number}' for number, name in largest)})" if largest else "")
+    record(target, limit, detail, count <= HOLD_BUFFERS_MAX, f"{database}, table {out_dir / 'hold_buffers.md'}")
+
+
 def workload(log):
     say(f"reading the figures of {log}")
     path = Path(log)
@@ -159,9 +189,9 @@ def workload(log):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--only", nargs="*", choices=["flavours", "floorplan", "clock", "workload"],
-                        default=["flavours", "floorplan", "clock", "workload"])
-    parser.add_argument("--database", default="", help="latest database, for the cell flavours")
+    parser.add_argument("--only", nargs="*", choices=["flavours", "floorplan", "clock", "workload", "holdbuf"],
+                        default=["flavours", "floorplan", "clock", "workload", "holdbuf"])
+    parser.add_argument("--database", default="", help="latest database, for the cell flavours and hold buffers")
     parser.add_argument("--floorplan", default="", help="floorplan database")
     parser.add_argument("--clock-database", default="", help="database with a clock tree, if any")
     parser.add_argument("--sdc", default="constraints/manaus_ec_func.sdc")
@@ -187,6 +217,8 @@ def main():
         clock_tree(arguments.clock_database, arguments.sdc, spefs, out_dir, arguments.threads)
     if "workload" in arguments.only:
         workload(arguments.workload_log)
+    if "holdbuf" in arguments.only:
+        hold_buffers(arguments.database, out_dir, arguments.threads)
     if not results:
         say("FAIL: nothing measured")
         sys.exit(1)

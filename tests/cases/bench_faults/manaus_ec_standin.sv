@@ -1,8 +1,5 @@
 // Stand-in design for the testbench's own check
 
-// The reference model behind the design's ports, with one fault chosen by +fault=NAME:
-// late (residual one cycle late), bit (one residual bit flipped once),
-// slverr (no pslverr at 0x05C), rdata (SKIPPED reads one too high).
 module manaus_ec #(
   parameter int TAPS_PER_PHASE = manaus_ec_pkg::TAPS_PER_PHASE_DEFAULT
 ) (

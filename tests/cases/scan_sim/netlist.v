@@ -1,5 +1,5 @@
 // Scan netlist with a blocked clock gate
-// The clock gate ahead of chain 3's second flop has its enable and test enable tied low, so that chain cannot shift.
+
 module manaus_ec (clk, frame_strobe, pclk, penable, pready, presetn, psel, pslverr, pwrite, res_valid, rst_n,
     rx_valid, scan_en, test_mode, frame_group, paddr, prdata, pwdata, ref_data, res_data, rx_data, scan_in, scan_out);
  input clk;

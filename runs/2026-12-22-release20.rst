@@ -1,0 +1,206 @@
+Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+==================================================================
+
+Release 2.0 re-implements release 1.2's function from a fresh synthesis and
+recovers the hold buffers and the power at their cause (specification,
+section "Release 2.0"). This record gives the measures taken first, the
+decisions they led to, the margin derived for the hold repair, each
+measure's before and after, and the runs of release 2.0.
+
+Sources
+-------
+
+Commit ff00dd7 took the locked testbench (release 1.2's: the ECO's
+testbench patch applied to release 1.1's), applied ECO 1's RTL and model
+patches to ``rtl/`` and ``model/`` as they were, and retired the ECO level
+(``eco/``, its sign-off configurations, make targets and CI step). On that
+commit ``signoff run signoff/manaus_ec.toml --only lock,design,bench`` passed:
+lock 3 of 3, design 14 of 14, bench 16 of 16, workload 48,240 cycles, switch
+6 cycles, latency 7 cycles.
+
+Measure first
+-------------
+
+The breakdowns were taken on release 1.2's routed database and its sign-off
+run (run clean13, ECO level: ``signoff run`` folder ``eco1_full``) and on
+release 1.1's (run clean13, base level, folder ``full``), by
+``scripts/power_breakdown.py`` (the command's ``power/instances.tsv``,
+``report.json`` and the final netlist) and ``scripts/hold_buffers.tcl`` (the
+final and tree-stage databases). No new timing or power run was made for
+them.
+
+Power of release 1.2 by group (run clean13, ECO level; ``test=workload``,
+mode ``func``, corner TT; 62.37 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Internal mW
+     - Switching mW
+     - Leakage mW
+     - Total mW
+   * - Clock network (tree buffers, clock gates, pads)
+     - 741
+     - 1.825
+     - 2.230
+     - 0.007
+     - 4.061
+   * - Registers
+     - 6,039
+     - 6.203
+     - 1.072
+     - 0.016
+     - 7.291
+   * - Hold buffers
+     - 4,124
+     - 0.306
+     - 0.178
+     - 0.004
+     - 0.488
+   * - Other combinational logic
+     - 60,572
+     - 8.295
+     - 8.422
+     - 0.100
+     - 16.817
+   * - Macros, from their Liberty views
+     - 5
+     - 16.546
+     - 0.020
+     - 0.644
+     - 17.211
+   * - Macros, the limits' fixed ``power.macro_mw`` (2 x 4.0 + 2 x 3.0 + 2.5)
+     - 5
+     - --
+     - --
+     - --
+     - 16.500
+   * - All (the command's ``power_mw``)
+     -
+     - 33.174
+     - 11.922
+     - 0.772
+     - 62.368
+
+The command's ``macro_power_mw`` (33.711 mW) is the macros' Liberty power
+and the locked ``power.macro_mw`` together; its clock, sequential and
+combinational figures equal the instance sums above. Release 1.1's table
+(run clean13, base) differs by at most 0.03 mW in any group (62.33 mW in
+all). Leakage is 0.77 mW in all, so a flavour swap cannot move the power by
+the 3.1 mW sought, as the plan expected.
+
+By unit, the largest are the accumulator of the least-squares engine
+(6.1 mW, 5.1 of it in its gates), the delay-line register file (5.7 mW),
+the two echo sample lanes (3.8 and 3.5 mW), the clock network (3.7 mW),
+the two capture buffers (3.1 and 3.0 mW) and the two context RAMs (2.9 mW
+each); the two RAMs' and the buffers' power is almost all their Liberty
+clock-pin energy.
+
+The macros' views charge the access energy on every clock edge, whatever
+the chip enable. The workload's activity (the command's
+``activity/activity.tcl``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Liberty power
+     - Clock
+     - Chip enable high
+     - Write enable high
+   * - ``u_context.u_ram_a``, ``u_ram_b`` (fakeram7_64x256)
+     - 2.884 mW each
+     - every cycle
+     - 1.31% of the time
+     - 0.53%
+   * - ``u_rls.u_buffer0``, ``u_buffer1`` (fakeram_256x64)
+     - 2.901, 2.895 mW
+     - every cycle
+     - 47.8%, 45.7%
+     - 17.4%, 16.8%
+   * - ``u_delay.u_ram`` (fakeregfile_128x64)
+     - 5.647 mW
+     - both clocks every cycle
+     - read 99.8%
+     - write 100%
+
+Hold buffers by path class (scan links are shift-mode paths; the other
+classes are functional-mode paths; a buffer is classed by the loads at the
+end of its chain of hold buffers, through other gates to the first
+register, clock gate, macro or output port):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1, tree stage
+     - Release 1.1, final
+     - Release 1.2, final
+   * - Scan link (Q to SI), shift
+     - 2,459
+     - 2,473
+     - 2,473
+   * - Functional register path
+     - 122
+     - 122
+     - 122
+   * - Macro pin
+     - 1,000
+     - 1,010
+     - 1,013
+   * - Port
+     - 57
+     - 59
+     - 59
+   * - Mixed: scan link with functional or macro loads
+     - 340
+     - 336
+     - 336
+   * - Mixed: functional register path and macro pin
+     - 105
+     - 121
+     - 121
+   * - Total
+     - 4,083
+     - 4,121
+     - 4,124
+
+Every hold buffer of both releases is a BUFx2_ASAP7_75t_L. 4,083 of
+release 1.1's 4,121 were already there at the tree stage, and 2,809 (68%)
+sit on scan links or on a tree whose nearest loads are scan links. Release
+1.1's worst setup path (``notch0_state[4]`` to ``u_notch0.product_low[18]``,
++12.2 ps at SS, from the command's own report of run clean11's database as
+rebuilt in run clean13) runs through three of them (hold12401, hold12402,
+hold9237, 68.0 ps): the shared trunk of a hold-buffer tree on the start
+flop's output whose nearest load is a scan link.
+
+Decisions
+---------
+
+- The macros' clocks: the context RAMs are enabled in 1.3% of cycles and
+  the capture buffers in under half, while each edge costs the access
+  energy. A clock gate on each of the four single-port SRAMs, with the chip
+  enable as its enable, removes the edges on which the macro does nothing:
+  by the activity above, about 5.7 mW on the context RAMs and 3.0 mW on the
+  buffers, if the enables stay as they are. This is an RTL change for
+  power; its reason is the table above. The register file is enabled in
+  every cycle and keeps its clock. The gain rests on the views charging
+  every edge; a memory whose view charged only enabled edges would gain
+  only its clock pin's load.
+- Flops with a load enable and no clock gate: synthesis of release 2.0's RTL
+  maps 741 of them (478 plain, 263 with a synchronous reset), against
+  7.29 mW for all 6,039 registers, that is about 1.2 uW a register with its
+  clock pin. Gating all 741 could save at most about 0.5 mW even if they
+  were never enabled, less the gates' own power, so no run was given to
+  this measure.
+- Oversized leaf buffers: the clock network takes 4.06 mW. The tree stage
+  now balances the leaves by the clock ECO's own edits (below), which size
+  a late leaf up and an early one down or pad it, so the leaf sizes are
+  judged on that run's clock power, not by a separate measure.
+- Hold buffers take 0.49 mW, so they are recovered for area and setup, not
+  for power. The scan links are the largest class and the cause of the
+  buffers on release 1.1's worst setup path: the scan order after the tree
+  (measure 3) is given a run first, with the tree balance (measure 1) and
+  the margin and guard of the hold repair (measure 2).
