@@ -7,6 +7,13 @@ the plan alone. Each row gives the failing case, its severity, the fix now in
 the specification, and the testbench run or flow run that covers it. Runs are
 named by their plusargs (``test=NAME``) in the top-level testbench.
 
+Rows P1 to P5 come from a review of the plan for release 2.0, the respin
+with ECO 1 in the RTL and the hold and power recovery (specification,
+section "Release 2.0"). They rank severity as high, medium or low, and their
+fixes are in the specification and the flow. Their checks belong to release
+2.0's sign-off run and its run record ("Release 2.0: respin with ECO 1 in
+the RTL, hold and power recovery").
+
 Rows E1 to E5 come from a review of the plan for ECO 1, which adds the
 saturation count of release 1.2 to the routed database of release 1.1. They
 rank severity as high, medium or low, and their fixes apply to the ECO's build
@@ -223,3 +230,66 @@ sign-off run (run record "ECO 1: residual saturation count").
      - The new flops are mapped to the scan flop before placement.
      - The ECO's placement check, and the CI floorplan and scan check run on
        the ECO's database
+   * - P1
+     - Removing the clock ECO's pads after the last hold repair takes up to
+       some 40 ps from every hold path launched from a padded leaf into a
+       later one; removing them before puts the hold buffers back and the
+       skew moves toward 77 ps again.
+     - high
+     - The clock ECO's pads and sizes stay where it puts them. The tree stage
+       balances the leaves by the clock ECO's own procedure on estimated
+       wires, so that fewer pads are needed, and nothing removes a pad.
+     - Skew over all ``clk`` flops at SS and FF (own targets script, 30 ps)
+       and hold at FF in both modes after the timing ECO, in release 2.0's
+       sign-off run; the clock ECO's report of its pads in that run
+   * - P2
+     - A routing margin taken from release 1.1's change in hold slack from
+       the tree stage to the final database mixes in the clock ECO's moves
+       (up to some 50 ps) and the timing ECO's repair, giving a margin near
+       40 ps or hiding the real loss.
+     - medium
+     - The margin is derived from release 2.0's first routed run, comparing
+       the tree stage with the extracted route before either ECO, at FF in
+       both modes.
+     - The run record's table of that comparison (run r20a: 99th percentile
+       of the loss 8.1 ps in ``func`` and 5.4 ps in ``shift`` over the
+       endpoints within 20 ps at the tree stage) and the margin of 8 ps in
+       the flow settings and the specification
+   * - P3
+     - With a smaller margin at the tree stage, the tree-stage count of hold
+       buffers falls by rule alone; if routing takes more than the margin,
+       the timing ECO puts them back and the final netlist holds as many.
+     - medium
+     - The tree and the hold repair are judged by the hold buffers and hold
+       slack after the timing ECO on a routed run; the tree stage judges only
+       the scan order and the clock gating.
+     - The own count of hold buffers in the final database (targets script,
+       at most 1,500, failing on a generated database with 1,501), and the
+       run record's tables by class at the tree stage and in the final
+       database
+   * - P4
+     - A clock gate on a load enable passes no edge while a core reset holds
+       the enable low, so a gated register keeps its value through a reset
+       that the specification says clears it.
+     - medium
+     - A new gate's enable is the load enable or the domain's synchronous
+       reset. Release 2.0's only new gates are in front of the four
+       single-port SRAMs, whose enable is the chip enable; an SRAM is not
+       cleared by reset, and no register gained a gate.
+     - The locked testbench's core reset in mid-traffic with reads in the
+       first cycle after it (bench 16 of 16), and ``equiv`` and ``rtl`` of
+       release 2.0's sign-off run
+   * - P5
+     - A hold buffer of about 20 ps on a path with +20 ps of setup passes a
+       15 ps guard read before insertion and leaves the path near 0; in a
+       shift-mode repair every path shows some 9 ns of setup slack.
+     - low
+     - Every hold repair is guarded on the setup slack after insertion, with
+       the functional constraints at SS (the flow's repair constraints, in
+       which shift paths are timed at the core clock): 20 ps at the tree
+       stage, 15 ps at global route and in the timing ECO (the target of
+       12.2 ps and 3 ps for rerouted nets); each stage reports the hold
+       buffers whose output has less setup slack than its guard.
+     - Setup at SS in ``func`` in release 2.0's sign-off run against the goal
+       of +12.2 ps, the stages' reports of hold buffers under the guard, and
+       the worst setup path's cells in the run record
