@@ -691,16 +691,6 @@ SRAMs did the same; from release 2.0 each hangs on its own clock gate
 (Clocks and modes, above), which the tree clocks as it clocks a register
 clock gate.
 
-From release 2.0 the SRAMs are clocked ahead of the registers. Each macro
-needs 50 ps of hold on every input at every corner (its view's constraint),
-and in a trial of the tree stage (run r20b) 1,075 of 1,882 hold buffers sat
-on paths into macro pins, while the macros' inputs had 57 ps or more of
-setup to spare at SS and their read paths 185 ps or more. After the leaves
-are balanced, each macro's clock driver (its clock gate, or the register
-file's buffer) takes the tree net, from its own up to four levels higher,
-whose arrival at the macro's clock pins at the slow corner comes nearest to
-the ``clk`` registers' mean less 30 ps. Only ``clk`` flops count in the
-skew targets, so the macros' lead does not enter them.
 
 The tree stage judges the tree on wires estimated from placement. Before the
 wires are extracted, the arrival at a leaf's input is off by up to 25 ps at

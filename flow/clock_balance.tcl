@@ -1,8 +1,5 @@
 # Clock leaf balancing, shared by the tree stage and the clock ECO
 
-# The caller sets clock_balance_stage (cts or route) and clock_balance_tag, loads the stage with the repair
-# constraints and, after routing, the extracted wires at the slow corner
-
 # The window for every register of clk at the slow corner, with the SDC's derates: its middle (aim) stays under
 # the 300 ps allowed for the port registers' mean, and its width leaves room within the plan's 30 ps of skew
 # for the leaves' own spread and the prediction's error (guard)
@@ -67,7 +64,9 @@ foreach leaf $leaves {
   }
 }
 
-# After routing the arrivals are the extracted ones; at the tree stage they are the estimates plus the trunk's
+# The caller sets clock_balance_stage (cts or route) and clock_balance_tag, and loads the stage with the repair
+# constraints and, after routing, the extracted wires at the slow corner. After routing the arrivals are the
+# extracted ones; at the tree stage they are the estimates plus the trunk's
 # mean offset from estimate to extracted wire, so that the window means the same at both stages
 set extracted {}
 foreach leaf $leaves {
@@ -178,7 +177,7 @@ proc apply_config {i config} {
   set created {}
   set index 0
   foreach pad_master $pads {
-    set name "[$inst getName]_clkpad_$index"
+    set name "[$inst getName]_${::clock_balance_stage}_clkpad_$index"
     set pad [odb::dbInst_create $::block [$::db findMaster $pad_master] $name]
     set net [odb::dbNet_create $::block "${name}_net"]
     $net setSigType CLOCK

@@ -134,77 +134,6 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_tree cts_balanced
 
-# Clock the SRAMs ahead of the registers. Each macro needs 50 ps of hold on every input at every corner, which
-# took most of the hold buffers on macro pins, while its inputs and read paths have setup to spare: each
-# macro's clock driver takes the tree net, from its own up to four levels higher, whose arrival at the
-# macro's clock pins at the slow corner comes nearest to the registers' mean less the lead
-proc clock_driver_input {inst} {
-  $inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-}
-proc tree_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-set macro_drivers [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || [$iterm getNet] eq "NULL"} continue
-    set driver [tree_driver [$iterm getNet]]
-    if {$driver eq "NULL" || ![regexp {^(ICG|BUF)} [[$driver getMaster] getName]]} {
-      error "CTS: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate or buffer"
-    }
-    dict lappend macro_drivers [$driver getName] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-  }
-}
-set register_pins {}
-foreach leaf $leaves {
-  lappend register_pins {*}[dict get $leaf sinks]
-}
-set register_mean [expr {[tcl::mathop::+ {*}[arrivals $register_pins]] / [llength $register_pins]}]
-set macro_target [expr {$register_mean - $macro_clock_lead_ps}]
-set macro_levels [dict create]
-dict for {name pins} $macro_drivers {
-  set net [[clock_driver_input [$block findInst $name]] getNet]
-  set nets [list $net]
-  for {set level 1} {$level <= 4} {incr level} {
-    set parent [tree_driver $net]
-    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} break
-    set net [[$parent findITerm A] getNet]
-    lappend nets $net
-  }
-  dict set macro_levels $name $nets
-}
-set macro_choice [dict create]
-for {set level 0} {$level <= 4} {incr level} {
-  dict for {name nets} $macro_levels {
-    set input [clock_driver_input [$block findInst $name]]
-    $input disconnect
-    $input connect [lindex $nets [expr {min($level, [llength $nets] - 1)}]]
-  }
-  estimate_parasitics -placement
-  dict for {name nets} $macro_levels {
-    if {$level >= [llength $nets]} continue
-    set arrival [expr {[tcl::mathop::+ {*}[arrivals [dict get $macro_drivers $name]]] / [llength [dict get $macro_drivers $name]]}]
-    if {![dict exists $macro_choice $name] || abs($arrival - $macro_target) < abs([lindex [dict get $macro_choice $name] 1] - $macro_target)} {
-      dict set macro_choice $name [list $level $arrival]
-    }
-  }
-}
-dict for {name choice} $macro_choice {
-  lassign $choice level arrival
-  set input [clock_driver_input [$block findInst $name]]
-  $input disconnect
-  $input connect [lindex [dict get $macro_levels $name] $level]
-  puts [format "CTS: %s clocks %s from %d levels up, %.1f ps at the slow corner (registers' mean %.1f ps, target %.1f ps)" \
-          $name [join [lmap pin [dict get $macro_drivers $name] {get_full_name $pin}] ", "] $level $arrival $register_mean $macro_target]
-}
-estimate_parasitics -placement
-
 # Order each scan chain so that consecutive flops share a clock leaf, which takes the leaves' skew out of most
 # shift-mode links
 source [file dirname [info script]]/scan_order.tcl
@@ -214,7 +143,7 @@ estimate_parasitics -placement
 # Repair setup with a margin for the extracted wires, then hold at both corners with the margin that routing
 # takes; a hold buffer goes in only where the setup slack after it stays above the setup margin
 repair_timing -setup -setup_margin $cts_setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin_ps -setup_margin $cts_setup_margin_ps -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $cts_setup_margin_ps -max_buffer_percent 30
 report_hold_buffer_setup cts $cts_setup_margin_ps
 detailed_placement
 optimize_mirroring

@@ -22,7 +22,7 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route_c
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin 15 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt

@@ -39,15 +39,16 @@ set clock_leaf_max_slew 60
 # wires, on release 1.1's routed database of run clean13 (5,941 registers; standard deviation 5.4 ps, range
 # -29.4 to -2.2 ps)
 set clock_tree_trunk_offset_ps -19.2
-# How far ahead of the clk registers' mean arrival the SRAMs' clock pins are aimed at the tree stage (slow corner)
-set macro_clock_lead_ps 30.0
 
-# Timing repair at the tree stage: setup margin for the extracted wires, which also guards each hold buffer,
-# and hold margin for what routing takes: the 99th percentile of the hold slack lost from the tree stage to
-# the extracted route, before either ECO, at FF over the endpoints within 20 ps at the tree stage (8.1 ps in
-# func, 5.4 ps in shift; release 2.0's first routed run, r20a)
+# Timing repair at the tree stage: setup margin for the extracted wires, which also guards each hold buffer
 set cts_setup_margin_ps 20.0
-set cts_hold_margin_ps 8.0
+
+# Hold margin of the repairs at the tree stage and at global route, for what routing takes: the 99th
+# percentile of the hold slack lost from the tree stage to the extracted route, before either ECO, at FF over
+# the endpoints within 20 ps at the tree stage (8.1 ps in func, 5.4 ps in shift; release 2.0's first routed
+# run, r20a). Global route judges on its own estimate with the same margin, so that it adds buffers only where
+# routing took more than the tree stage allowed for.
+set hold_margin_ps 8.0
 
 # Timing ECO on the extracted wires: the release's setup target, the guard that a hold buffer must leave
 # (the target and 3 ps for the nets that the ECO routes again), and the hold margin for those nets

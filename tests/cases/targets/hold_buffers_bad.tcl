@@ -1,8 +1,5 @@
 # Database with too many hold buffers for the targets' hold buffer count
 
-# Writes CASE_OUT: one chain of CASE_HOLD_BUFFERS (1,501 unless given) BUFx2 instances hold0, hold1, ... from an
-# input port to an output port, one past the targets' limit of 1,500. The database is generated here at test
-# time and is not committed.
 foreach name {FLOW_HOME CASE_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "hold_buffers_bad: FAIL: $name is not set"
@@ -25,6 +22,8 @@ if {$master eq "NULL"} {
   exit 1
 }
 
+# One chain of CASE_HOLD_BUFFERS (1,501 unless given, one past the targets' limit of 1,500) BUFx2 instances
+# hold0, hold1, ... from an input port to an output port; the database is written at test time, not committed
 set net [odb::dbNet_create $block chain_in]
 [odb::dbBTerm_create $net chain_in] setIoType INPUT
 for {set index 0} {$index < $count} {incr index} {
