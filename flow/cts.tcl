@@ -124,6 +124,19 @@ read_repair_constraints
 estimate_parasitics -placement
 report_clock_tree cts_pre_repair
 
+# Clock the SRAMs ahead of the registers from taps higher in the tree: each macro needs 50 ps of hold on every
+# input at every corner, while its inputs and read paths have setup to spare. A tap's short branch moves
+# registers on its net by a few picoseconds, which the leaf balance below takes up.
+source [file dirname [info script]]/macro_clock.tcl
+set register_pins {}
+foreach {inst sinks} [clock_leaves $block *pclk*] {
+  lappend register_pins {*}$sinks
+}
+tap_macro_clocks $block $register_pins $macro_clock_lead_ps 10.0 BUFx8_ASAP7_75t_L
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Bring the clk register leaves into the clock ECO's window on the estimated wires, by the clock ECO's own
 # edits (flavour, size, buffers ahead), so that hold is repaired on the skew that the block will have
 set db [ord::get_db]

@@ -39,6 +39,8 @@ set clock_leaf_max_slew 60
 # wires, on release 1.1's routed database of run clean13 (5,941 registers; standard deviation 5.4 ps, range
 # -29.4 to -2.2 ps)
 set clock_tree_trunk_offset_ps -19.2
+# How far ahead of the clk registers' mean arrival the SRAMs' clock pins are aimed (slow corner)
+set macro_clock_lead_ps 30.0
 
 # Timing repair at the tree stage: setup margin for the extracted wires, which also guards each hold buffer
 set cts_setup_margin_ps 20.0
