@@ -90,7 +90,7 @@ place: $(OUT)/place.odb
 
 # Clock trees, then repair at both corners
 $(WORK)/cts.stamp: $(OUT)/place.odb FORCE
-	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/scan_order.tcl \
+	@$(STAMP) $@ $(OUT)/place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/macro_clock.tcl flow/scan_order.tcl \
 	  flow/scan_trace.tcl flow/clock_reports.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/cts.odb: $(WORK)/cts.stamp

@@ -691,7 +691,6 @@ SRAMs did the same; from release 2.0 each hangs on its own clock gate
 (Clocks and modes, above), which the tree clocks as it clocks a register
 clock gate.
 
-
 The tree stage judges the tree on wires estimated from placement. Before the
 wires are extracted, the arrival at a leaf's input is off by up to 25 ps at
 the slow corner, while the leaf's own stage, from its input to its flops, is

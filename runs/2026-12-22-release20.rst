@@ -204,3 +204,173 @@ Decisions
   buffers on release 1.1's worst setup path: the scan order after the tree
   (measure 3) is given a run first, with the tree balance (measure 1) and
   the margin and guard of the hold repair (measure 2).
+
+Runs of this record
+-------------------
+
+All runs used ``THREADS=8`` unless a row says otherwise, with the build
+folder and home folder empty at the start. Trial runs that reached a stage
+and stopped are named here so that their figures can be traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit and flow
+     - What it was for
+   * - r20a
+     - ff00dd7 (release 1.1's flow on release 2.0's RTL, before the SRAM
+       clock gates); ``make final``, stopped in the clock ECO
+     - release 2.0's first routed run: the routing margin of the hold
+       repair (P2), and the tree stage before the measures
+   * - r20b
+     - the measures of 17e57f2 before its last two changes (leaf balance
+       without larger parents, hold margin 15 ps), four threads; ``make
+       cts``
+     - the tree stage with the balance, the scan order and the setup guard
+   * - r20c
+     - 17e57f2 (balance with larger parents, scan order, 8 ps margin at the
+       tree stage, 10 ps at global route); ``make signoff`` stopped in the
+       clock ECO on a pad name taken by the tree stage; continued with
+       ``make -o build/manaus_ec/route.odb final`` after b0dae77's fix to
+       the pad names in ``flow/clock_balance.tcl``
+     - the measures through routing and both ECOs
+   * - r20t
+     - scratch tree stages on r20b's placed database (equal to r20c's: the
+       same 594 hold endpoints and 1,072 buffers with the same flow), four
+       threads
+     - trials of an SRAM clock lead
+
+Routing margin of the hold repair (P2)
+--------------------------------------
+
+``scripts/hold_slacks.tcl`` wrote the hold slack of every register endpoint
+at FF in each mode, with the sign-off's constraints of that mode, from run
+r20a's tree-stage database on estimated wires and from its routed database
+on the wires extracted for the clock ECO, before the clock ECO and the
+timing ECO changed anything. ``scripts/hold_margin.py`` paired the
+endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Endpoints under 20 ps at the tree stage
+     - Mean loss
+     - Std dev
+     - 90th percentile
+     - 99th percentile
+     - Worst
+     - Worst slack, tree stage
+     - Worst slack, extracted route
+   * - ``func``
+     - 2,856
+     - -0.9 ps
+     - 3.9 ps
+     - 1.9 ps
+     - 8.1 ps
+     - 13.4 ps
+     - +12.2 ps
+     - +2.8 ps
+   * - ``shift``
+     - 1,306
+     - +0.2 ps
+     - 2.0 ps
+     - 1.9 ps
+     - 5.4 ps
+     - 13.4 ps
+     - +14.1 ps
+     - +2.8 ps
+
+Over the endpoints under 30 ps the 99th percentiles were 8.4 and 6.7 ps.
+The same comparison on release 1.1's databases (run clean13's tree stage
+against its extracted route) gave 6.0 and 5.6 ps at the 99th percentile.
+Release 2.0's hold repair at the tree stage and at global route therefore
+takes a margin of 8 ps above the sign-off's 8 ps uncertainty, instead of
+15 and 10 ps: the 1% of endpoints that routing costs more are left to the
+timing ECO's repair on extracted wires (5 ps margin), which also repairs what
+the clock ECO's touch-up moves.
+
+Tree stage (measures 1 to 3)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree stage
+     - r20a (release 1.1's flow)
+     - r20b
+     - r20c
+   * - Leaf balance: register spread at SS (estimate shifted to the extracted
+       mean)
+     - --
+     - 44.8 ps after three rounds
+     - 23.3 ps after three rounds
+   * - Scan links within one clock leaf
+     - --
+     - 1,885 of 6,031 before the order, 5,277 after
+     - the same
+   * - Scan chain wire (Manhattan between consecutive flops)
+     - --
+     - 18.6 mm before, 15.2 mm after
+     - the same
+   * - Hold buffers
+     - 3,716
+     - 1,882
+     - 1,072
+   * - of them on scan links (with mixed rows whose loads include one)
+     - 2,579
+     - 496
+     - 177
+   * - on macro pins only
+     - 764
+     - 1,075
+     - 709
+   * - Hold buffers under the setup guard
+     - not guarded
+     - 0 under 20 ps
+     - 0 under 20 ps
+   * - Setup WNS at SS (estimate)
+     - +18.9 ps
+     - +17.4 ps
+     - +19.8 ps
+   * - Cells
+     - 71,005
+     - 69,055
+     - 68,261
+
+Run r20b's leaves left outside the window were the echo replica clock gates
+and a notch gate clone on the gate tree, already at ICGx5 in SLVT, whose
+parents could take only their SLVT flavour. Letting a parent of late leaves
+take BUFx10, BUFx12 or BUFx16f or its grandparent's net at the tree stage,
+where the estimate sees its input load, brought the spread from 44.8 to
+23.3 ps (run r20c).
+
+Run r20c's global route, with a hold margin of 10 ps, put in 366 more hold
+buffers (1,438 in all, 907 on macro pins only), all for endpoints between
+the tree stage's 8 ps and its own 10 ps; b0dae77 gives global route the same
+8 ps margin. After detailed route, the extracted arrival of run r20c's
+5,957 ``clk`` registers spread over 34.6 ps (286.1 to 320.7 ps at SS), against
+77.1 ps in release 1.1 (run clean13) before its clock ECO.
+
+SRAM clock lead
+---------------
+
+The SRAMs need 50 ps of hold on every input at every corner (their views'
+constraint), and after the scan order most hold buffers sit on paths into
+macro pins, while the macros' inputs had 57 ps or more of setup at SS in run
+r20b and their read paths 185 ps or more. Clocking the macros ahead of the
+registers was tried at the tree stage on run r20b's placed database:
+
+- Moving each macro's clock driver onto the tree net up to four levels
+  above its own, aimed at the registers' mean less 30 ps (run r20t, first
+  trial): 648 hold buffers (239 on macro pins), but the register spread at
+  SS went from 39.9 to 98.7 ps, because each driver stands by its macro and
+  the higher trunk net gained a long branch that slowed its other loads.
+- The same with a guard that no register's arrival moves by more than 1 ps,
+  over the driver's own net, the nearest register leaf's input net and that
+  leaf's parent's net (run r20t, second and third trials): no candidate was
+  kept (the registers moved by 1.5 to 16 ps), so the result equalled run
+  r20c's tree stage.
+
+Neither was adopted (b0dae77).
