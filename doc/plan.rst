@@ -759,7 +759,10 @@ the clock nets near its edits again moved the late end of the tree by 3 to
 
 The routing of the first pass is extracted and timed once more, and a
 second pass repairs only what fails on those wires: slew within 10% of the
-limit, capacitance over the limit, setup below 0 or hold below 0. The first
+limit, capacitance over the limit, setup below the release's target of
++12.2 ps at SS, or hold below 0. The target replaced 0 for release 2.0: in
+run r20d the first pass left +11.0 ps on its own extracted wires, and a
+second pass that looked only for failing setup kept that database. The first
 pass judges the nets that it changes by their placement estimates and
 routes again many nets that it did not change, so a net can come out
 slower than either figure; in run t7 the scan enable net of the

@@ -41,7 +41,7 @@ set start_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set start_electrical [eco_electrical_violators]
 puts [format "$eco_tag: on the extracted wires setup %.1f ps, hold %.1f ps, %d pins near the slew or capacitance limit" \
         $start_setup $start_hold $start_electrical]
-if {$eco_pass > 1 && $start_setup >= 0 && $start_hold >= 0 && $start_electrical == 0} {
+if {$eco_pass > 1 && $start_setup >= $setup_target_ps && $start_hold >= 0 && $start_electrical == 0} {
   puts "$eco_tag: nothing fails; the first pass's database is kept as it is"
   file copy -force $out_dir/$::env(ECO_STAGE).odb $out_dir/$eco_out.odb
   exit 0
@@ -148,7 +148,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 15 -group_path_co
     set previous [list $pin $arrival]
   }
 }
-if {$eco_pass > 1 && $start_setup >= 0} {
+if {$eco_pass > 1 && $start_setup >= $setup_target_ps} {
   set long_nets [dict create]
 }
 puts "eco: [dict size $slow_nets] nets near the slew limit, [dict size $long_nets] with long wires on near-failing paths"
@@ -252,9 +252,10 @@ if {$eco_pass == 1} {
 # Repair slew on the new nets, then setup with a margin for the rerouted nets, then hold at both corners. Gate
 # cloning is left out: it places the clone among its loads, away from the routed wire, and in the eighth
 # sign-off run the clone's extracted wire cost 70 ps on the worst path. The second pass repairs setup only
-# where its extracted wires fail it.
+# where its extracted wires miss the release's setup target (in run r20d the first pass left +11.0 ps there,
+# against +12.2, and the second pass, finding nothing that failed, kept that database).
 repair_design -slew_margin 10 -cap_margin 10
-if {$eco_pass == 1 || $start_setup < 0} {
+if {$eco_pass == 1 || $start_setup < $setup_target_ps} {
   repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_hold_setup_guard_ps -max_buffer_percent 5
