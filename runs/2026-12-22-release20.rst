@@ -240,6 +240,23 @@ and stopped are named here so that their figures can be traced.
        same 594 hold endpoints and 1,072 buffers with the same flow), four
        threads
      - trials of an SRAM clock lead
+   * - r20d
+     - b0dae77 (r20c's flow with the pad names fixed and 8 ps at global
+       route); ``make signoff``, cut off in the hand-off stage when the
+       machine was shut down; its build folder was lost with the machine
+     - the measures through sign-off, without SRAM clock taps
+   * - r20e
+     - 63d842c (r20d's flow with the SRAM clock taps); ``make signoff``,
+       cut off in the clock ECO with the machine; build folder lost
+     - the SRAM clock taps through sign-off
+   * - r21a
+     - bc76479 (r20e's flow; the timing ECO's second pass repairs setup up
+       to +12.2 ps); ``make signoff``
+     - release 2.0 candidate with the SRAM clock taps
+   * - r21b
+     - 8c5f8cb, a branch off bc76479 with the taps switched off
+       (``macro_clock_taps 0``), ``THREADS=7``; ``make signoff``
+     - release 2.0 candidate without the taps, run beside r21a
 
 Routing margin of the hold repair (P2)
 --------------------------------------
@@ -353,6 +370,14 @@ the tree stage's 8 ps and its own 10 ps; b0dae77 gives global route the same
 5,957 ``clk`` registers spread over 34.6 ps (286.1 to 320.7 ps at SS), against
 77.1 ps in release 1.1 (run clean13) before its clock ECO.
 
+Run r20c's clock ECO brought the extracted spread to 29.3 ps as predicted
+(its third round), and its timing ECO's first pass then read, on the wires
+extracted after the clock ECO, setup +10.3 ps and hold +1.4 ps (the flow's
+repair constraints, both corners) before any repair. It found 7 hold
+endpoints under its 5 ps margin and put in 7 hold buffers, none with less
+than 12.2 ps of setup at its output, for 1,445 in all. Run r20c was stopped
+there, since run r20d repeats its flow with the global-route margin fixed.
+
 SRAM clock lead
 ---------------
 
@@ -373,4 +398,54 @@ registers was tried at the tree stage on run r20b's placed database:
   kept (the registers moved by 1.5 to 16 ps), so the result equalled run
   r20c's tree stage.
 
-Neither was adopted (b0dae77).
+Neither was adopted (b0dae77). A third form keeps the trunk nets short:
+each macro's clock driver gets a BUFx8 tap of its own on a tree net one to
+three levels above its own, placed at that net's driver, so that the net
+gains only a short branch, at the level whose arrival at the macro's clock
+pins at SS comes nearest to the registers' mean less 30 ps (63d842c). A tap
+moved the registers on its net by 2.6 to 5.5 ps in run r20t's trial, so the
+taps are put in before the leaf balance, which takes that up. In run r20e,
+a clean ``make signoff`` of 63d842c, the taps put the context RAMs at 268.1
+and 280.5 ps, the capture buffers at 283.5 and 290.5 ps and the register
+file at 299.4 ps (target 289.8 ps), and the tree stage then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree stage
+     - r20d (b0dae77, no taps)
+     - r20e (63d842c, taps)
+   * - Register spread at SS after the balance (shifted estimate)
+     - 23.3 ps
+     - 28.5 ps
+   * - Hold buffers
+     - 1,072
+     - 368
+   * - on macro pins only
+     - 709
+     - 89
+   * - on scan links (with mixed rows whose loads include one)
+     - 177
+     - 169
+   * - Setup WNS at SS (estimate)
+     - +19.8 ps
+     - +19.4 ps
+   * - Cells
+     - 68,261
+     - 67,550
+
+Runs r20d and r20e
+------------------
+
+Both runs were cut off when their machine was shut down, and their build
+folders went with it; the figures below are the ones that their logs showed
+while they ran, and no sign-off run was made on either. Run r20d (no taps)
+put 1,072 hold buffers in at the tree stage and 236 at global route. Its
+clock ECO predicted an extracted register spread of 29.9 ps, from 35.8 ps.
+Its timing ECO's first pass read setup +3.1 ps before its repairs and, on its
+own routing extracted, setup +11.0 ps and hold +4.5 ps; the second pass found
+nothing below 0 and kept that database, whose hold buffers numbered 1,319,
+none under the 15 ps guard. Setup at +11.0 ps on the ECO's extracted wires is
+below the release's +12.2 ps target, so the second pass now repairs setup up
+to the target (bc76479). Run r20e (taps) reached its clock ECO with the tree
+stage in the table above.

@@ -493,3 +493,69 @@ not reach the stage that gives the figure.
      - 0 (router); drc pass
      - 55.0%
      - ECO 1: residual saturation count
+   * - r20a (release 2.0's first routed run)
+     - ff00dd7, clean clone
+     - make final with release 1.1's flow on release 2.0's RTL; detailed route, stopped in the clock ECO; the tree stage and extracted route gave the hold repair's routing margin
+     - 71,100 (global route)
+     - +12.3 (global route)
+     - 0.0
+     - +10.2 (global route)
+     - 0
+     - 0 (router)
+     - 54.8%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r20b
+     - measures of 17e57f2 before its last two changes, four threads
+     - make cts: leaf balance, scan order, setup guard, 15 ps hold margin; 1,882 hold buffers
+     - 69,055
+     - +17.4 (tree stage)
+     - 0.0
+     - +12.4 (tree stage)
+     - --
+     - --
+     - 54.4%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r20c
+     - 17e57f2, clean clone (clock ECO onward with b0dae77's flow/clock_balance.tcl)
+     - make signoff, stopped in the clock ECO on a pad name; continued through the timing ECO's first pass; 1,445 hold buffers there
+     - 68,762 (global route)
+     - +13.3 (global route); +10.3 before the timing ECO
+     - 0.0
+     - +8.4 (global route); +1.4 before the timing ECO
+     - 0
+     - 0 (router)
+     - 54.3%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r20t
+     - scratch tree stages on r20b's placed database, four threads
+     - SRAM clock lead trials at the tree stage; not adopted in the first form (register spread 98.7 ps), adopted as taps (63d842c)
+     - 67,816 (first trial)
+     - +20.8 (first trial)
+     - 0.0
+     - +6.4 (first trial)
+     - --
+     - --
+     - 54.0%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r20d
+     - b0dae77, clean clone
+     - make signoff, cut off in the hand-off stage by the machine's shutdown (build lost); timing ECO left 1,319 hold buffers, setup +11.0 on its extracted wires
+     - --
+     - +11.0 (timing ECO, extracted)
+     - 0.0
+     - +4.5 (timing ECO, extracted)
+     - 0
+     - --
+     - --
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r20e
+     - 63d842c, clean clone
+     - make signoff, cut off in the clock ECO by the machine's shutdown (build lost); tree stage 368 hold buffers
+     - 67,550 (tree stage)
+     - +19.4 (tree stage)
+     - 0.0
+     - --
+     - --
+     - --
+     - --
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
