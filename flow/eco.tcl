@@ -128,12 +128,7 @@ set slow_sta_nets [dict create]
 foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $slew_report] {
   set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
   if {[llength $net] == 1} {
-    set db_net [sta::sta_to_db_net $net]
-    if {$db_net eq "NULL"} {
-      puts "eco: [get_full_name $net] at $pin has no database net; not split"
-      continue
-    }
-    dict set slow_nets [get_full_name $net] $db_net
+    dict set slow_nets [get_full_name $net] [sta::sta_to_db_net $net]
     dict set slow_sta_nets [get_full_name $net] $net
   }
 }
@@ -148,12 +143,7 @@ foreach path_end [find_timing_paths -path_delay max -slack_max 15 -group_path_co
     if {$previous ne "" && [get_property $pin direction] eq "input" && [get_property [lindex $previous 0] direction] eq "output" &&
         $arrival - [lindex $previous 1] > 25} {
       set net [get_nets -of_objects $pin]
-      set db_net [sta::sta_to_db_net $net]
-      if {$db_net eq "NULL"} {
-        puts "eco: [get_full_name $net] at [get_full_name $pin] has no database net; not split"
-      } else {
-        dict set long_nets [get_full_name $net] $db_net
-      }
+      dict set long_nets [get_full_name $net] [sta::sta_to_db_net $net]
     }
     set previous [list $pin $arrival]
   }
