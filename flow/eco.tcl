@@ -67,7 +67,8 @@ proc estimate_db_net {net} {
 
 # Give the far loads of a net a buffer for each group, placed among them. On a long net the extracted wire
 # is far slower than the placement estimate, so repair_timing and repair_design, which judge the nets that
-# they change by that estimate, see nothing to gain by buffering it.
+# they change by that estimate, see nothing to gain by buffering it. Each pass names its buffers by its own
+# tag, since the second pass works on the first pass's database.
 source [file dirname [info script]]/clock_gates.tcl
 proc split_far_loads {block nets distance group extent master_name} {
   set dbu [$block getDbUnitsPerMicron]
@@ -93,8 +94,11 @@ proc split_far_loads {block nets distance group extent master_name} {
     if {![llength $far]} continue
     set buffers 0
     foreach loads [bisect_sinks $far $group [expr {round($extent * $dbu)}]] {
-      set buffer [odb::dbInst_create $block $master "eco_split_[incr ::eco_splits]"]
-      set split [odb::dbNet_create $block "eco_split_net_$::eco_splits"]
+      set buffer [odb::dbInst_create $block $master "${::eco_tag}_split_[incr ::eco_splits]"]
+      set split [odb::dbNet_create $block "${::eco_tag}_split_net_$::eco_splits"]
+      if {$buffer eq "NULL" || $split eq "NULL"} {
+        error "eco: ${::eco_tag}_split_$::eco_splits or its net already exists"
+      }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $split
       foreach load $loads {
