@@ -225,8 +225,10 @@ the clock tree so that consecutive flops share a leaf. The lengths, and so
 the polarity of each ``scan_out``, can differ from release 1.1's and 1.2's,
 and the order of every chain is release 2.0's own. A node that read release 1.1's or 1.2's
 scan description must take release 2.0's ``scan_chains.txt``, which gives
-each chain's ports, clock, length and polarity. Release 2.0's lengths: see
-the README.
+each chain's ports, clock, length and polarity. Release 2.0's lengths, from
+the floorplan and scan check of run r21a's placed database: chains 0, 1, 2,
+4 and 5 hold 851 flops each, chains 3 and 6 852, and chain 7 80 (5,959
+``clk`` and 80 ``pclk`` flops).
 
 In shift mode every sample, frame and scan port has 4 ns of input or output
 delay against the 10 ns shift clock. With ``test_mode`` high every SRAM's chip

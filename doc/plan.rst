@@ -691,6 +691,27 @@ SRAMs did the same; from release 2.0 each hangs on its own clock gate
 (Clocks and modes, above), which the tree clocks as it clocks a register
 clock gate.
 
+From release 2.0 the SRAMs are clocked ahead of the registers. Each macro
+needs 50 ps of hold on every input at every corner, while its inputs and
+read paths have setup to spare, and on the tree builder's own nets the
+macros' clock pins came 323 to 343 ps at SS against the registers' mean of
+316 ps (run r20t), so that most of the tree stage's hold buffers stood on macro pins
+(709 of 1,072 in run r20d). After the tree is built, each macro's clock
+driver (its clock gate, or the register file's buffer) gets a BUFx8 tap of
+its own on a tree net one to three levels above its own net, placed at that
+net's driver, so that the net gains only a short branch. The level taken is
+the one whose arrival at the macro's clock pins at SS comes nearest to the
+registers' mean less 30 ps, among the levels that move no register's
+arrival by more than 10 ps; the taps go in before the leaf balance, which
+takes up what they move. In runs r20e and r21a the taps put the context
+RAMs at 268.1 and 280.5 ps, the capture buffers at 283.5 and 290.5 ps and
+the register file at 299.4 ps against a target of 289.8 ps, and the tree
+stage put in 368 hold buffers, 89 of them on macro pins only. Moving a
+macro's clock driver itself onto a higher net was tried first and left out:
+it slowed that trunk's other loads, and the register skew at the tree stage
+rose to 98.7 ps (run record "Release 2.0: respin with ECO 1 in the RTL,
+hold and power recovery", section "SRAM clock lead").
+
 The tree stage judges the tree on wires estimated from placement. Before the
 wires are extracted, the arrival at a leaf's input is off by up to 25 ps at
 the slow corner, while the leaf's own stage, from its input to its flops, is
