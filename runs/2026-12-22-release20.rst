@@ -251,11 +251,15 @@ and stopped are named here so that their figures can be traced.
      - the SRAM clock taps through sign-off
    * - r21a
      - bc76479 (r20e's flow; the timing ECO's second pass repairs setup up
-       to +12.2 ps); ``make signoff``
+       to +12.2 ps); ``make signoff``, which stopped in the timing ECO's
+       second pass; that pass was run again with ba1b0d4's
+       ``flow/eco.tcl`` on the first pass's database in the same build, and
+       ``make signoff`` went on from there
      - release 2.0 candidate with the SRAM clock taps
    * - r21b
      - 8c5f8cb, a branch off bc76479 with the taps switched off
-       (``macro_clock_taps 0``), ``THREADS=7``; ``make signoff``
+       (``macro_clock_taps 0``), ``THREADS=7``; ``make signoff``, stopped
+       and resumed in the timing ECO's second pass as r21a
      - release 2.0 candidate without the taps, run beside r21a
 
 Routing margin of the hold repair (P2)
@@ -449,3 +453,69 @@ none under the 15 ps guard. Setup at +11.0 ps on the ECO's extracted wires is
 below the release's +12.2 ps target, so the second pass now repairs setup up
 to the target (bc76479). Run r20e (taps) reached its clock ECO with the tree
 stage in the table above.
+
+Runs r21a and r21b
+------------------
+
+Both are clean ``make signoff`` runs of bc76479, r21a with the SRAM clock
+taps and r21b without. Their stages up to the timing ECO's first pass
+repeated runs r20e and r20d, stage by stage where both logs show the
+figures (taps, tree-stage hold buffers, global-route hold buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make.log`` of each run)
+     - r21a (taps)
+     - r21b (no taps)
+   * - Hold buffers at the tree stage
+     - 368
+     - 1,072
+   * - Hold buffers at global route
+     - 58
+     - 236
+   * - Setup WNS at global route (estimate)
+     - -8.7 ps
+     - --
+   * - Register spread at SS, extracted, before the clock ECO
+     - 42.4 ps (284.3 to 326.7 ps)
+     - --
+   * - Register spread predicted by the clock ECO
+     - 26.8 ps (286.2 to 313.0 ps, mean 299.2 ps)
+     - 29.9 ps (286.7 to 316.6 ps, mean 299.0 ps)
+   * - Port registers predicted by the clock ECO
+     - 289.9 to 302.4 ps, mean 296.1 ps
+     - 289.1 to 302.9 ps, mean 296.5 ps
+   * - Timing ECO, first pass, on extracted wires before its repairs
+     - setup -4.0 ps, hold -2.7 ps
+     - setup +2.5 ps, hold +0.3 ps
+   * - Hold buffers after the first pass
+     - 445 (19 added)
+     - 1,316
+   * - First pass's own routing, extracted
+     - setup +8.9 ps, hold +5.7 ps
+     - setup +12.0 ps, hold +4.4 ps
+
+r21a's clock ECO changed 165 leaves' flavour and resized 80 cells; its
+incremental route met a pin without access on the first two attempts and
+routed clean on the third. The router left 0 violations after detailed route and after each
+ECO.
+
+The timing ECO's second pass now repairs setup below +12.2 ps (bc76479), so
+on both runs it looked for long nets on near-failing paths, which the second
+pass had never done before, and split them with buffers named as the first
+pass names its own (``eco_split_N``). Those names were taken on the first
+pass's database, ``odb::dbInst_create`` returned NULL and both runs stopped
+(``invalid command name "NULL"``). A first reading took the NULL for a net
+without a database object and guarded that (cc76451); the second pass
+stopped the same way, and the guard was reverted (053df69). ba1b0d4 names
+each pass's buffers by its own tag and stops on a taken name. The first
+pass's names are unchanged, so its database stands; in each run the
+stage's input stamp was rewritten and the second pass run again on the
+first pass's database, and ``make signoff`` went on from there. Neither run
+is therefore one clean ``make signoff`` of one commit: release 2.0 needs a
+clean run of the commit that is named as the release.
+
+r21a's second pass read setup +8.9 ps, split 3 nets with 9 buffers, kept
+445 hold buffers (none with less than 12.2 ps of setup at its output) and
+routed 1,833 nets again.

@@ -559,3 +559,25 @@ not reach the stage that gives the figure.
      - --
      - --
      - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r21a
+     - bc76479, clean clone; timing ECO's second pass again with ba1b0d4
+     - make signoff; stopped in the timing ECO's second pass on a taken name, resumed there; 445 hold buffers after the first pass
+     - 67,749 (before the second pass)
+     - +8.9 (second pass, extracted, before its repairs)
+     - 0.0
+     - +5.7 (second pass, extracted, before its repairs)
+     - 0
+     - 0 (router)
+     - 54.1%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r21b
+     - 8c5f8cb (bc76479 with the SRAM clock taps off), clean clone, seven threads; second pass again as r21a
+     - make signoff; stopped and resumed as r21a; 1,316 hold buffers after the first pass
+     - --
+     - +12.0 (second pass, extracted, before its repairs)
+     - 0.0
+     - +4.4 (second pass, extracted, before its repairs)
+     - 0
+     - 0 (router)
+     - --
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
