@@ -60,7 +60,7 @@ def main():
                         help="modules that Icarus cannot read, simulated as Yosys elaborates them")
     parser.add_argument("--out", default="build/scripts/xsim")
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--id", default="", help="expected ID value in hex, if not release 1.1's")
+    parser.add_argument("--id", default="", help="expected ID value in hex, if not release 2.0's")
     arguments = parser.parse_args()
     out_dir = Path(arguments.out)
     out_dir.mkdir(parents=True, exist_ok=True)

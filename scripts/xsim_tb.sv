@@ -4,8 +4,8 @@
 module xsim_tb;
 
   localparam int CYCLES = 400;
-  // Release 1.1's ID unless the run names another (+id=4D454302 for release 1.2)
-  logic [31:0] ID_VALUE = 32'h4D45_4301;
+  // Release 2.0's ID (release 1.2's function) unless the run names another (+id=4D454301 for release 1.1)
+  logic [31:0] ID_VALUE = 32'h4D45_4302;
   initial void'($value$plusargs("id=%h", ID_VALUE));
 
   logic        clk = 1'b0;
