@@ -519,3 +519,107 @@ clean run of the commit that is named as the release.
 r21a's second pass read setup +8.9 ps, split 3 nets with 9 buffers, kept
 445 hold buffers (none with less than 12.2 ps of setup at its output) and
 routed 1,833 nets again.
+
+Run r21a's sign-off run
+-----------------------
+
+``signoff run signoff/manaus_ec.toml --record`` on run r21a's final
+database (the command's lines, ``make3.log`` of the run):
+
+::
+
+  FAIL  electrical   7 of 13 items passed, 503 s
+        fail slew/func/SS: 4 pins over; worst u_context.u_ram_a.u_clock_gate/SE 10.26 ns (at most 0.32), u_context.u_ram_b.u_clock_gate/SE 7.415 ns (at most 0.32)
+        (the same four pins in every mode and corner)
+  FAIL  slack        34 of 36 items passed, 510 s
+        fail hold/func/FF: -0.000247 ns (at least 0), rx_valid to rx_pin_valid$_SDFF_PN0_/D; 1 of 12860 endpoints miss, by 0.000247 ns in all
+        fail hold/shift/FF: -0.000247 ns (at least 0), rx_valid to rx_pin_valid$_SDFF_PN0_/D; 1 of 12319 endpoints miss, by 0.000247 ns in all
+  FAIL  goals        7 of 9 items passed, 0 s
+        fail setup_slack_ns: 0.006966 (at least 0.0122)
+        fail hold_slack_ns: -0.000247 (at least 0)
+  SIGNOFF FAIL manaus_ec (not signed off): 25 passed; failed: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures against release 1.1's (run clean11) and release 1.2's (run
+clean13, ECO level), from the command's ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - r21a
+   * - ``power_mw`` (workload, TT)
+     - 62.33
+     - 62.37
+     - 54.97
+   * - ``macro_power_mw``
+     - --
+     - 33.71
+     - 25.34
+   * - ``clock_power_mw``
+     - --
+     - 4.06
+     - 5.38
+   * - ``cell_area_um2``
+     - 9,348.59
+     - 9,364.76
+     - 9,125.84
+   * - Setup slack at SS / TT / FF (``func``)
+     - +12.2 / +204.6 / +267.3 ps
+     - +20.4 / +204.7 / +268.3 ps
+     - +7.0 / +218.7 / +278.3 ps
+   * - Hold slack at FF / TT / SS (``func``)
+     - +5.1 / +10.0 / +14.6 ps
+     - +5.2 / +9.9 / +15.5 ps
+     - -0.25 / +8.8 / +18.7 ps
+   * - Sign-off's clock skew / port skew
+     - 26.4 ps / --
+     - 26.6 ps / --
+     - 46.1 ps / 11.3 ps
+   * - Clock-pin slew at TT
+     - 48.9 ps
+     - 48.9 ps
+     - 52.1 ps
+   * - IR drop
+     - 1.98%
+     - 1.98%
+     - 1.98%
+   * - DRC violations
+     - 0
+     - 0
+     - 0
+
+Power fell 7.4 mW against the 3.1 mW sought, 8.4 mW of it in the macros,
+as the breakdown predicted for the SRAM clock gates; the clock network
+rose by 1.3 mW (the gates, the taps and the balance's edits; not split
+further in this run). Area fell by 223 um2. The command's clock skew of
+46.1 ps takes in the SRAMs, which the taps clock up to about 50 ps ahead of
+the registers on purpose; the own targets script measures the ``clk`` flops
+alone, and its run on r21a's database had not finished when this record
+was written. Three misses remain, each with its cause read from the
+reports:
+
+- Setup +7.0 ps at SS against the +12.2 ps goal. The worst path ends at the
+  enable of the notch unit's clock gate ``u_notch1.g_gate[0].u_gate``
+  (from ``u_rls.held_field_q``, 31 cells, no hold buffer on it); the gate
+  is clocked 247 ps after the source at SS, against the registers' mean
+  of about 299 ps, since a gate stands ahead of its registers. The tree stage had put this
+  gate's enable at -80 ps and aimed it at the top of the window; the
+  timing ECO's repairs, judged by placement estimates, did not reach the
+  target on the extracted wires (+8.9 ps before the second pass, +7.0 ps
+  after it). The excerpt is in ``runs/2026-12-22-r21a-paths.txt``.
+- Hold -0.25 ps at FF on ``rx_valid`` to ``rx_pin_valid``, an input port
+  path in both modes: the timing ECO repairs hold to a 5 ps margin on its
+  estimate, and this endpoint came out 0.25 ps under 0 on the sign-off's
+  extraction.
+- Slew of 7.4 to 10.3 ns on the ``SE`` pins of the four SRAM clock gates,
+  tied low in the RTL: the flow leaves their tie net as synthesis gives it,
+  and the command reads it far over the 320 ps limit. A tie cell beside
+  each gate, or ``SE`` driven as the register clock gates' is, is the fix
+  that the next run needs; it was not made in this session.
+
+The four-state start check failed too: it still expected release 1.1's
+``ID`` 0x4D454301 and read release 2.0's 0x4D454302. 223da40 makes
+0x4D454302 its default, and the corrected check passed on main's RTL
+(400 cycles, 392 residuals, ``scripts/xsim.py`` run by hand).

@@ -11,26 +11,27 @@ is release 1.2's function, with the `SATURATED` register, from a fresh
 synthesis, with clock gates on the four single-port SRAMs and a flow that
 balances the clock tree before it repairs hold.
 
-<img src="runs/img/route-clean11.png" alt="Routed layout of release 1.1" width="600">
+<img src="runs/img/route-r21a.png" alt="Routed layout of run r21a, release 2.0 candidate" width="600">
 
-*Release 1.1 (run clean11): the routed layout of the signed-off release. Release 2.0 has no routed picture on record yet.*
+*Run r21a (release 2.0 candidate, not signed off): the routed layout written by the flow's final stage. Release 1.1's own picture is `runs/img/route-clean11.png`.*
 
 ## Releases
 
-**Release 2.0 is not yet signed off, and no commit is named as release
-2.0.** Main holds its sources and flow. Its first candidate run, r21a
-(`make signoff` on a clean clone of bc76479, eight threads), built the tree
-stage with 368 hold buffers, global route with 58 more and the timing ECO's
-first pass with 19 more (445 in all, against 4,121 in release 1.1), and the
-clock ECO predicted a spread of 26.8 ps over the 5,957 `clk` registers at
-SS; its timing ECO's second pass, which now repairs setup up to the +12.2 ps
-target, stopped on a name that the first pass had taken, was fixed (ba1b0d4)
-and resumed on the same build from the first pass's database. Its sign-off
-figures, and a clean `make signoff` of the commit that becomes release 2.0,
-are not on record yet; the run record "Release 2.0: respin with ECO 1 in the
-RTL, hold and power recovery" gives every run so far. Until then
-**release 1.1 (8cdcb38) is the signed-off release**, and every figure in the
-table below names the run and commit that gave it.
+**Release 2.0 is not signed off, and no commit is named as release 2.0.**
+Main holds its sources and flow. Its first candidate run, r21a (`make
+signoff` on a clean clone of bc76479, eight threads; the timing ECO's
+second pass stopped on a buffer name that the first pass had taken, was
+fixed in ba1b0d4 and run again in the same build), gave **SIGNOFF FAIL**:
+25 checks pass, and `slack`, `electrical` and `goals` fail. Setup is +7.0 ps
+at SS against the +12.2 ps goal (worst path into the enable of a notch
+unit's clock gate), hold -0.25 ps at FF on one input port path
+(`rx_valid`), and the `SE` pins of the four new SRAM clock gates, tied low,
+read 7.4 to 10.3 ns of slew. Power fell to 54.97 mW (goal 59.2), cell area
+to 9,125.8 um2, and the layout holds 445 hold buffers after the timing ECO's
+first pass, against 4,121 in release 1.1. The run record "Release 2.0:
+respin with ECO 1 in the RTL, hold and power recovery" gives every run, the
+command's lines and the cause of each miss. **Release 1.1 (8cdcb38) stays
+the signed-off release.**
 
 **Release 1.2 is commit 2a241e2 and is not signed off.** It differs from
 release 1.1 only by the `SATURATED` register (0x058) and the `ID` value
@@ -87,38 +88,38 @@ clean clone of 5248144, run clean11); runs clean12 and clean13 repeated every
 one of them. Release 1.2's are from the fourteenth sign-off run (`make
 signoff` on a clean clone of 6f7f62b, run clean13), whose ECO level gave
 SIGNOFF OPEN with `rtl` pending. Release 2.0's goals are the plan's, section
-"Release 2.0"; its figures so far are from run r21a's flow stages (clean
-clone of bc76479), before any sign-off run.
+"Release 2.0"; its column is run r21a's sign-off run (SIGNOFF FAIL), and
+where a row says so, its flow stages.
 
-| Target | Specification | Release 1.1 (run clean11, 5248144) | Release 1.2 (run clean13, 6f7f62b) | Release 2.0 (run r21a, bc76479, flow stages only) |
+| Target | Specification | Release 1.1 (run clean11, 5248144) | Release 1.2 (run clean13, 6f7f62b) | Release 2.0 candidate (run r21a, bc76479 with ba1b0d4's timing ECO; SIGNOFF FAIL) |
 |---|---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.2 ps at SS; +204.6 ps at TT, +267.3 ps at FF | setup slack +20.4 ps at SS; +204.7 ps at TT, +268.3 ps at FF | not measured yet |
-| Hold | met at the fast corner, 8 ps uncertainty | +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS | +5.2 ps at FF, +9.9 ps at TT, +15.5 ps at SS | not measured yet |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.2 ps at SS; +204.6 ps at TT, +267.3 ps at FF | setup slack +20.4 ps at SS; +204.7 ps at TT, +268.3 ps at FF | setup slack +7.0 ps at SS (goal +12.2 missed); +218.7 ps at TT, +278.3 ps at FF |
+| Hold | met at the fast corner, 8 ps uncertainty | +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS | +5.2 ps at FF, +9.9 ps at TT, +15.5 ps at SS | -0.25 ps at FF on `rx_valid` to `rx_pin_valid` (missed), +8.8 ps at TT, +18.7 ps at SS |
 | Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 (bench) | the same (patched bench) | the same (locked bench, sign-off bench check in CI) |
 | Workload length | under 50,000 cycles, 64 groups | 48,240 cycles (bench) | 48,240 cycles (patched bench) | 48,240 cycles (locked bench) |
 | Residual latency | 8 cycles or fewer | 7 (bench) | 7 (patched bench) | 7 (locked bench) |
 | Context switch | 6 cycles or fewer | 6 (bench) | 6 (patched bench) | 6 (locked bench) |
-| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,370 placed | 69,684 in the patched synthesis; 71,476 placed | 67,550 at the tree stage; 67,749 before the timing ECO's second pass |
-| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,370, own targets script) | 6.6% of the placed cells (4,689 of 71,476, own targets script) | not measured yet |
-| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | 55.0% routed | 54.1% before the timing ECO's second pass |
+| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,370 placed | 69,684 in the patched synthesis; 71,476 placed | 69,278 after synthesis (sign-off's count); 67,760 placed |
+| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,370, own targets script) | 6.6% of the placed cells (4,689 of 71,476, own targets script) | not on record (own targets script) |
+| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | 55.0% routed | 54.1% routed |
 | Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | the same outline (frozen) | release 1.1's outline (floorplan check passes) |
 | Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | the same SDC; sdc, constrained and slack pass | the same SDC; early sign-off of the placed constraints passes in CI |
 | Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | the same (own flat timing script on the ECO's views) | not measured yet |
-| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | the same, routing passes | not measured yet |
-| Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | 1.98% (13.9 mV) at 62.4 mW | not measured yet |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,612 stock markers) | pass (0 violations, 38,891 stock markers) | not measured yet |
+| Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | the same, routing passes | routed on M2 to M7, 0 router violations, routing passes |
+| Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | 1.98% (13.9 mV) at 62.4 mW | 1.98% (13.9 mV) at 55.0 mW |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,612 stock markers) | pass (0 violations, 38,891 stock markers) | pass (0 violations, 38,699 stock markers) |
 | Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.7 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.0 ps | 294.4 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 277.5 ps | 299.2 ps mean of the `clk` registers, 296.1 ps of the port registers, predicted by the clock ECO at SS; not measured yet |
-| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script); sign-off's skew 26.4 ps | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script); sign-off's skew 26.6 ps | 26.8 ps predicted by the clock ECO over the 5,957 `clk` registers at SS; not measured yet |
-| Clock-pin slew | 60 ps at TT (sign-off) | 48.9 ps | 48.9 ps | not measured yet |
-| Function against the RTL | `equiv` and `rtl` (sign-off) | both pass | `equiv` passes against the patched synthesis; `rtl` fails (tool row, above), and `rtl` of the patched synthesis passes | not measured yet |
+| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script); sign-off's skew 26.4 ps | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script); sign-off's skew 26.6 ps | sign-off's skew 46.1 ps, which takes in the SRAMs clocked ahead on purpose; the clock ECO predicted 26.8 ps over the `clk` registers at SS; own targets script not on record |
+| Clock-pin slew | 60 ps at TT (sign-off) | 48.9 ps | 48.9 ps | 52.1 ps |
+| Function against the RTL | `equiv` and `rtl` (sign-off) | both pass | `equiv` passes against the patched synthesis; `rtl` fails (tool row, above), and `rtl` of the patched synthesis passes | both pass |
 | Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39) | `make eco-handoff`; node acceptance 39 of 39; LEF pins equal release 1.1's | not measured yet |
 | ECO: cells added | 640 at most (specification, "ECO 1 targets") | -- | 338 (314 copied from the patched netlist, the rest repair buffers) | -- (no ECO) |
 | ECO: cells moved | 0 | -- | 0 | -- (no ECO) |
 | ECO: nets rerouted | 19,500 at most | -- | 9,535 | -- (no ECO) |
 | ECO: frozen | ports, pins, pin order, outline, start cells' placement | -- | kept; 232 swept gates removed as listed exceptions; 11 start cells resized or given another flavour | -- (no ECO) |
-| Power on the locked workload | 59.2 mW at most (release 2.0 goal) | 62.33 mW | 62.37 mW | not measured yet |
-| Hold buffers in the final netlist | 1,500 at most (release 2.0 goal, own targets script) | 4,121 | 4,124 | 445 after the timing ECO's first pass; final not measured yet |
-| Standard cell area | below 9,348.6 um2 (release 2.0 goal) | 9,348.6 um2 | 9,364.8 um2 | not measured yet |
+| Power on the locked workload | 59.2 mW at most (release 2.0 goal) | 62.33 mW | 62.37 mW | 54.97 mW (sign-off run of r21a) |
+| Hold buffers in the final netlist | 1,500 at most (release 2.0 goal, own targets script) | 4,121 | 4,124 | 445 after the timing ECO's first pass; the own count of the final database not on record |
+| Standard cell area | below 9,348.6 um2 (release 2.0 goal) | 9,348.6 um2 | 9,364.8 um2 | 9,125.8 um2 |
 
 ## Hand-off views
 
