@@ -623,3 +623,7 @@ The four-state start check failed too: it still expected release 1.1's
 ``ID`` 0x4D454301 and read release 2.0's 0x4D454302. 223da40 makes
 0x4D454302 its default, and the corrected check passed on main's RTL
 (400 cycles, 392 residuals, ``scripts/xsim.py`` run by hand).
+
+``--record`` wrote run r21a's figures into ``runs/signoff.csv`` over
+release 1.1's (run clean11's); release 1.1's and release 1.2's figures stay
+in the tables above and in the README.

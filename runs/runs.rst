@@ -561,7 +561,7 @@ not reach the stage that gives the figure.
      - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
    * - r21a
      - bc76479, clean clone; timing ECO's second pass again with ba1b0d4
-     - make signoff; stopped in the timing ECO's second pass on a taken name, resumed there; 445 hold buffers after the first pass
+     - make signoff; stopped in the timing ECO's second pass on a taken name, resumed there; 445 hold buffers after the first pass; SIGNOFF FAIL (setup +7.0 ps SS, hold -0.25 ps FF, SE slew), power 54.97 mW
      - 67,749 (before the second pass)
      - +8.9 (second pass, extracted, before its repairs)
      - 0.0
