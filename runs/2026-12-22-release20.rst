@@ -596,8 +596,8 @@ rose by 1.3 mW (the gates, the taps and the balance's edits; not split
 further in this run). Area fell by 223 um2. The command's clock skew of
 46.1 ps takes in the SRAMs, which the taps clock up to about 50 ps ahead of
 the registers on purpose; the own targets script measures the ``clk`` flops
-alone, and its run on r21a's database had not finished when this record
-was written. Three misses remain, each with its cause read from the
+alone, and on r21a's final database it read 50.0 ps at SS and 31.4 ps at FF
+(below). Three misses remain, each with its cause read from the
 reports:
 
 - Setup +7.0 ps at SS against the +12.2 ps goal. The worst path ends at the
@@ -627,3 +627,28 @@ The four-state start check failed too: it still expected release 1.1's
 ``--record`` wrote run r21a's figures into ``runs/signoff.csv`` over
 release 1.1's (run clean11's); release 1.1's and release 1.2's figures stay
 in the tables above and in the README.
+
+Run r21a's own checks
+---------------------
+
+``make own-checks`` on run r21a's build (``make3.log``): scan shift
+simulation PASS; four-state start FAIL (release 1.1's ``ID`` expected, fixed
+above); flat timing of the freeze and load enables ran; targets 15 of 17
+met: hold buffers in the final database 445 (196 on scan links, 94 on macro
+pins, 54 on ports, the rest on functional register paths; at most 1,500),
+port registers' insertion 296.7 ps mean at SS, port registers' skew 13.0 ps
+at SS and 12.5 ps at FF, and missed: skew over all flops 50.0 ps at SS and
+31.4 ps at FF (limit 30 ps). The flow's own final report reads the same
+50.0 ps over 11,908 register pins at SS, from 265.3 to 315.3 ps, while the
+clock ECO predicted 286.2 to 313.0 ps over the 5,957 ``clk`` registers; the
+early end lies near the SRAM taps' arrivals (268.1 ps for the first context
+RAM), so the measure appears to take in pins that the taps clock early.
+Which pins set the early end was not read in this session, so the miss
+stands as measured. The LEF pin comparison passed (190 pins, equal to
+release 1.1's). The node's acceptance of the views failed 4 of 39 items:
+``views.pin_edges`` (``rx_data[5]`` read on M5 north, planned south, though
+the LEF pins equal release 1.1's), ``timing.fast.hold`` (+4.8 ps at
+``rx_valid`` against the block's OCV share of 9.6 ps, the same port whose
+hold misses sign-off by 0.25 ps), ``arcs.fast.hold`` (+17.5 ps at
+``rx_valid``) and ``arcs.slow.clock_to_output`` (+39.4 ps at
+``res_data[4]``). Each bad case of the own checks failed as it must.

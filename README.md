@@ -28,7 +28,10 @@ unit's clock gate), hold -0.25 ps at FF on one input port path
 (`rx_valid`), and the `SE` pins of the four new SRAM clock gates, tied low,
 read 7.4 to 10.3 ns of slew. Power fell to 54.97 mW (goal 59.2), cell area
 to 9,125.8 um2, and the layout holds 445 hold buffers after the timing ECO's
-first pass, against 4,121 in release 1.1. The run record "Release 2.0:
+first pass and in the final database (own count), against 4,121 in release
+1.1. The own checks missed the skew over all flops (50.0 ps at SS, 31.4 ps
+at FF, limit 30 ps) and 4 of 39 node acceptance items, and the four-state
+start expected the old `ID` (fixed since). The run record "Release 2.0:
 respin with ECO 1 in the RTL, hold and power recovery" gives every run, the
 command's lines and the cause of each miss. **Release 1.1 (8cdcb38) stays
 the signed-off release.**
@@ -109,7 +112,7 @@ where a row says so, its flow stages.
 | Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | 1.98% (13.9 mV) at 62.4 mW | 1.98% (13.9 mV) at 55.0 mW |
 | DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,612 stock markers) | pass (0 violations, 38,891 stock markers) | pass (0 violations, 38,699 stock markers) |
 | Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.7 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.0 ps | 294.4 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 277.5 ps | 299.2 ps mean of the `clk` registers, 296.1 ps of the port registers, predicted by the clock ECO at SS; not measured yet |
-| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script); sign-off's skew 26.4 ps | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script); sign-off's skew 26.6 ps | sign-off's skew 46.1 ps, which takes in the SRAMs clocked ahead on purpose; the clock ECO predicted 26.8 ps over the `clk` registers at SS; own targets script not on record |
+| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script); sign-off's skew 26.4 ps | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script); sign-off's skew 26.6 ps | sign-off's skew 46.1 ps, which takes in the SRAMs clocked ahead on purpose; own targets script 50.0 ps over all flops at SS and 31.4 ps at FF (missed), port registers 13.0 / 12.5 ps |
 | Clock-pin slew | 60 ps at TT (sign-off) | 48.9 ps | 48.9 ps | 52.1 ps |
 | Function against the RTL | `equiv` and `rtl` (sign-off) | both pass | `equiv` passes against the patched synthesis; `rtl` fails (tool row, above), and `rtl` of the patched synthesis passes | both pass |
 | Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39) | `make eco-handoff`; node acceptance 39 of 39; LEF pins equal release 1.1's | not measured yet |
@@ -118,7 +121,7 @@ where a row says so, its flow stages.
 | ECO: nets rerouted | 19,500 at most | -- | 9,535 | -- (no ECO) |
 | ECO: frozen | ports, pins, pin order, outline, start cells' placement | -- | kept; 232 swept gates removed as listed exceptions; 11 start cells resized or given another flavour | -- (no ECO) |
 | Power on the locked workload | 59.2 mW at most (release 2.0 goal) | 62.33 mW | 62.37 mW | 54.97 mW (sign-off run of r21a) |
-| Hold buffers in the final netlist | 1,500 at most (release 2.0 goal, own targets script) | 4,121 | 4,124 | 445 after the timing ECO's first pass; the own count of the final database not on record |
+| Hold buffers in the final netlist | 1,500 at most (release 2.0 goal, own targets script) | 4,121 | 4,124 | 445 in the final database (own targets script, run r21a) |
 | Standard cell area | below 9,348.6 um2 (release 2.0 goal) | 9,348.6 um2 | 9,364.8 um2 | 9,125.8 um2 |
 
 ## Hand-off views
