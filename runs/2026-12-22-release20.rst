@@ -635,7 +635,7 @@ Run r21a's own checks
 simulation PASS; four-state start FAIL (release 1.1's ``ID`` expected, fixed
 above); flat timing of the freeze and load enables ran; targets 15 of 17
 met: hold buffers in the final database 445 (196 on scan links, 94 on macro
-pins, 54 on ports, the rest on functional register paths; at most 1,500),
+pins, 54 on ports and 101 in the other classes; at most 1,500),
 port registers' insertion 296.7 ps mean at SS, port registers' skew 13.0 ps
 at SS and 12.5 ps at FF, and missed: skew over all flops 50.0 ps at SS and
 31.4 ps at FF (limit 30 ps). The flow's own final report reads the same
