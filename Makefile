@@ -138,16 +138,18 @@ $(OUT)/clock_eco.odb: $(WORK)/clock_eco.stamp
 clock_eco: $(OUT)/clock_eco.odb
 
 # Timing ECO on the extracted wires after the clock ECO, then a second pass on the first pass's own routing,
-# extracted, which repairs only what fails there
+# extracted, which repairs only what fails there, then a flavour swap on the second pass's routing, extracted
 $(WORK)/eco.stamp: $(OUT)/clock_eco.odb FORCE
 	@$(STAMP) $@ $(OUT)/clock_eco.odb flow/eco.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
-	  flow/reports.tcl $(FUNC_SDC) $(SETUP)
+	  flow/vt_swap.tcl flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/eco.odb: $(WORK)/eco.stamp
 	EXTRACT_STAGE=clock_eco EXTRACT_SPEF=$(WORK)/clock_eco.spef $(OPENROAD) -log $(OUT)/logs/eco_extract.log flow/extract.tcl
 	@$(call eco_attempts,eco,ECO_STAGE=clock_eco EXTRACT_SPEF=$(WORK)/clock_eco.spef ECO_OUT=eco_pass1)
 	EXTRACT_STAGE=eco_pass1 EXTRACT_SPEF=$(WORK)/eco_pass1.spef $(OPENROAD) -log $(OUT)/logs/eco_pass2_extract.log flow/extract.tcl
-	@$(call eco_attempts,eco_pass2,ECO_PASS=2 ECO_STAGE=eco_pass1 EXTRACT_SPEF=$(WORK)/eco_pass1.spef ECO_OUT=eco,eco)
+	@$(call eco_attempts,eco_pass2,ECO_PASS=2 ECO_STAGE=eco_pass1 EXTRACT_SPEF=$(WORK)/eco_pass1.spef ECO_OUT=eco_pass2,eco)
+	EXTRACT_STAGE=eco_pass2 EXTRACT_SPEF=$(WORK)/eco_pass2.spef $(OPENROAD) -log $(OUT)/logs/vt_swap_extract.log flow/extract.tcl
+	ECO_STAGE=eco_pass2 EXTRACT_SPEF=$(WORK)/eco_pass2.spef ECO_OUT=eco $(OPENROAD) -log $(OUT)/logs/vt_swap.log flow/vt_swap.tcl
 
 eco: $(OUT)/eco.odb
 

@@ -57,3 +57,8 @@ set hold_margin_ps 8.0
 set setup_target_ps 12.2
 set eco_hold_setup_guard_ps 15.0
 set eco_hold_margin_ps 5.0
+
+# Extra hold margin on the core's data input ports in every hold repair (see read_repair_constraints): the
+# node's acceptance of the views asks for the OCV share of hold, 9.6 ps, at those ports, and run r21a's
+# rx_valid path came out 0.25 ps under 0 at sign-off after a 5 ps repair margin
+set port_hold_margin_ps 10.0

@@ -45,4 +45,9 @@ proc read_repair_constraints {} {
   set_input_delay {*}$core 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
   set apb [at_mean_arrival pclk]
   set_input_delay {*}$apb 0 [get_ports {scan_in[7]}]
+  # The core's data inputs get port_hold_margin_ps of hold on top of each repair's margin: in run r21a
+  # rx_valid to rx_pin_valid came out -0.25 ps at FF at sign-off after the timing ECO's 5 ps repair margin,
+  # and the node's acceptance of the views asks for the OCV share (9.6 ps) of hold at the ports
+  set_input_delay {*}$core -min [expr {-$::port_hold_margin_ps}] \
+    [get_ports {rx_valid rx_data[*] ref_data[*] frame_strobe frame_group[*]}]
 }
