@@ -791,6 +791,29 @@ accumulator's clock gates, which no edit touched, came out 337.5 ps at the
 fast corner against the 320 ps limit on a longer route. If nothing fails,
 the second pass keeps the first pass's database as it is.
 
+The second pass's own routing is extracted in turn, and a flavour swap
+closes the stage. The second pass also judges the nets that it changes by
+placement estimates: in run r21a the worst setup path, into the enable of
+the clock gate ``u_notch1.g_gate[0].u_gate``, read +8.9 ps before the second
+pass and +7.0 ps at sign-off. The swap times the extracted wires and, in
+rounds, takes each LVT logic cell on the paths below the target and 3 ps
+(+15.2 ps) and gives it its SLVT twin. A twin has the same outline and pins
+and differs only in its implant layers, so no wire changes and the
+extracted wires stay those of the layout. Flops, clock gates, macros, tie
+cells and cells that drive a clock net keep their flavour, and only the
+cells after a path's launching register count, not the clock network
+ahead of it. A swap after which any pin of the cell has less hold than the
+timing ECO's 5 ps margin is undone. The stage stops when the worst setup
+path reaches +15.2 ps or no LVT cell is left on the paths below it, and
+fails if hold ends worse than it began (or than 0).
+
+Each hold repair, at the tree stage, at global route and in the timing
+ECO, gives the core's data inputs (``rx_valid``, ``rx_data``, ``ref_data``,
+``frame_strobe``, ``frame_group``) 10 ps of hold margin over its own. In run
+r21a ``rx_valid`` to ``rx_pin_valid`` came out -0.25 ps at FF at sign-off
+after the timing ECO's 5 ps margin, and the node's acceptance of the views
+asks for the block's OCV share of hold, 9.6 ps, at the ports.
+
 The insertion delay of a sink is the arrival time of the rising ``clk`` edge
 at its clock pin. It is taken with the functional SDC as read after the tree
 is built: clocks propagated, no source latency, and the late side of the

@@ -1,12 +1,4 @@
 # Flavour swap on the routed database, after the timing ECO
-#
-# The timing ECO judges the nets that it changes by placement estimates, and its second pass's own routing is
-# not extracted again before sign-off; in run r21a the worst setup path, into the enable of the clock gate
-# u_notch1.g_gate[0].u_gate, read +8.9 ps before the second pass and +7.0 ps at sign-off, against the +12.2 ps
-# target. This stage reads the second pass's routing, extracted, and swaps the LVT cells on each path below
-# the target (and a margin) for their SLVT twins. A twin has the same outline and pins, and differs only in
-# its implant, so no wire changes and the extracted wires stay those of the layout. A swap that would leave
-# hold at any of the cell's pins under the ECO's hold margin is undone.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/reports.tcl
