@@ -11,7 +11,75 @@ read_repair_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Arrivals on the extracted wires; the window is judged at the slow corner only
+# Registers that the tree builder hung on a trunk buffer beside its leaf buffers are no leaf's sinks, so the
+# balance below would leave them where they are (run r21a's two such registers set the early end of its 50 ps
+# skew). Each such net gets a leaf buffer of its own, between the trunk and its registers, at their middle.
+set trunk_leaf_master BUFx4_ASAP7_75t_L
+proc hang_trunk_registers {block master_name} {
+  set master [$::db findMaster $master_name]
+  set made {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match *pclk* [$net getName]]} continue
+    set registers {}
+    set cells 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [[$iterm getInst] getMaster]
+      set sink_name [$sink getName]
+      if {[$sink isBlock] || [string match BUF* $sink_name] || [string match ICG* $sink_name] || [string match INV* $sink_name]} {
+        incr cells
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {!$cells || ![llength $registers]} continue
+    set name "[$net getName]_trunk_leaf"
+    if {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+      error "clock_eco: $name exists"
+    }
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf_net
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    puts "clock_eco: [llength $registers] registers on trunk net [$net getName] hung on leaf buffer $name"
+    lappend made [list $buffer $net $leaf_net $registers]
+  }
+  puts "clock_eco: [llength $made] trunk nets with registers given a leaf buffer"
+  return $made
+}
+# Take a trunk leaf out again, or put it back, so that the incremental routing below tracks it as an edit
+proc detach_trunk_leaf {trunk_leaf} {
+  lassign $trunk_leaf buffer net leaf_net registers
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] disconnect
+}
+proc attach_trunk_leaf {trunk_leaf} {
+  lassign $trunk_leaf buffer net leaf_net registers
+  [$buffer findITerm A] connect $net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+}
+set trunk_leaves [hang_trunk_registers $block $trunk_leaf_master]
+
+# Arrivals on the extracted wires; the window is judged at the slow corner only. The trunk leaves' nets have no
+# extracted wire, and their registers' offsets from the estimates below take that in.
 read_spef -corner slow $::env(EXTRACT_SPEF)
 
 # Bring every register leaf of clk into the window on the extracted arrivals
@@ -36,10 +104,20 @@ dict for {name original} $parents {
   dict set final_parents $name [parent_config $inst]
   apply_parent $inst $original
 }
+foreach trunk_leaf $trunk_leaves {
+  detach_trunk_leaf $trunk_leaf
+}
 eco_snapshot $block
+# The trunk leaves count as new cells, to be legalized
+foreach trunk_leaf $trunk_leaves {
+  dict unset ::eco_places [[lindex $trunk_leaf 0] getName]
+}
 global_route -start_incremental
 dict for {name config} $final_parents {
   apply_parent [$block findInst $name] $config
+}
+foreach trunk_leaf $trunk_leaves {
+  attach_trunk_leaf $trunk_leaf
 }
 for {set i 0} {$i < [llength $leaves]} {incr i} {
   apply_config $i [lindex $final $i]
