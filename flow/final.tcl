@@ -21,6 +21,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Rename nets that carry an instance's name, such as each clock gate's own tie net: a SPEF reader takes the
+# net's node name:N for pin N of that instance (in run r22a the hand-off SDC check read the final SPEF with a
+# warning for each node of the four tie nets)
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set name [$net getName]_net
+    if {[$block findNet $name] ne "NULL"} {
+      error "final: $name exists"
+    }
+    puts "final: net [$net getName] renamed $name"
+    $net rename $name
+  }
+}
+
 # Write the database, the DEF and the netlist; nothing is extracted in this session
 write_db $out_dir/final.odb
 write_def $out_dir/final.def
