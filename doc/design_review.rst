@@ -241,7 +241,10 @@ sign-off run (run record "ECO 1: residual saturation count").
        wires, so that fewer pads are needed, and nothing removes a pad.
      - Skew over all ``clk`` flops at SS and FF (own targets script, 30 ps)
        and hold at FF in both modes after the timing ECO, in release 2.0's
-       sign-off run; the clock ECO's report of its pads in that run
+       sign-off run; the clock ECO's report of its pads in that run. Run
+       r22b: 28.7 ps at SS and 26.0 ps at FF, hold +5.5 ps at FF in both
+       modes (run record "Release 2.0: respin with ECO 1 in the RTL, hold
+       and power recovery", section "Runs r22a and r22b")
    * - P2
      - A routing margin taken from release 1.1's change in hold slack from
        the tree stage to the final database mixes in the clock ECO's moves
@@ -266,7 +269,8 @@ sign-off run (run record "ECO 1: residual saturation count").
      - The own count of hold buffers in the final database (targets script,
        at most 1,500, failing on a generated database with 1,501), and the
        run record's tables by class at the tree stage and in the final
-       database
+       database. Run r22b: 420 at the tree stage, 52 at global route, 487
+       in the final database
    * - P4
      - A clock gate on a load enable passes no edge while a core reset holds
        the enable low, so a gated register keeps its value through a reset
@@ -278,7 +282,7 @@ sign-off run (run record "ECO 1: residual saturation count").
        cleared by reset, and no register gained a gate.
      - The locked testbench's core reset in mid-traffic with reads in the
        first cycle after it (bench 16 of 16), and ``equiv`` and ``rtl`` of
-       release 2.0's sign-off run
+       release 2.0's sign-off run (run r22b: bench 16 of 16, both pass)
    * - P5
      - A hold buffer of about 20 ps on a path with +20 ps of setup passes a
        15 ps guard read before insertion and leaves the path near 0; in a
@@ -292,4 +296,7 @@ sign-off run (run record "ECO 1: residual saturation count").
        buffers whose output has less setup slack than its guard.
      - Setup at SS in ``func`` in release 2.0's sign-off run against the goal
        of +12.2 ps, the stages' reports of hold buffers under the guard, and
-       the worst setup path's cells in the run record
+       the worst setup path's cells in the run record. Run r22b: +16.4 ps,
+       no hold buffer under its guard at the tree stage or in either timing
+       ECO pass, none on the worst setup path
+       (``runs/2026-12-22-r22b-paths.txt``)

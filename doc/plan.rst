@@ -986,11 +986,12 @@ same workload figures as before. The gain rests on the macro views charging
 every edge whatever the chip enable; a memory whose view charges only
 enabled edges would gain only its clock pin's load.
 
-The recovery measures below are release 2.0's flow. Run r21a took them
-through routing and the timing ECO's first pass (445 hold buffers, against
-4,121 in release 1.1's final database); no sign-off run of release 2.0 is on
-record yet (run record "Release 2.0: respin with ECO 1 in the RTL, hold and
-power recovery").
+The recovery measures below are release 2.0's flow. Run r22b took them
+through sign-off (SIGNOFF PASS, with every own check): 487 hold buffers in
+the final database against 4,121 in release 1.1's, 55.04 mW on the locked
+workload, setup +16.4 ps at SS and hold +5.5 ps at FF (run record "Release
+2.0: respin with ECO 1 in the RTL, hold and power recovery", section "Runs
+r22a and r22b").
 
 1. Tree balance. At the tree stage the ``clk`` register leaves are balanced
    by the clock ECO's own procedure on the estimated wires, shifted by the

@@ -261,6 +261,25 @@ and stopped are named here so that their figures can be traced.
        (``macro_clock_taps 0``), ``THREADS=7``; ``make signoff``, stopped
        and resumed in the timing ECO's second pass as r21a
      - release 2.0 candidate without the taps, run beside r21a
+   * - r22a
+     - bbac5f2, checked out at a9fe3a0 before its tree stage ended (the two
+       differ in comments of ``flow/vt_swap.tcl`` and the plan, read by no
+       stage before the timing ECO); ``make signoff``, which stopped in
+       the hand-off SDC check; then at 29fd75c (a9fe3a0 with 87f612a's
+       final stage, a branch) ``make signoff`` again in the same build,
+       from the final stage on
+     - r21a's three sign-off misses at their causes
+   * - r22b
+     - 87f612a (main): r22a's build folder copied after its detailed
+       route, whose stages read the same inputs at 87f612a; ``make
+       signoff`` at 08c6eea, ``THREADS=6``, from the clock ECO on, which
+       stopped in the hand-off SDC check as r22a did; then ``make
+       signoff`` at 87f612a in the same build, from the final stage on
+     - r22a's flow with the clock ECO's trunk leaves
+   * - r23
+     - 87f612a, a clean clone, ``make signoff``, eight threads
+     - one clean ``make signoff`` of release 2.0's flow; started in the
+       session that made r22b and not finished within it
 
 Routing margin of the hold repair (P2)
 --------------------------------------
@@ -594,10 +613,11 @@ Power fell 7.4 mW against the 3.1 mW sought, 8.4 mW of it in the macros,
 as the breakdown predicted for the SRAM clock gates; the clock network
 rose by 1.3 mW (the gates, the taps and the balance's edits; not split
 further in this run). Area fell by 223 um2. The command's clock skew of
-46.1 ps takes in the SRAMs, which the taps clock up to about 50 ps ahead of
-the registers on purpose; the own targets script measures the ``clk`` flops
-alone, and on r21a's final database it read 50.0 ps at SS and 31.4 ps at FF
-(below). Three misses remain, each with its cause read from the
+46.1 ps was first put down here to the SRAMs, which the taps clock up to
+about 50 ps ahead of the registers on purpose; run r22b (below) shows the
+cause: two registers on trunk buffers that the clock ECO did not balance,
+the same cause as the own targets script's 50.0 ps at SS and 31.4 ps at FF
+(below). With them balanced, r22b's command reads 26.0 ps. Three misses remain, each with its cause read from the
 reports:
 
 - Setup +7.0 ps at SS against the +12.2 ps goal. The worst path ends at the
@@ -644,11 +664,175 @@ clock ECO predicted 286.2 to 313.0 ps over the 5,957 ``clk`` registers; the
 early end lies near the SRAM taps' arrivals (268.1 ps for the first context
 RAM), so the measure appears to take in pins that the taps clock early.
 Which pins set the early end was not read in this session, so the miss
-stands as measured. The LEF pin comparison passed (190 pins, equal to
-release 1.1's). The node's acceptance of the views failed 4 of 39 items:
-``views.pin_edges`` (``rx_data[5]`` read on M5 north, planned south, though
-the LEF pins equal release 1.1's), ``timing.fast.hold`` (+4.8 ps at
-``rx_valid`` against the block's OCV share of 9.6 ps, the same port whose
-hold misses sign-off by 0.25 ps), ``arcs.fast.hold`` (+17.5 ps at
-``rx_valid``) and ``arcs.slow.clock_to_output`` (+39.4 ps at
-``res_data[4]``). Each bad case of the own checks failed as it must.
+stands as measured (run r22b, below, found the cause: two registers on
+trunk buffers). The LEF pin comparison passed (190 pins, equal to
+release 1.1's). This record first gave the node's acceptance of the views
+as 4 of 39 items failed: ``views.pin_edges`` (``rx_data[5]`` on M5 north),
+``timing.fast.hold`` (+4.8 ps at ``rx_valid``), ``arcs.fast.hold`` and
+``arcs.slow.clock_to_output`` (+39.4 ps at ``res_data[4]``). That reading
+is withdrawn: those four items are the ones that the acceptance's failing
+case must fail (its broken views move ``rx_data[5]`` to the north edge,
+raise one port's hold in the fast view and make ``clk`` to
+``res_data[4]`` 40 ps slower), and in runs r22a and r22b the log shows the
+same four from that case after the real run's ``check-abstract: PASS, 0 of
+39 items failed``. Run r21a's own result line was not read, and its build
+folder was gone when the next session began, so its acceptance result is
+not on record. Each bad case of the own checks failed as it must.
+
+Runs r22a and r22b
+------------------
+
+Run r21a's three sign-off misses and its skew miss, each at its cause, all
+in one run (r22a), and the clock ECO's trunk leaves in a second run (r22b)
+made from r22a's routed database:
+
+- bbac5f2, ``flow/place.tcl``: each clock gate whose ``SE`` is tied low gets
+  a tie cell of its own, placed beside it before the repairs. Synthesis maps
+  every constant to one tie cell (``hilomap -singleton``), whose net crosses
+  the block to the SRAMs' pins; the four SRAM clock gates' ``SE`` pins were
+  on that net (r21a: 7.4 to 10.3 ns of slew). The log line: ``place: 4
+  clock gates with SE tied low given a tie cell of their own``.
+- bbac5f2, ``flow/setup.tcl`` and ``flow/settings.tcl``: every hold repair
+  (tree stage, global route, timing ECO) gives the core's data inputs 10 ps
+  of hold margin over its own, by an input delay of -10 ps at ``-min`` in the
+  repair constraints alone (r21a: ``rx_valid`` -0.25 ps at sign-off; the
+  node's acceptance asks the OCV share of hold, 9.6 ps, at the ports). The
+  tree stage put 420 hold buffers in (r21a: 368), global route 52.
+- bbac5f2, ``flow/vt_swap.tcl``: after the timing ECO's second pass, whose
+  own routing is extracted, LVT logic cells on paths below +15.2 ps take
+  their SLVT twins (plan, section "Clock insertion and skew"). r21a's worst
+  path, into the enable of ``u_notch1.g_gate[0].u_gate``, was +8.9 ps
+  before the second pass and +7.0 ps at sign-off.
+- 08c6eea, ``flow/clock_eco.tcl``: registers on a clock net that also
+  drives clock buffers get a leaf buffer of their own ahead of the
+  balance. On r22a's tree two registers hang on trunk buffers
+  (``notch1_estimate0[2]`` on ``clkbuf_5_1__f_clk_regs`` and
+  ``u_rls.u_capture.write_count_q[5]`` on ``clkbuf_5_31__f_clk_regs``); no
+  leaf drives them, so the clock ECO balanced 5,957 of the 5,959
+  registers and left these two at the early end.
+- 87f612a, ``flow/final.tcl``: a net that carries an instance's name is
+  renamed. Each new tie net had its tie cell's name, and the hand-off SDC
+  check's SPEF reader took the net's nodes (``name:N``) for pins of that
+  cell and warned on each (``Warning 1652 ... pin
+  u_rls.u_buffer0.u_clock_gate_se_tie:12 not found``); both runs stopped
+  there (``handoff: the standalone func SDC reads with messages``) and
+  went on from the final stage after the fix.
+
+How each run was made is in the table "Runs of this record" above. r22b's
+stages up to detailed route are r22a's (eight threads), copied; from the
+clock ECO on it ran at ``THREADS=6``. Each stage read the same inputs as
+at 87f612a (the stamps compare content), but r22b is not one clean ``make
+signoff``: run r23 is that run.
+
+The ECOs' lines (``make.log`` of each run):
+
+::
+
+  r22a  clock_eco: predicted after leaf round 3: 5957 registers 286.1 to 313.5 ps (spread 27.4, mean 298.9)
+        eco: on the extracted wires setup 7.3 ps, hold -1.4 ps, 233 pins near the slew or capacitance limit
+        eco_pass2: on the extracted wires setup 16.9 ps, hold 5.7 ps, 180 pins near the slew or capacitance limit
+        vt_swap: on the extracted wires setup 17.8 ps, hold 5.7 ps; goal 15.2 ps
+        vt_swap: 0 cells swapped to SLVT, 0 undone for hold; setup 17.8 -> 17.8 ps, hold 5.7 -> 5.7 ps on the extracted wires
+  r22b  clock_eco: 1 registers on trunk net clknet_5_1__leaf_clk_regs hung on leaf buffer clknet_5_1__leaf_clk_regs_trunk_leaf
+        clock_eco: 1 registers on trunk net clknet_5_31__leaf_clk_regs hung on leaf buffer clknet_5_31__leaf_clk_regs_trunk_leaf
+        clock_eco: predicted after leaf round 3: 5959 registers 286.1 to 313.5 ps (spread 27.4, mean 298.9)
+        eco: on the extracted wires setup 6.9 ps, hold -2.1 ps, 249 pins near the slew or capacitance limit
+        eco_pass2: on the extracted wires setup 15.1 ps, hold 5.5 ps, 176 pins near the slew or capacitance limit
+        vt_swap: on the extracted wires setup 12.3 ps, hold 5.5 ps; goal 15.2 ps
+        vt_swap: round 1, 4 paths under 15.2 ps (worst 12.3 ps): 17 cells swapped, 0 undone for hold; now setup 16.4 ps, hold 5.5 ps
+
+In r22b the second pass repaired slew near its limit and routed 137 nets
+again, and its own extracted routing read +12.3 ps, 2.8 ps under the
+second pass's figure; the swap of 17 cells took it to +16.4 ps, the figure
+that sign-off then read. In r22a the second pass's routing came out
++17.8 ps and nothing was swapped.
+
+Both sign-off runs (``signoff run signoff/manaus_ec.toml --record``, from
+``make signoff``) gave **SIGNOFF PASS** with 28 checks; not applicable:
+frozen, antenna, rebuilt, levels, faults, record. Their figures from the
+command's ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r21a
+     - r22a
+     - r22b
+   * - ``power_mw`` (workload, TT)
+     - 54.97
+     - 55.04
+     - 55.04
+   * - ``macro_power_mw`` / ``clock_power_mw``
+     - 25.34 / 5.38
+     - 25.34 / 5.43
+     - 25.34 / 5.43
+   * - ``cell_area_um2``
+     - 9,125.84
+     - 9,131.72
+     - 9,131.85
+   * - Setup at SS / TT / FF (``func``)
+     - +7.0 / +218.7 / +278.3 ps
+     - +17.8 / +219.5 / +279.4 ps
+     - +16.4 / +219.2 / +278.9 ps
+   * - Hold at FF / TT / SS (``func``; ``shift`` the same at FF)
+     - -0.25 / +8.8 / +18.7 ps
+     - +5.7 / +13.1 / +22.8 ps
+     - +5.5 / +12.1 / +21.2 ps
+   * - Sign-off's clock skew / port skew
+     - 46.1 / 11.3 ps
+     - 44.0 / 11.5 ps
+     - 26.0 / 12.1 ps
+   * - Clock-pin slew at TT
+     - 52.1 ps
+     - 51.8 ps
+     - 51.1 ps
+   * - IR drop / DRC violations (stock markers)
+     - 1.98% / 0
+     - 1.98% / 0 (38,841)
+     - 1.98% / 0 (38,728)
+   * - Placed cells
+     - 67,760
+     - 67,821
+     - 67,824
+
+Own checks (``make own-checks`` within ``make signoff``): in both runs
+every bad case failed as it must, and the scan shift simulation, the
+four-state start, the flat timing of the freeze and load enables, the
+node's acceptance of the views (``check-abstract: PASS, 0 of 39 items
+failed``), the hand-off views' own checks and the LEF pin comparison (190
+pins, equal to release 1.1's) passed. The targets script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - r22a
+     - r22b
+   * - Skew over all flops, SS / FF (30 ps)
+     - 48.3 / 33.0 ps (missed; 264.7 to 313.0 ps at SS)
+     - 28.7 / 26.0 ps (285.8 to 314.5 ps at SS)
+   * - Port registers: skew SS / FF, mean insertion at SS
+     - 12.5 / 13.5 ps, 296.7 ps
+     - 12.5 / 12.9 ps, 296.4 ps
+   * - Hold buffers in the final database (1,500)
+     - 486
+     - 487 (scan link 186, functional register path 97, macro pin 92,
+       port 66, mixed 46)
+   * - SLVT share (35%)
+     - 8.0%
+     - 8.0% (5,415 of 67,824)
+   * - Bench: switch, latency, workload, throughput
+     - 6, 7, 48,240 cycles, 2.0
+     - 6, 7, 48,240 cycles, 2.0
+   * - Targets met
+     - 15 of 17
+     - 17 of 17
+
+r22b meets every goal of the plan's section "Release 2.0" and every own
+target. Its worst setup path at SS runs from ``u_apb.command_register[0]``
+to ``notch1_state[41]`` (+16.4 ps); its worst hold path at FF, in both
+modes, from ``u_delay.pin_data[12]`` to the delay line's SRAM (+5.5 ps).
+The excerpts are in ``runs/2026-12-22-r22b-paths.txt``, and its routed
+picture is ``runs/img/route-r22b.png``. ``--record`` wrote r22b's figures
+into ``runs/signoff.csv``.

@@ -581,3 +581,25 @@ not reach the stage that gives the figure.
      - 0 (router)
      - --
      - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r22a
+     - bbac5f2 (checked out at a9fe3a0 before the timing ECO), clean clone; from the final stage at 29fd75c (a branch: a9fe3a0 with 87f612a's final stage)
+     - make signoff; stopped in the hand-off SDC check on the tie nets' names, resumed from the final stage; SIGNOFF PASS (28); own targets 15 of 17 (skew over all flops 48.3 / 33.0 ps missed), 486 hold buffers, power 55.04 mW
+     - 67,821
+     - +17.8 (sign-off, SS)
+     - 0.0
+     - +5.7 (sign-off, FF)
+     - 0
+     - 0
+     - 54.1%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r22b
+     - 87f612a (main); r22a's build copied after detailed route; clock ECO and timing ECO at 08c6eea, six threads; from the final stage at 87f612a
+     - make signoff; stopped and resumed as r22a; SIGNOFF PASS (28); every own check passes (targets 17 of 17, node acceptance 39 of 39), 487 hold buffers, power 55.04 mW, skew 28.7 / 26.0 ps
+     - 67,824
+     - +16.4 (sign-off, SS)
+     - 0.0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0
+     - 54.1%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery

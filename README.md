@@ -11,30 +11,30 @@ is release 1.2's function, with the `SATURATED` register, from a fresh
 synthesis, with clock gates on the four single-port SRAMs and a flow that
 balances the clock tree before it repairs hold.
 
-<img src="runs/img/route-r21a.png" alt="Routed layout of run r21a, release 2.0 candidate" width="600">
+<img src="runs/img/route-r22b.png" alt="Routed layout of run r22b, release 2.0" width="600">
 
-*Run r21a (release 2.0 candidate, not signed off): the routed layout written by the flow's final stage. Release 1.1's own picture is `runs/img/route-clean11.png`.*
+*Run r22b (release 2.0): the routed layout written by the flow's final stage. Release 1.1's own picture is `runs/img/route-clean11.png`.*
 
 ## Releases
 
-**Release 2.0 is not signed off, and no commit is named as release 2.0.**
-Main holds its sources and flow. Its first candidate run, r21a (`make
-signoff` on a clean clone of bc76479, eight threads; the timing ECO's
-second pass stopped on a buffer name that the first pass had taken, was
-fixed in ba1b0d4 and run again in the same build), gave **SIGNOFF FAIL**:
-25 checks pass, and `slack`, `electrical` and `goals` fail. Setup is +7.0 ps
-at SS against the +12.2 ps goal (worst path into the enable of a notch
-unit's clock gate), hold -0.25 ps at FF on one input port path
-(`rx_valid`), and the `SE` pins of the four new SRAM clock gates, tied low,
-read 7.4 to 10.3 ns of slew. Power fell to 54.97 mW (goal 59.2), cell area
-to 9,125.8 um2, and the layout holds 445 hold buffers after the timing ECO's
-first pass and in the final database (own count), against 4,121 in release
-1.1. The own checks missed the skew over all flops (50.0 ps at SS, 31.4 ps
-at FF, limit 30 ps) and 4 of 39 node acceptance items, and the four-state
-start expected the old `ID` (fixed since). The run record "Release 2.0:
-respin with ECO 1 in the RTL, hold and power recovery" gives every run, the
-command's lines and the cause of each miss. **Release 1.1 (8cdcb38) stays
-the signed-off release.**
+**Release 2.0: run r22b gave SIGNOFF PASS with 28 checks, and every own
+check passed.** Its flow is main at 87f612a. Setup is +16.4 ps at SS (goal
++12.2), hold +5.5 ps at FF in both modes, power 55.04 mW on the locked
+workload (goal 59.2; release 1.1 62.33), standard cell area 9,131.8 um2
+(goal below 9,348.6), and the final database holds 487 hold buffers (goal
+1,500; release 1.1 4,121). The own targets met 17 of 17, with the skew over
+all flops at 28.7 ps at SS and 26.0 ps at FF, and the node accepted the
+views (39 of 39). r22b is not one clean `make signoff`: its stages up to
+detailed route were made in run r22a's build folder at eight threads and
+copied, and the clock ECO on at six threads; each stage read the same
+inputs as at 87f612a. Run r23, a clean `make signoff` of 87f612a at eight
+threads, was started and had not finished when this was written. Run r22a
+(the same flow without the clock ECO's trunk leaves) also gave SIGNOFF
+PASS and missed only the skew over all flops (48.3 ps at SS). The run
+record "Release 2.0: respin with ECO 1 in the RTL, hold and power recovery"
+gives every run, the command's lines and the cause of each change. The
+release run (`--release`) is described below once it is made. **Release
+1.1 (8cdcb38) stays the signed-off release until then.**
 
 **Release 1.2 is commit 2a241e2 and is not signed off.** It differs from
 release 1.1 only by the `SATURATED` register (0x058) and the `ID` value
@@ -74,7 +74,7 @@ clone, with `build/` empty (a link to an empty folder serves):
 
 | Release | Clone this commit | `make signoff` builds and judges |
 |---|---|---|
-| 2.0 | not named yet (main) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
+| 2.0 | 87f612a (main; release commit named below once the release run is made) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
 | 1.2 | 6f7f62b | release 1.1's base as below, then the ECO level from that database into `build/eco1` (`signoff/manaus_ec_eco1.toml`, the ECO's own checks) |
 | 1.1 | 5248144 | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
 
@@ -91,38 +91,38 @@ clean clone of 5248144, run clean11); runs clean12 and clean13 repeated every
 one of them. Release 1.2's are from the fourteenth sign-off run (`make
 signoff` on a clean clone of 6f7f62b, run clean13), whose ECO level gave
 SIGNOFF OPEN with `rtl` pending. Release 2.0's goals are the plan's, section
-"Release 2.0"; its column is run r21a's sign-off run (SIGNOFF FAIL), and
-where a row says so, its flow stages.
+"Release 2.0"; its column is run r22b's sign-off run (SIGNOFF PASS) and own
+checks. Run r21a's figures (SIGNOFF FAIL) are in the run record.
 
-| Target | Specification | Release 1.1 (run clean11, 5248144) | Release 1.2 (run clean13, 6f7f62b) | Release 2.0 candidate (run r21a, bc76479 with ba1b0d4's timing ECO; SIGNOFF FAIL) |
+| Target | Specification | Release 1.1 (run clean11, 5248144) | Release 1.2 (run clean13, 6f7f62b) | Release 2.0 (run r22b, 87f612a; SIGNOFF PASS) |
 |---|---|---|---|---|
-| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.2 ps at SS; +204.6 ps at TT, +267.3 ps at FF | setup slack +20.4 ps at SS; +204.7 ps at TT, +268.3 ps at FF | setup slack +7.0 ps at SS (goal +12.2 missed); +218.7 ps at TT, +278.3 ps at FF |
-| Hold | met at the fast corner, 8 ps uncertainty | +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS | +5.2 ps at FF, +9.9 ps at TT, +15.5 ps at SS | -0.25 ps at FF on `rx_valid` to `rx_pin_valid` (missed), +8.8 ps at TT, +18.7 ps at SS |
-| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 (bench) | the same (patched bench) | the same (locked bench, sign-off bench check in CI) |
+| Clock | 976.5625 ps at SS, 0.63 V, 100 C | setup slack +12.2 ps at SS; +204.6 ps at TT, +267.3 ps at FF | setup slack +20.4 ps at SS; +204.7 ps at TT, +268.3 ps at FF | setup slack +16.4 ps at SS; +219.2 ps at TT, +278.9 ps at FF |
+| Hold | met at the fast corner, 8 ps uncertainty | +5.1 ps at FF, +10.0 ps at TT, +14.6 ps at SS | +5.2 ps at FF, +9.9 ps at TT, +15.5 ps at SS | +5.5 ps at FF, +12.1 ps at TT, +21.2 ps at SS (both modes at FF) |
+| Throughput | 2 samples per clock | 96,466 samples in 48,233 cycles = 2.0 (bench) | the same (patched bench) | 96,466 samples in 48,233 cycles = 2.0 (locked bench) |
 | Workload length | under 50,000 cycles, 64 groups | 48,240 cycles (bench) | 48,240 cycles (patched bench) | 48,240 cycles (locked bench) |
 | Residual latency | 8 cycles or fewer | 7 (bench) | 7 (patched bench) | 7 (locked bench) |
 | Context switch | 6 cycles or fewer | 6 (bench) | 6 (patched bench) | 6 (locked bench) |
-| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,370 placed | 69,684 in the patched synthesis; 71,476 placed | 69,278 after synthesis (sign-off's count); 67,760 placed |
-| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,370, own targets script) | 6.6% of the placed cells (4,689 of 71,476, own targets script) | not on record (own targets script) |
-| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | 55.0% routed | 54.1% routed |
-| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | the same outline (frozen) | release 1.1's outline (floorplan check passes) |
-| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | the same SDC; sdc, constrained and slack pass | the same SDC; early sign-off of the placed constraints passes in CI |
-| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | the same (own flat timing script on the ECO's views) | not measured yet |
+| Cells | about 52,000 (estimate) | 69,111 after synthesis at `TAPS_PER_PHASE` = 3 (sign-off's count); 71,370 placed | 69,684 in the patched synthesis; 71,476 placed | 69,278 after synthesis (sign-off's count); 67,824 placed |
+| SLVT share | 35% of cells at most | 6.5% of the placed cells (4,665 of 71,370, own targets script) | 6.6% of the placed cells (4,689 of 71,476, own targets script) | 8.0% of the placed cells (5,415 of 67,824, own targets script) |
+| Starting utilization | 54% | 53.6% at floorplan; 54.9% routed | 55.0% routed | 53.7% at floorplan; 54.1% routed |
+| Outline aspect | 1.6:1 | core 203.472 x 127.440 um (1.597:1), die 207.792 x 131.760 um (27,378.7 um2, goal 27,379) | the same outline (frozen) | release 1.1's outline (core 1.597:1, own targets script) |
+| Port budgets | rx 440, ref 540, frame 490, res 390 ps; APB 4 ns | in the SDC; sdc, constrained and slack pass | the same SDC; sdc, constrained and slack pass | the same SDC; sdc, constrained and slack pass |
+| Freeze and load enables | single cycle, no exception | no exception applies, none negative (own flat timing script) | the same (own flat timing script on the ECO's views) | no exception applies, none negative (own flat timing script) |
 | Signal layers | M1 to M7; M8 and M9 for power | routed on M2 to M7, 0 router violations, routing passes | the same, routing passes | routed on M2 to M7, 0 router violations, routing passes |
 | Static IR drop | 3% per rail | 1.98% (13.9 mV) at 62.3 mW | 1.98% (13.9 mV) at 62.4 mW | 1.98% (13.9 mV) at 55.0 mW |
-| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,612 stock markers) | pass (0 violations, 38,891 stock markers) | pass (0 violations, 38,699 stock markers) |
-| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.7 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.0 ps | 294.4 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 277.5 ps | 299.2 ps mean of the `clk` registers, 296.1 ps of the port registers, predicted by the clock ECO at SS; not measured yet |
-| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script); sign-off's skew 26.4 ps | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script); sign-off's skew 26.6 ps | sign-off's skew 46.1 ps, which takes in the SRAMs clocked ahead on purpose; own targets script 50.0 ps over all flops at SS and 31.4 ps at FF (missed), port registers 13.0 / 12.5 ps |
-| Clock-pin slew | 60 ps at TT (sign-off) | 48.9 ps | 48.9 ps | 52.1 ps |
+| DRC and LVS | no class of error beyond a stock block's; LVS clean | pass (0 violations, 38,612 stock markers) | pass (0 violations, 38,891 stock markers) | pass (0 violations, 38,728 stock markers) |
+| Clock insertion | about 300 ps (plan, section "Clock insertion and skew") | 295.7 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 278.0 ps | 294.4 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 277.5 ps | 296.4 ps mean at the port registers at SS (own targets script); sign-off's mean arrival 280.0 ps |
+| Clock skew | 30 ps (plan) | 26.1 ps over all flops at SS and 28.3 ps at FF; port registers 13.4 / 8.1 ps (own targets script); sign-off's skew 26.4 ps | 26.8 ps over all flops at SS and 28.5 ps at FF; port registers 13.7 / 8.4 ps (own targets script); sign-off's skew 26.6 ps | 28.7 ps over all flops at SS and 26.0 ps at FF; port registers 12.5 / 12.9 ps (own targets script); sign-off's skew 26.0 ps |
+| Clock-pin slew | 60 ps at TT (sign-off) | 48.9 ps | 48.9 ps | 51.1 ps |
 | Function against the RTL | `equiv` and `rtl` (sign-off) | both pass | `equiv` passes against the patched synthesis; `rtl` fails (tool row, above), and `rtl` of the patched synthesis passes | both pass |
-| Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39) | `make eco-handoff`; node acceptance 39 of 39; LEF pins equal release 1.1's | not measured yet |
+| Hand-off | GDS, abstract, scan-inserted netlist, constraints, pin order | `make handoff`; node integration of four copies accepted (`make check-abstract`, 39 of 39) | `make eco-handoff`; node acceptance 39 of 39; LEF pins equal release 1.1's | `make handoff`; node acceptance 39 of 39; LEF pins equal release 1.1's |
 | ECO: cells added | 640 at most (specification, "ECO 1 targets") | -- | 338 (314 copied from the patched netlist, the rest repair buffers) | -- (no ECO) |
 | ECO: cells moved | 0 | -- | 0 | -- (no ECO) |
 | ECO: nets rerouted | 19,500 at most | -- | 9,535 | -- (no ECO) |
 | ECO: frozen | ports, pins, pin order, outline, start cells' placement | -- | kept; 232 swept gates removed as listed exceptions; 11 start cells resized or given another flavour | -- (no ECO) |
-| Power on the locked workload | 59.2 mW at most (release 2.0 goal) | 62.33 mW | 62.37 mW | 54.97 mW (sign-off run of r21a) |
-| Hold buffers in the final netlist | 1,500 at most (release 2.0 goal, own targets script) | 4,121 | 4,124 | 445 in the final database (own targets script, run r21a) |
-| Standard cell area | below 9,348.6 um2 (release 2.0 goal) | 9,348.6 um2 | 9,364.8 um2 | 9,125.8 um2 |
+| Power on the locked workload | 59.2 mW at most (release 2.0 goal) | 62.33 mW | 62.37 mW | 55.04 mW (macros 25.34, clock network 5.43) |
+| Hold buffers in the final netlist | 1,500 at most (release 2.0 goal, own targets script) | 4,121 | 4,124 | 487 in the final database (own targets script) |
+| Standard cell area | below 9,348.6 um2 (release 2.0 goal) | 9,348.6 um2 | 9,364.8 um2 | 9,131.8 um2 |
 
 ## Hand-off views
 
@@ -193,11 +193,14 @@ unchanged.
 The stages, in order: synthesis, floorplan, global placement, detailed
 placement, the tree stage (`make cts`: the tree, the SRAM clock taps, the
 leaf balance on the estimated wires, the scan order, then setup and hold
-repair), global route, detailed route, the clock ECO (`make clock_eco`: the
-leaves balanced again on the extracted wires), the timing ECO (`make eco`:
-two passes on extracted wires, the second on the first pass's own routing,
-repairing what fails there and setup below the release's target), and the
-final database, GDS and views. Each ECO routes only the nets that its edits
+repair), global route, detailed route, the clock ECO (`make clock_eco`: registers left on a
+trunk buffer given a leaf buffer of their own, then the leaves balanced
+again on the extracted wires), the timing ECO (`make eco`: two passes on
+extracted wires, the second on the first pass's own routing, repairing what
+fails there and setup below the release's target, then a flavour swap of
+LVT cells for their SLVT twins on the paths below the target and 3 ps, timed
+on the second pass's routing, extracted), and the final database, GDS and
+views. Each ECO routes only the nets that its edits
 touch, and the timing ECO keeps the clock wires. `make place` and `make
 final gds` stop at detailed placement and at the final database. `THREADS`
 (default 8) fixes the thread count so that runs repeat exactly.
