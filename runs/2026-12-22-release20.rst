@@ -836,3 +836,25 @@ modes, from ``u_delay.pin_data[12]`` to the delay line's SRAM (+5.5 ps).
 The excerpts are in ``runs/2026-12-22-r22b-paths.txt``, and its routed
 picture is ``runs/img/route-r22b.png``. ``--record`` wrote r22b's figures
 into ``runs/signoff.csv``.
+
+Release 2.0's release run
+-------------------------
+
+``signoff run signoff/manaus_ec.toml --release -j 6 --out
+build/signoff/release`` at 5eaeab5 (87f612a with the records of runs r22a
+and r22b), on run r22b's build folder:
+
+::
+
+  PASS  slack        36 of 36 items passed, 524 s
+  PASS  electrical   13 of 13 items passed, 524 s
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS manaus_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+5eaeab5 is named release 2.0. What stays open: r22b's build was made in
+three ``make`` invocations over two build folders (table "Runs of this
+record"), so the issue's clean ``make signoff`` from one checkout is run
+r23 (a clean clone of 87f612a, eight threads), which had not finished when
+this record was written. ``.ci/run`` passed on a clean clone of 5eaeab5 with
+an empty home folder (474 s).

@@ -17,24 +17,30 @@ balances the clock tree before it repairs hold.
 
 ## Releases
 
-**Release 2.0: run r22b gave SIGNOFF PASS with 28 checks, and every own
-check passed.** Its flow is main at 87f612a. Setup is +16.4 ps at SS (goal
-+12.2), hold +5.5 ps at FF in both modes, power 55.04 mW on the locked
-workload (goal 59.2; release 1.1 62.33), standard cell area 9,131.8 um2
-(goal below 9,348.6), and the final database holds 487 hold buffers (goal
-1,500; release 1.1 4,121). The own targets met 17 of 17, with the skew over
-all flops at 28.7 ps at SS and 26.0 ps at FF, and the node accepted the
-views (39 of 39). r22b is not one clean `make signoff`: its stages up to
+**Release 2.0 is commit 5eaeab5.** `signoff run signoff/manaus_ec.toml
+--release` at 5eaeab5, on run r22b's build, gave **SIGNOFF PASS** with 29
+checks, and run r22b's `make signoff` gave SIGNOFF PASS with 28 and passed
+every own check. 5eaeab5 adds only records to 87f612a, whose flow r22b ran.
+Setup is +16.4 ps at SS (goal +12.2), hold +5.5 ps at FF in both modes,
+power 55.04 mW on the locked workload (goal 59.2; release 1.1 62.33),
+standard cell area 9,131.8 um2 (goal below 9,348.6), and the final database
+holds 487 hold buffers (goal 1,500; release 1.1 4,121). The own targets met
+17 of 17, with the skew over all flops at 28.7 ps at SS and 26.0 ps at FF,
+and the node accepted the views (39 of 39); the LEF pins equal release
+1.1's.
+
+r22b is not one clean `make signoff` of one commit: its stages up to
 detailed route were made in run r22a's build folder at eight threads and
-copied, and the clock ECO on at six threads; each stage read the same
-inputs as at 87f612a. Run r23, a clean `make signoff` of 87f612a at eight
-threads, was started and had not finished when this was written. Run r22a
-(the same flow without the clock ECO's trunk leaves) also gave SIGNOFF
-PASS and missed only the skew over all flops (48.3 ps at SS). The run
-record "Release 2.0: respin with ECO 1 in the RTL, hold and power recovery"
-gives every run, the command's lines and the cause of each change. The
-release run (`--release`) is described below once it is made. **Release
-1.1 (8cdcb38) stays the signed-off release until then.**
+copied, the clock ECO on at six threads, and the final stage on after a fix
+to the tie nets' names; each stage read the same inputs as at 87f612a (the
+stage stamps compare content). Run r23, a clean `make signoff` of 87f612a at
+the default eight threads, was started for that and had not finished when
+this was written, so a clean rebuild of release 2.0 is not yet on record.
+Run r22a (the same flow without the clock ECO's trunk leaves) also gave
+SIGNOFF PASS and missed only the skew over all flops (48.3 ps at SS). The
+run record "Release 2.0: respin with ECO 1 in the RTL, hold and power
+recovery" gives every run, the command's lines and the cause of each
+change. Release 1.1 (8cdcb38) stays signed off as before.
 
 **Release 1.2 is commit 2a241e2 and is not signed off.** It differs from
 release 1.1 only by the `SATURATED` register (0x058) and the `ID` value
@@ -74,12 +80,13 @@ clone, with `build/` empty (a link to an empty folder serves):
 
 | Release | Clone this commit | `make signoff` builds and judges |
 |---|---|---|
-| 2.0 | 87f612a (main; release commit named below once the release run is made) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
+| 2.0 | 87f612a (records only differ from the release commit 5eaeab5; a clean rebuild is not yet on record, above) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
 | 1.2 | 6f7f62b | release 1.1's base as below, then the ECO level from that database into `build/eco1` (`signoff/manaus_ec_eco1.toml`, the ECO's own checks) |
 | 1.1 | 5248144 | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
 
-Release 1.2's commit 6f7f62b differs from its release commit 2a241e2 by
-records only, and release 1.1's 5248144 from 8cdcb38 likewise; the release
+Release 2.0's 87f612a differs from its release commit 5eaeab5 by records
+only, release 1.2's commit 6f7f62b from its release commit 2a241e2 likewise,
+and release 1.1's 5248144 from 8cdcb38 likewise; the release
 commits themselves build the same. `signoff run signoff/manaus_ec.toml
 --release` (or `signoff/manaus_ec_eco1.toml` for release 1.2) on the built
 folder then makes the release run.
