@@ -77,7 +77,7 @@ At the workload's power, with 4 mW for each 64x256 macro, 3 mW for each
 256x64 macro and 2.5 mW for the register file, the block's own drop from
 those points is 1.98% of the supply (release 1.1: 13.9 mV at 62.3 mW,
 twelfth sign-off run, run clean11; release 1.2: 13.9 mV at 62.4 mW, run
-clean13; release 2.0: see the README). The node's grid and bumps must keep
+clean13; release 2.0: 13.9 mV at 55.0 mW, run r22b). The node's grid and bumps must keep
 the total within the 3% budget, so they may add at most 1.0% at the bump
 positions above.
 
@@ -97,7 +97,10 @@ specification's own insertion figure, which starts at the input of the
 ``BUFx4_ASAP7_75t_L`` that the block's SDC assumes on ``clk`` and carries
 the late derate, is 295.7 ps in release 1.1 (run clean11) and 294.4 ps in
 release 1.2 (run clean13). ``pclk`` reaches its port registers 96.7 ps and
-63.7 ps after its pin in release 1.1. Release 2.0: see the README.
+63.7 ps after its pin in release 1.1. In release 2.0 the specification's
+insertion figure is 296.4 ps at the port registers (run r22b, own targets
+script); the arrivals from the ``clk`` and ``pclk`` pins without a driving
+cell were not read for release 2.0.
 
 The node must balance ``clk`` at the four copies' pins as it balances its own
 registers that exchange data with them. The skew inside a copy is the block's
@@ -168,7 +171,9 @@ derates out. The node must keep at least the block's own share of it as
 slack at the block's ports. In release 1.1 that share is 16.7 ps on setup,
 16.9 ps on hold and 19.1 ps on the clock-to-output arcs at the slow corner,
 and 10.0 ps, 10.1 ps and 11.1 ps at the fast corner (twelfth sign-off run,
-run clean11); release 2.0: see the README. ``make check-abstract`` measures
+run clean11). In release 2.0 it is 17.3 ps, 17.6 ps and 21.3 ps at the slow
+corner and 10.6 ps, 10.8 ps and 12.2 ps at the fast corner (run r22b).
+``make check-abstract`` measures
 that share at each corner on the views that it is given and requires the
 node's slack to exceed it.
 
@@ -226,7 +231,7 @@ the polarity of each ``scan_out``, can differ from release 1.1's and 1.2's,
 and the order of every chain is release 2.0's own. A node that read release 1.1's or 1.2's
 scan description must take release 2.0's ``scan_chains.txt``, which gives
 each chain's ports, clock, length and polarity. Release 2.0's lengths, from
-the floorplan and scan check of run r21a's placed database: chains 0, 1, 2,
+the floorplan and scan check of runs r21a's and r22b's placed databases: chains 0, 1, 2,
 4 and 5 hold 851 flops each, chains 3 and 6 852, and chain 7 80 (5,959
 ``clk`` and 80 ``pclk`` flops).
 
