@@ -277,9 +277,9 @@ and stopped are named here so that their figures can be traced.
        signoff`` at 87f612a in the same build, from the final stage on
      - r22a's flow with the clock ECO's trunk leaves
    * - r23
-     - 87f612a, a clean clone, ``make signoff``, eight threads
-     - one clean ``make signoff`` of release 2.0's flow; started in the
-       session that made r22b and not finished within it
+     - 87f612a, a clean clone, ``make signoff``, eight threads, empty
+       build folder
+     - one clean ``make signoff`` of release 2.0's flow
 
 Routing margin of the hold repair (P2)
 --------------------------------------
@@ -852,9 +852,39 @@ and r22b), on run r22b's build folder:
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS manaus_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-5eaeab5 is named release 2.0. What stays open: r22b's build was made in
-three ``make`` invocations over two build folders (table "Runs of this
-record"), so the issue's clean ``make signoff`` from one checkout is run
-r23 (a clean clone of 87f612a, eight threads), which had not finished when
-this record was written. ``.ci/run`` passed on a clean clone of 5eaeab5 with
-an empty home folder (474 s).
+5eaeab5 is named release 2.0. r22b's build was made in three ``make``
+invocations over two build folders (table "Runs of this record"); the
+clean ``make signoff`` from one checkout is run r23, below. ``.ci/run``
+passed on a clean clone of 5eaeab5 with an empty home folder (474 s).
+
+Run r23: clean rebuild
+----------------------
+
+``make signoff`` (eight threads) on a clean clone of 87f612a, whose flow
+and sources equal release 2.0's commit 5eaeab5, with an empty build
+folder, in one invocation.
+
+- The DEF written from r23's tree-stage database and from its routed
+  database, less the date line, equal r22a's (md5
+  ``2e8a0890...`` and ``fbe95a15...``), so r22b's copied stages are what a
+  clean run at eight threads makes.
+- The clock ECO, the timing ECO's two passes and the flavour swap gave the
+  same lines as r22b's at six threads (first pass setup 6.9 ps and hold
+  -2.1 ps, second pass 15.1 ps and 5.5 ps, swap of 17 cells from +12.3 to
+  +16.4 ps), and the final DEF, less its date line, equals r22b's (md5
+  ``9cc60bb8...``).
+- ``signoff run signoff/manaus_ec.toml --record``: ``SIGNOFF PASS
+  manaus_ec: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record``. Every figure of its ``report.json`` equals r22b's but
+  the RTL simulation's run time (3.1 s against 4.3 s), and the
+  ``runs/signoff.csv`` that it wrote equals the committed one.
+- ``make own-checks``: every bad case failed as it must; scan shift
+  simulation, four-state start, flat timing of the freeze and load enables,
+  targets 17 of 17 (skew over all flops 28.7 ps at SS and 26.0 ps at FF, 487
+  hold buffers), ``check-abstract: PASS, 0 of 39 items failed``, the hand-off
+  views' own checks and the LEF pin comparison (190 pins, equal to release
+  1.1's) passed; no own check failed.
+
+Release 2.0 is thereby rebuilt from one clean ``make signoff`` of its flow
+with SIGNOFF PASS and every own check passing, equal to the build that its
+release run judged.

@@ -603,3 +603,14 @@ not reach the stage that gives the figure.
      - 0
      - 54.1%
      - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - r23
+     - 87f612a, clean clone, empty build folder
+     - make signoff in one invocation; SIGNOFF PASS (28), final DEF and figures equal r22b's; own checks as r22b's
+     - 67,824
+     - +16.4 (sign-off, SS)
+     - 0.0
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0
+     - 54.1%
+     - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery

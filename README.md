@@ -29,18 +29,16 @@ holds 487 hold buffers (goal 1,500; release 1.1 4,121). The own targets met
 and the node accepted the views (39 of 39); the LEF pins equal release
 1.1's.
 
-r22b is not one clean `make signoff` of one commit: its stages up to
-detailed route were made in run r22a's build folder at eight threads and
-copied, the clock ECO on at six threads, and the final stage on after a fix
-to the tie nets' names; each stage read the same inputs as at 87f612a (the
-stage stamps compare content). Run r23, a clean `make signoff` of 87f612a at
-the default eight threads, was started for that and had not finished when
-this was written, so a clean rebuild of release 2.0 is not yet on record.
-Run r22a (the same flow without the clock ECO's trunk leaves) also gave
-SIGNOFF PASS and missed only the skew over all flops (48.3 ps at SS). The
-run record "Release 2.0: respin with ECO 1 in the RTL, hold and power
-recovery" gives every run, the command's lines and the cause of each
-change. Release 1.1 (8cdcb38) stays signed off as before.
+Run r23, `make signoff` on a clean clone of 87f612a at the default eight
+threads with an empty build folder, rebuilt release 2.0 in one invocation:
+SIGNOFF PASS with 28 checks, every own check passed, its final DEF equals
+r22b's, and its figures equal r22b's. (r22b itself was made in three `make`
+invocations over two build folders from the same inputs.) Run r22a, the same
+flow without the clock ECO's trunk leaves, also gave SIGNOFF PASS and missed
+only the skew over all flops (48.3 ps at SS). The run record "Release 2.0:
+respin with ECO 1 in the RTL, hold and power recovery" gives every run, the
+command's lines and the cause of each change. Release 1.1 (8cdcb38) stays
+signed off as before.
 
 **Release 1.2 is commit 2a241e2 and is not signed off.** It differs from
 release 1.1 only by the `SATURATED` register (0x058) and the `ID` value
@@ -80,7 +78,7 @@ clone, with `build/` empty (a link to an empty folder serves):
 
 | Release | Clone this commit | `make signoff` builds and judges |
 |---|---|---|
-| 2.0 | 87f612a (records only differ from the release commit 5eaeab5; a clean rebuild is not yet on record, above) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
+| 2.0 | 87f612a (records only differ from the release commit 5eaeab5; run r23) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
 | 1.2 | 6f7f62b | release 1.1's base as below, then the ECO level from that database into `build/eco1` (`signoff/manaus_ec_eco1.toml`, the ECO's own checks) |
 | 1.1 | 5248144 | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
 
