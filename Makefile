@@ -19,13 +19,13 @@ export FUNC_SDC := constraints/$(DESIGN)_func.sdc
 export SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 
 KIT_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS TT FF,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_*.lib*)))
-SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl
+SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS)
 
 # Floorplan check of a design, settings, pin order and stage
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: all synth floorplan global_place place cts route clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
+.PHONY: classes all synth floorplan global_place place cts route clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -305,6 +305,20 @@ flat-timing: $(LIB_DIR)/.unpacked
 	THREADS=$(SCRIPT_THREADS) FLAT_NETLIST=$(FLAT_NETLIST) FLAT_SPEF_SLOW=$(FLAT_SPEF_SLOW) FLAT_SPEF_FAST=$(FLAT_SPEF_FAST) \
 	  FLAT_DATABASE=$(FLAT_DATABASE) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$(FLAT_OUT)/paths.rpt \
 	  openroad -no_init -exit -threads $(SCRIPT_THREADS) -log $(FLAT_OUT)/flat_timing.log scripts/flat_timing.tcl
+
+# Fast grade's endpoint classes on a stage's database: setup endpoints under CLASS_SLACK_PS at CLASS_PERIOD_PS,
+# at SS, on the extracted wires when CLASS_SPEF is given, else on the placement estimate
+CLASS_STAGE ?= place
+CLASS_PERIOD_PS ?= 887.784
+CLASS_SLACK_PS ?= 0
+CLASS_SPEF ?=
+CLASS_OUT ?= $(OUT)/reports/classes_$(CLASS_STAGE)
+
+classes: $(LIB_DIR)/.unpacked
+	@mkdir -p $(dir $(CLASS_OUT))
+	CLASS_ODB=$(OUT)/$(CLASS_STAGE).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_PERIOD_PS=$(CLASS_PERIOD_PS) CLASS_SLACK_PS=$(CLASS_SLACK_PS) \
+	  CLASS_OUT=$(CLASS_OUT).paths $(OPENROAD) -log $(CLASS_OUT).log scripts/endpoint_classes.tcl
+	python3 scripts/endpoint_classes.py $(CLASS_OUT).paths | tee $(CLASS_OUT).txt
 
 # Targets: cell flavours of the latest database, floorplan, clock tree and the bench workload
 STAGE_DATABASES := $(foreach stage,final route global_route cts place,$(OUT)/$(stage).odb)

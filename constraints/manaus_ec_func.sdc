@@ -1,7 +1,12 @@
 # Manaus-EC functional mode
 
 # Clocks
-create_clock -name clk -period 976.5625 [get_ports clk]
+# The core clock's period comes from clk_period_ps: the specification's grade by default, and the faster
+# grade's 887.784 ps where the flow or the fast sign-off configuration sets it
+if {![info exists ::clk_period_ps]} {
+  set ::clk_period_ps 976.5625
+}
+create_clock -name clk -period $::clk_period_ps [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

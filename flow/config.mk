@@ -9,5 +9,6 @@ THREADS ?= 8
 # Sizing parameter of the RTL
 TAPS_PER_PHASE ?= 3
 
-# Synthesis target (ps)
-CLOCK_PERIOD_PS ?= 976.5625
+# Period of clk (ps) from synthesis on: the 1.1264 GHz grade, which the specification's 976.5625 ps grade
+# signs off on the same database
+CLOCK_PERIOD_PS ?= 887.784

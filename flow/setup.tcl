@@ -5,6 +5,9 @@ source [file dirname [info script]]/settings.tcl
 set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 
+# Period of clk for the functional constraints
+set ::clk_period_ps $::env(CLOCK_PERIOD_PS)
+
 set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir

@@ -88,9 +88,9 @@ reason = "the read data is held on clk after the acknowledge toggles, and u_apb.
 sources.VDD = [["M9", 28.96, 15.0], ["M9", 28.96, 22.0], ["M9", 28.96, 29.0], ["M9", 28.96, 59.0], ["M9", 28.96, 66.0], ["M9", 28.96, 73.0], ["M9", 28.96, 103.0], ["M9", 28.96, 110.0], ["M9", 28.96, 117.0], ["M9", 72.16, 15.0], ["M9", 72.16, 22.0], ["M9", 72.16, 29.0], ["M9", 72.16, 59.0], ["M9", 72.16, 66.0], ["M9", 72.16, 73.0], ["M9", 72.16, 103.0], ["M9", 72.16, 110.0], ["M9", 72.16, 117.0], ["M9", 115.36, 15.0], ["M9", 115.36, 22.0], ["M9", 115.36, 29.0], ["M9", 115.36, 59.0], ["M9", 115.36, 66.0], ["M9", 115.36, 73.0], ["M9", 115.36, 103.0], ["M9", 115.36, 110.0], ["M9", 115.36, 117.0], ["M9", 158.56, 15.0], ["M9", 158.56, 22.0], ["M9", 158.56, 29.0], ["M9", 158.56, 59.0], ["M9", 158.56, 66.0], ["M9", 158.56, 73.0], ["M9", 158.56, 103.0], ["M9", 158.56, 110.0], ["M9", 158.56, 117.0], ["M9", 201.76, 15.0], ["M9", 201.76, 22.0], ["M9", 201.76, 29.0], ["M9", 201.76, 59.0], ["M9", 201.76, 66.0], ["M9", 201.76, 73.0], ["M9", 201.76, 103.0], ["M9", 201.76, 110.0], ["M9", 201.76, 117.0]]
 sources.VSS = [["M9", 4.16, 15.0], ["M9", 4.16, 22.0], ["M9", 4.16, 29.0], ["M9", 4.16, 59.0], ["M9", 4.16, 66.0], ["M9", 4.16, 73.0], ["M9", 4.16, 103.0], ["M9", 4.16, 110.0], ["M9", 4.16, 117.0], ["M9", 47.36, 15.0], ["M9", 47.36, 22.0], ["M9", 47.36, 29.0], ["M9", 47.36, 59.0], ["M9", 47.36, 66.0], ["M9", 47.36, 73.0], ["M9", 47.36, 103.0], ["M9", 47.36, 110.0], ["M9", 47.36, 117.0], ["M9", 90.56, 15.0], ["M9", 90.56, 22.0], ["M9", 90.56, 29.0], ["M9", 90.56, 59.0], ["M9", 90.56, 66.0], ["M9", 90.56, 73.0], ["M9", 90.56, 103.0], ["M9", 90.56, 110.0], ["M9", 90.56, 117.0], ["M9", 133.76, 15.0], ["M9", 133.76, 22.0], ["M9", 133.76, 29.0], ["M9", 133.76, 59.0], ["M9", 133.76, 66.0], ["M9", 133.76, 73.0], ["M9", 133.76, 103.0], ["M9", 133.76, 110.0], ["M9", 133.76, 117.0], ["M9", 176.96, 15.0], ["M9", 176.96, 22.0], ["M9", 176.96, 29.0], ["M9", 176.96, 59.0], ["M9", 176.96, 66.0], ["M9", 176.96, 73.0], ["M9", 176.96, 103.0], ["M9", 176.96, 110.0], ["M9", 176.96, 117.0]]
 
-# Release 2.0's own goals (the specification, section "Release 2.0"): power on the locked workload at least 5%
-# under release 1.1's 62.33 mW, setup at SS at least release 1.1's +12.2 ps, hold at FF at least 0 with the
-# 8 ps uncertainty, and standard cell area under release 1.1's 9,348.6 um2
+# Own goals (the specification, sections "Release 2.0" and "Release 3.0"): power on the locked workload at
+# most 59.2 mW, 5% under release 1.1's 62.33 mW; setup at SS at least release 1.1's +12.2 ps; hold at FF at
+# least 0 with the 8 ps uncertainty; standard cell area at most 9,588 um2, 5% over release 2.0's 9,131.8
 [[goal]]
 figure = "power_mw"
 max = 59.2
@@ -105,4 +105,4 @@ min = 0.0
 
 [[goal]]
 figure = "cell_area_um2"
-max = 9348.5
+max = 9588
