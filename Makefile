@@ -25,7 +25,7 @@ SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl CLOCK_PERIOD_PS=$(CLOCK_P
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: classes all synth floorplan global_place place cts route clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
+.PHONY: function-check-fast design-fast early-check-spec early-check-fast classes all synth floorplan global_place place cts route clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -207,16 +207,33 @@ ci-check-func ci-check-shift: ci-check-%: $(OUT)/global_place.odb
 ci-check-floorplan: $(OUT)/global_place.odb
 	$(call check_floorplan,$(OUT)/global_place.odb,flow/settings.tcl,constraints/pin_order.txt,global_place)
 
-# Sign-off of the RTL, the bench and its mutants, and of the placed constraints
+# Sign-off of the RTL, the bench and its mutants, and of the placed constraints, at both grades: the
+# specification's 976.5625 ps (signoff/manaus_ec.toml) and the fast grade's 887.784 ps
+# (signoff/manaus_ec_fast.toml, with design_fast.json), both on the same build
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR ?= build/signoff
 
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function
 
-early-check: $(OUT)/global_place.odb
+# The fast grade's bench runs at its own period; coverage and mutants don't depend on the period
+function-check-fast:
+	python3 scripts/design_fast.py --check design.json design_fast.json
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/function_fast
+
+# Write the fast grade's design description from design.json
+design-fast:
+	python3 scripts/design_fast.py design.json design_fast.json
+
+early-check: early-check-spec early-check-fast
+
+early-check-spec: $(OUT)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(OUT)/global_place.odb -j $(THREADS) --out $(SIGNOFF_DIR)/early
+
+early-check-fast: $(OUT)/global_place.odb
+	signoff run $(FAST_CONFIG) --early $(OUT)/global_place.odb -j $(THREADS) --out $(SIGNOFF_DIR)/early_fast
 
 # What CI runs, and the README's test command. The function checks run beside synthesis, which uses one core,
 # and take no more cores than placement leaves free of its THREADS.
@@ -224,15 +241,18 @@ CI_JOBS ?= 6
 CI_SIGNOFF_JOBS ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check ci-place early-check
+	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check function-check-fast ci-place early-check
 
-# Whole sign-off: every stage to GDS and views, the command with every group and its record, then the own checks
+# Whole sign-off: every stage to GDS and views, the command at both grades with every group and its record,
+# then the own checks
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FAST_OUT ?= build/signoff/full_fast
 
 signoff:
 	$(MAKE) --no-print-directory gds views handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_FAST_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

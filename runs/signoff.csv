@@ -4,20 +4,7 @@ manaus_ec,bench_residual_cycles,48233
 manaus_ec,bench_residual_samples,96466
 manaus_ec,bench_switch_cycles,6
 manaus_ec,bench_workload_cycles,48240
-manaus_ec,cell_area_um2,9131.85
-manaus_ec,core_area_um2,25930.5
-manaus_ec,die_area_um2,27378.7
-manaus_ec,excepted_endpoints,308
-manaus_ec,exceptions,21
-manaus_ec,hold_slack_ns,0.005499
-manaus_ec,max_delays_ns,3.47656
-manaus_ec,period_ns,0.976562
-manaus_ec,power_mw,55.0417
-manaus_ec,setup_slack_ns,0.016356
-manaus_ec,synth_cells,69278
 manaus_ec,throughput_samples_per_clock,2
-manaus_ec,timed_endpoints,25325
-manaus_ec,wire_length_um,422291
 manaus_ec_eco1,bench_latency_cycles,7
 manaus_ec_eco1,bench_residual_cycles,48233
 manaus_ec_eco1,bench_residual_samples,96466
@@ -37,3 +24,9 @@ manaus_ec_eco1,synth_cells,69684
 manaus_ec_eco1,throughput_samples_per_clock,2
 manaus_ec_eco1,timed_endpoints,25813
 manaus_ec_eco1,wire_length_um,424227
+manaus_ec_fast,bench_latency_cycles,7
+manaus_ec_fast,bench_residual_cycles,48233
+manaus_ec_fast,bench_residual_samples,96466
+manaus_ec_fast,bench_switch_cycles,6
+manaus_ec_fast,bench_workload_cycles,48240
+manaus_ec_fast,throughput_samples_per_clock,2

@@ -1,6 +1,6 @@
 # Manaus-EC sign-off configuration, 1.1264 GHz speed grade
 include = "signoff/manaus_ec_fast.limits.toml"
-design = "design.json"
+design = "design_fast.json"
 patience = 4
 
 [files]
