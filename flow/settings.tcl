@@ -52,10 +52,12 @@ set cts_setup_margin_ps 20.0
 # routing took more than the tree stage allowed for.
 set hold_margin_ps 8.0
 
-# Timing ECO on the extracted wires: the release's setup target, the guard that a hold buffer must leave
-# (the target and 3 ps for the nets that the ECO routes again), and the hold margin for those nets
-set setup_target_ps 12.2
-set eco_hold_setup_guard_ps 15.0
+# Timing ECO on the extracted wires at the fast grade's period: the setup target (sign-off asks for 0, and
+# 5 ps covers the difference between the flow's extraction session and sign-off's), the guard that a hold
+# buffer must leave (the target and 3 ps for the nets that the ECO routes again), and the hold margin for
+# those nets
+set setup_target_ps 5.0
+set eco_hold_setup_guard_ps 8.0
 set eco_hold_margin_ps 5.0
 
 # Extra hold margin on the core's data input ports in every hold repair (see read_repair_constraints): the
