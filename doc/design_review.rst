@@ -7,6 +7,12 @@ the plan alone. Each row gives the failing case, its severity, the fix now in
 the specification, and the testbench run or flow run that covers it. Runs are
 named by their plusargs (``test=NAME``) in the top-level testbench.
 
+Rows F1 to F4 come from a review of the plan for release 3.0, the fast
+speed grade at 1.1264 GHz on the same layout (specification, sections
+"Speed grades" and "Release 3.0"). They rank severity as serious or minor.
+Their checks belong to release 3.0's sign-off runs at both grades and to the
+lockstep test.
+
 Rows P1 to P5 come from a review of the plan for release 2.0, the respin
 with ECO 1 in the RTL and the hold and power recovery (specification,
 section "Release 2.0"). They rank severity as high, medium or low, and their
@@ -300,3 +306,48 @@ sign-off run (run record "ECO 1: residual saturation count").
        no hold buffer under its guard at the tree stage or in either timing
        ECO pass, none on the worst setup path
        (``runs/2026-12-22-r22b-paths.txt``)
+   * - F1
+     - The locked workload runs ``clk`` at 976.5625 ps and the limits charge
+       the SRAMs 16.5 mW for the drop analysis. At 1.1264 GHz the same
+       switching happens 10% more often, so a power or drop figure taken at
+       the slower clock is about 9% low and can hide a breach of the 3% drop
+       limit on a grid that release 3.0 cannot change.
+     - serious
+     - The fast grade's sign-off configuration (``signoff/manaus_ec_fast.toml``)
+       runs the locked testbench with ``+period_ns=0.887784`` as its power
+       workload, and its limits charge the SRAMs 4.4, 3.3 and 2.75 mW. The
+       59.2 mW power goal stays with the specification's grade.
+     - ``power`` and ``ir`` of the fast grade's sign-off run
+   * - F2
+     - A step-size select decoded into a register from ``cfg_mu_shift``'s
+       output makes an APB write on edge t reach the tap update on edge t+2
+       instead of t+1. The locked testbench never writes the step size while
+       the taps adapt, so it passes 16 of 16, and ``rtl`` and ``equiv`` compare
+       the new netlist with the new RTL and pass too.
+     - serious
+     - A select decoded ahead of its use is registered from its source's
+       next value, so that both change on the same edge. A randomized
+       lockstep test of the RTL against the reference model writes every
+       core register over APB at random cycles during traffic and around
+       context switches, and compares every port on every cycle.
+     - ``make lockstep`` in CI, and ``make test-lockstep``, which must see it
+       fail on a copy of the RTL whose step size reaches the echo canceller
+       one cycle late
+   * - F3
+     - The bulk delay and the capture are counted in clocks and samples. At
+       1.1264 GHz the largest delay of 127 clocks covers 112.7 ns against
+       124.0 ns, so an echo that the specification's grade cancels can lie
+       out of the fast grade's range.
+     - minor
+     - The specification (section "Speed grades") and the integration notes
+       give each grade's delay, capture, latency and switch figures in
+       nanoseconds.
+     - The documents' tables, read against the testbench's bulk delay range
+       (``DELAY`` 0 to 127, run ``test=delay``)
+   * - F4
+     - 5% over release 2.0's 9,131.8 um2 is 9,588.4 um2, so a ceiling of
+       9,600 um2 would pass a layout 5.07% over.
+     - minor
+     - The area ceiling is 9,588 um2.
+     - ``cell_area_um2`` as a goal of at most 9,588 in both sign-off
+       configurations

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.024 GHz
+     - Core clock, 1.024 GHz, or 1.1264 GHz in the fast grade
    * - ``rst_n``
      - in
      - 1

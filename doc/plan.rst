@@ -541,7 +541,7 @@ Clocks and modes
    * - ``func``
      - 0
      - 0
-     - 976.5625 ps
+     - 976.5625 ps, or 887.784 ps in the fast grade
      - 10 ns
    * - ``shift``
      - 1
@@ -554,6 +554,67 @@ chains 0 to 6 hold ``clk`` flops and chain 7 ``pclk`` flops. Clock gates use
 the kit's ICG cell behind ``clock_gate``, with ``scan_en`` on the test
 enable of every gate in front of flops. With ``test_mode`` high every
 macro's chip enable is held low.
+
+Speed grades
+~~~~~~~~~~~~
+
+From release 3.0 one layout serves two speed grades. The specification's
+grade runs ``clk`` at 1.024 GHz (976.5625 ps), five times the DOCSIS
+204.8 MHz base rate. The fast grade runs it at 1.1264 GHz (887.784 ps), 5.5
+times the base rate. Function, cycle behaviour, ports and registers are the
+same in both, so every figure in cycles or samples holds for both grades,
+and a figure in time scales with the period. ``pclk`` and the shift clock
+stay at 100 MHz.
+
+The node chooses a grade from the echo delay that it must cover. The bulk
+delay and the capture are counted in clocks and samples, so the fast grade
+reaches a shorter delay in time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Cycles or samples
+     - 1.024 GHz grade
+     - 1.1264 GHz grade
+   * - Sample rate
+     - 2 samples per clock
+     - 2.048 GS/s
+     - 2.2528 GS/s
+   * - Programmable bulk delay ``D``
+     - 0 to 127 clocks
+     - 0 to 124.0 ns
+     - 0 to 112.7 ns
+   * - Fixed offset of the echo path
+     - 7 clocks
+     - 6.8 ns
+     - 6.2 ns
+   * - Reference delay of tap 0 (offset and ``D``)
+     - 7 to 134 clocks
+     - 6.8 to 130.9 ns
+     - 6.2 to 119.0 ns
+   * - Span of the echo FIR (``2*TAPS_PER_PHASE`` taps, 3 planned)
+     - 6 samples
+     - 2.9 ns
+     - 2.7 ns
+   * - Capture buffer
+     - 1,024 samples
+     - 500.0 ns
+     - 454.5 ns
+   * - Residual latency
+     - 7 clocks
+     - 6.8 ns
+     - 6.2 ns
+   * - Context switch
+     - 6 clocks
+     - 5.9 ns
+     - 5.3 ns
+
+For example, an echo 120 ns behind the reference at the block's pins needs
+about 116 clocks of bulk delay at 1.024 GHz and about 128 at 1.1264 GHz,
+beyond the largest ``D`` of 127. That echo can only be cancelled at the
+specification's grade.
 
 From release 2.0 the clock of each single-port SRAM (the two context macros
 and the two capture buffers) passes through a ``clock_gate`` of its own in
@@ -665,6 +726,15 @@ the mean clock arrival. They leave 536 ps for the receive inputs, 436 ps for
 the reference, 486 ps for the strobe and 586 ps for the residual outputs, so
 every sample port meets a register at the pin with no logic between. The SRAM
 views are typical only and carry a 10% derate.
+
+The fast grade's period of 887.8 ps loses the same 30 ps of uncertainty,
+about 55 ps to the derates and about 100 ps to the flops, which leaves about
+700 ps for logic and wires, 89 ps less in every stage. The port budgets stay
+in absolute time, as the converter interface and the demodulator state them,
+so they leave less time inside the block: 417.8 ps from a receive pin, 317.8
+ps from a reference pin, 367.8 ps from the strobe and group pins, and 467.8
+ps to a residual pin, after the uncertainty. A register at every sample pin
+still meets them.
 
 In ``shift`` mode every sample, frame and scan port has 4 ns of input or
 output delay against the 10 ns shift clock, and the APB ports keep their
