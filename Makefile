@@ -224,7 +224,7 @@ CI_JOBS ?= 6
 CI_SIGNOFF_JOBS ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check ci-place early-check
+	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check ci-place early-check lockstep test-lockstep
 
 # Whole sign-off: every stage to GDS and views, the command with every group and its record, then the own checks
 SIGNOFF_OUT ?= build/signoff/full
@@ -379,6 +379,72 @@ own-checks: $(HOLD_CASE)
 	  $(MAKE) --no-print-directory $$check || { echo "own-checks: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Lockstep test of the RTL against the reference model, and its bad case: the step size reaching
+# the echo canceller one cycle late, which only a write of LMS_CTRL while the taps adapt can show
+.PHONY: lockstep test-lockstep
+LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
+LOCKSTEP_CYCLES ?= 300000
+LOCKSTEP_OUT ?= build/lockstep
+LOCKSTEP_LAG_OUT := build/lockstep_lag
+LOCKSTEP_LAG_SED := tests/cases/lockstep_lag/mu_shift_lag.sed
+LOCKSTEP_BENCH := model/sram/fakeregfile_128x64.sv model/sram/fakeram_256x64.sv model/sram/fakeram7_64x256.sv \
+  model/manaus_ec_model.sv tests/lockstep/lockstep_tb.sv
+
+# Build the bench in $(1) on the RTL files $(2)
+lockstep_build = mkdir -p $(1) && \
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+  -Wno-ZERODLY --x-initial unique --x-assign unique --Mdir $(1)/obj --top-module lockstep_tb -o lockstep \
+  -j $(SCRIPT_THREADS) $(2) $(LOCKSTEP_BENCH) > $(1)/build.log 2>&1 || { tail $(1)/build.log; exit 1; }
+
+# Run every seed of the bench in $(1), with random power-up state, and print each result line
+lockstep_run = for seed in $(LOCKSTEP_SEEDS); do \
+    start=$$(date +%s%N); \
+    $(1)/obj/lockstep +seed=$$seed +cycles=$(LOCKSTEP_CYCLES) +verilator+seed+$$seed +verilator+rand+reset+2 \
+      > $(1)/seed_$$seed.log 2>&1; \
+    echo "$$seed $$?" >> $(1)/status.txt; \
+    grep -E '^(MISMATCH|LOCKSTEP|ERROR)' $(1)/seed_$$seed.log | head -5 || echo "lockstep: seed $$seed gave no result line"; \
+    echo "lockstep: seed $$seed took $$(( ($$(date +%s%N) - start) / 1000000 )) ms"; \
+  done
+
+$(LOCKSTEP_OUT)/obj/lockstep: $(RTL_FILES) $(LOCKSTEP_BENCH) design.json
+	@echo "lockstep: building the bench on $(words $(RTL_FILES)) RTL files"
+	@$(call lockstep_build,$(LOCKSTEP_OUT),$(RTL_FILES))
+
+lockstep: $(LOCKSTEP_OUT)/obj/lockstep
+	@rm -f $(LOCKSTEP_OUT)/status.txt
+	@$(call lockstep_run,$(LOCKSTEP_OUT))
+	@passed=0; for seed in $(LOCKSTEP_SEEDS); do \
+	  if grep -q '^LOCKSTEP PASS' $(LOCKSTEP_OUT)/seed_$$seed.log && grep -q "^$$seed 0$$" $(LOCKSTEP_OUT)/status.txt; then \
+	    passed=$$((passed + 1)); fi; \
+	done; \
+	if [ $$passed -ne $(words $(LOCKSTEP_SEEDS)) ]; then \
+	  echo "lockstep: FAIL, $$passed of $(words $(LOCKSTEP_SEEDS)) seeds passed (logs in $(LOCKSTEP_OUT))"; exit 1; fi; \
+	echo "lockstep: PASS, all $(words $(LOCKSTEP_SEEDS)) seeds of $(LOCKSTEP_CYCLES) cycles"
+
+# The bad case's RTL is a copy with the patch applied; a patch that changes nothing stops the target.
+$(LOCKSTEP_LAG_OUT)/obj/lockstep: $(RTL_FILES) $(LOCKSTEP_BENCH) $(LOCKSTEP_LAG_SED) design.json
+	@test -n "$(filter %/manaus_ec.sv,$(RTL_FILES))" || { echo "test-lockstep: no manaus_ec.sv among the RTL files"; exit 1; }
+	@rm -rf $(LOCKSTEP_LAG_OUT)/rtl && mkdir -p $(LOCKSTEP_LAG_OUT)/rtl
+	@cp $(RTL_FILES) $(LOCKSTEP_LAG_OUT)/rtl/
+	@sed -f $(LOCKSTEP_LAG_SED) $(filter %/manaus_ec.sv,$(RTL_FILES)) > $(LOCKSTEP_LAG_OUT)/rtl/manaus_ec.sv
+	@sed -n '/u_echo[[:space:]]*(/,/);/p' $(LOCKSTEP_LAG_OUT)/rtl/manaus_ec.sv | grep -q '(cfg_mu_shift_late)' \
+	  && [ "$$(grep -c 'cfg_mu_shift_late' $(LOCKSTEP_LAG_OUT)/rtl/manaus_ec.sv)" -eq 3 ] \
+	  || { echo "test-lockstep: $(LOCKSTEP_LAG_SED) does not apply to $(filter %/manaus_ec.sv,$(RTL_FILES))"; exit 1; }
+	@echo "test-lockstep: building the bench on the RTL with the step size one cycle late"
+	@$(call lockstep_build,$(LOCKSTEP_LAG_OUT),$(addprefix $(LOCKSTEP_LAG_OUT)/rtl/,$(notdir $(RTL_FILES))))
+
+# Every seed must end in a mismatch; a crash, a coverage failure or a pass does not count.
+test-lockstep: $(LOCKSTEP_LAG_OUT)/obj/lockstep
+	@rm -f $(LOCKSTEP_LAG_OUT)/status.txt
+	@$(call lockstep_run,$(LOCKSTEP_LAG_OUT))
+	@caught=0; for seed in $(LOCKSTEP_SEEDS); do \
+	  if grep -q '^LOCKSTEP FAIL seed [0-9]*: first mismatch' $(LOCKSTEP_LAG_OUT)/seed_$$seed.log \
+	     && ! grep -q "^$$seed 0$$" $(LOCKSTEP_LAG_OUT)/status.txt; then caught=$$((caught + 1)); fi; \
+	done; \
+	if [ $$caught -ne $(words $(LOCKSTEP_SEEDS)) ]; then \
+	  echo "test-lockstep: FAIL, the lockstep test caught the late step size in $$caught of $(words $(LOCKSTEP_SEEDS)) seeds"; exit 1; fi; \
+	echo "test-lockstep: the lockstep test failed on the late step size in all $(words $(LOCKSTEP_SEEDS)) seeds, as it must"
 
 # Hand-off views and the node's acceptance of them
 include flow/handoff.mk scripts/check_abstract.mk
