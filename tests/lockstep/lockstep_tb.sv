@@ -95,6 +95,7 @@ module lockstep_tb;
   logic resp_slverr;
   logic [31:0] resp_count;
   logic strobe_accepted;
+  logic [15:0] skipped_view;
   logic [31:0] captures_view;
   logic [31:0] writebacks_view;
 
@@ -152,7 +153,7 @@ module lockstep_tb;
     .live_valid_view(),
     .live_group_view(),
     .dropped_view(),
-    .skipped_view(),
+    .skipped_view(skipped_view),
     .applied_view(),
     .discarded_view(),
     .written_view(),
@@ -301,6 +302,15 @@ module lockstep_tb;
   int frame_kind = 0;
   int ref_scale = 2048;
   int noise_peak = 2;
+  int impulse_percent = 0;
+
+  // placed by aimed transfers: a strobe dropped right after the next one, and a one-pair gap
+  int drop_after = 0;
+  longint gap_at = -1;
+
+  // a train of strobes three cycles apart, each accepted, which keeps the sequencer busy
+  longint train_first = -1;
+  longint train_last = -1;
 
   // core reset plan
   longint core_reset_at = -1;
@@ -373,6 +383,7 @@ module lockstep_tb;
       end
     end
     sum += real'(traffic_range(-noise_peak, noise_peak));
+    if (impulse_percent > 0 && traffic_chance(impulse_percent)) return (traffic_random() & 1) != 0 ? 2047 : -2048;
     return clip12(int'(sum));
   endfunction
 
@@ -381,6 +392,7 @@ module lockstep_tb;
     r = traffic_range(0, 99);
     frame_kind = r < 4 ? 1 : r < 8 ? 2 : 0;
     frame_alternate = traffic_chance(4);
+    impulse_percent = r < 60 ? 0 : r < 85 ? 1 : 10;
     ref_scale = traffic_chance(20) ? 256 : 2048;
   endfunction
 
@@ -400,11 +412,16 @@ module lockstep_tb;
       delay_belief = 0;
     end
 
-    if (traffic_on && cycle >= next_strobe_cycle) begin
+    if (traffic_on && cycle >= train_first && cycle <= train_last && (cycle - train_first) % 3 == 0) begin
+      frame_strobe = 1;
+      frame_group = 6'(air_group);
+      if (cycle == train_last) next_strobe_cycle = cycle + frame_length();
+    end else if (traffic_on && cycle >= next_strobe_cycle && !(cycle >= train_first && cycle <= train_last)) begin
       frame_strobe = 1;
       frame_group = 6'(pick_group());
       air_group = int'(frame_group);
-      next_strobe_cycle = cycle + frame_length();
+      next_strobe_cycle = cycle + (drop_after > 0 ? drop_after : frame_length());
+      drop_after = 0;
       start_frame();
     end else begin
       frame_strobe = 0;
@@ -418,7 +435,7 @@ module lockstep_tb;
     ref_data = {12'(refs[1]), 12'(refs[0])};
 
     if (gap_left == 0 && traffic_chance(1) && traffic_chance(30)) gap_left = traffic_range(1, 12);
-    valid = traffic_on && gap_left == 0 && !(frame_alternate && cycle[0]);
+    valid = traffic_on && gap_left == 0 && !(frame_alternate && cycle[0]) && cycle != gap_at;
     if (gap_left > 0) gap_left--;
     for (int s = 0; s < 2; s++) samples[s] = receive_sample(s);
     rx_valid = valid;
@@ -480,6 +497,8 @@ module lockstep_tb;
   bit last_lms_enable = 0;
   int last_mu_shift = 8;
   longint mu_changes_adapting = 0;
+  logic [15:0] last_skipped = 0;
+  int skips = 0;
   int last_config [5] = '{0, 0, 8, 0, 3};
   longint arrival_agreed = 0;
   longint arrival_missed = 0;
@@ -526,6 +545,8 @@ module lockstep_tb;
       accepted_strobes.push_back(cycle);
       note($sformatf("cycle %0d: strobe to group %0d accepted", cycle, frame_group));
     end
+    if (traffic_on && skipped_view > last_skipped) skips += int'(skipped_view - last_skipped);
+    last_skipped = skipped_view;
     if (model.mu_shift != last_mu_shift && model.lms_enable && last_lms_enable && model.live_valid) mu_changes_adapting++;
     last_mu_shift = model.mu_shift;
     last_lms_enable = model.lms_enable;
@@ -614,6 +635,8 @@ module lockstep_tb;
   int presetn_cuts = 0;
   longint presetn_cut_at = -1;
   int targeted = 0;
+  int aimed_takes = 0;
+  int aimed_results = 0;
 
   function automatic int register_index(input logic [11:0] address);
     for (int i = 0; i < REGISTERS; i++) if (REGISTER_ADDRESS[i] == address) return i;
@@ -704,6 +727,21 @@ module lockstep_tb;
     end
   endtask
 
+  // A read or clear of a register that changes in single cycles, for an aimed transfer
+  function automatic void status_transfer(output bit write, output logic [11:0] address, output logic [31:0] data);
+    case (bus_range(0, 6))
+      0: address = ADDR_LIVE;
+      1: address = ADDR_WRITTEN0;
+      2: address = ADDR_WRITTEN1;
+      3: address = ADDR_DROPPED;
+      4: address = ADDR_SKIPPED;
+      5: address = ADDR_RESULTS;
+      default: address = ADDR_SATURATED;
+    endcase
+    write = address inside {ADDR_DROPPED, ADDR_SKIPPED, ADDR_RESULTS, ADDR_SATURATED} && bus_chance(50);
+    data = bus_random();
+  endfunction
+
   // Pull presetn low while a transfer waits, hold it four pclk periods, then let the bus settle
   task automatic presetn_pulse();
     presetn = 0;
@@ -727,9 +765,79 @@ module lockstep_tb;
     pwdata = bus_random();
   endtask
 
+  // Offsets of an arrival from the strobe where the spec's switch timing changes: the sequencer
+  // busy from s+1 to s+3, the load in s+3, the group live from s+4, the capture decision in s+7.
+  localparam int AIM_NONE = 0;
+  localparam int AIM_STROBE = 1;
+  localparam int AIM_TAKE = 2;
+  localparam int AIM_RESULT = 3;
+  localparam int CRITICAL_OFFSETS = 7;
+  localparam int CRITICAL_OFFSET [CRITICAL_OFFSETS] = '{-1, 0, 1, 2, 3, 4, 6};
+
+  // Place the next strobe around a command's arrival, or close the open capture with one invalid
+  // pair so that the engine takes its buffer in or next to the arrival cycle (Z = gap + 7).
+  function automatic bit engine_waits();
+    bit capturing;
+    capturing = 0;
+    for (int b = 0; b < 2; b++) if (model.burst[b].state == 1) capturing = 1;
+    return capturing && model.engine_buffer < 0;
+  endfunction
+
+  // The engine holds a result that is pending at P = T + 640 (model.burst[].pending).
+  function automatic longint result_pending();
+    if (model.engine_buffer < 0) return -1;
+    return model.burst[model.engine_buffer].pending;
+  endfunction
+
+  function automatic int result_group();
+    return model.engine_buffer < 0 ? 0 : model.burst[model.engine_buffer].group;
+  endfunction
+
+  // The capture decision in s+7 reads RLS_CTRL.enable and the notch enables, and counts SKIPPED.
+  function automatic bit decision_sensitive();
+    return (bus_write && bus_address inside {ADDR_RLS_CTRL, ADDR_NOTCH_CTRL}) || bus_address == ADDR_SKIPPED;
+  endfunction
+
+  function automatic void aim_at(input longint arrival, input int kind);
+    longint strobe_at;
+    longint gap;
+    longint pending;
+    longint first;
+    if (kind == AIM_RESULT) begin
+      // Hold the write-back off with strobes until W = last strobe + 4 lies beside the arrival.
+      pending = result_pending();
+      train_last = arrival + bus_range(-1, 1) - 4;
+      first = train_last;
+      while (first > pending - 1) first -= 3;
+      if (pending >= 0 && first > cycle + 1 && first >= pending - 3) begin
+        train_first = first;
+        aimed_results++;
+      end else begin
+        train_last = -1;
+      end
+      return;
+    end
+    if (kind == AIM_TAKE) begin
+      gap = arrival - 6 + bus_range(-1, 1);
+      if (gap > cycle + 1 && engine_waits()) begin
+        gap_at = gap;
+        aimed_takes++;
+      end
+      return;
+    end
+    if (decision_sensitive() && bus_chance(50)) strobe_at = arrival - bus_range(6, 8);
+    else if (bus_chance(50)) strobe_at = arrival - CRITICAL_OFFSET[bus_range(0, CRITICAL_OFFSETS - 1)];
+    else strobe_at = arrival - bus_range(-NEAR_SWITCH, NEAR_SWITCH + 2);
+    if (strobe_at > cycle + 1) begin
+      next_strobe_cycle = strobe_at;
+      drop_after = bus_chance(25) ? bus_range(1, 2) : 0;
+      targeted++;
+    end
+  endfunction
+
   // One transfer, from the setup phase at a falling pclk edge to the falling edge after its end.
   // A targeted transfer moves the next strobe to a few cycles before or after its arrival.
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input bit aim);
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input int aim);
     int waits;
     int index;
     longint strobe_at;
@@ -741,13 +849,7 @@ module lockstep_tb;
     bus_write = write;
     bus_address = address;
     bus_arrival = arrival_cycle(pclk_edge_ps(pclk_edges + 3));
-    if (aim) begin
-      strobe_at = bus_arrival - bus_range(-NEAR_SWITCH, NEAR_SWITCH + 2);
-      if (strobe_at > cycle + 1) begin
-        next_strobe_cycle = strobe_at;
-        targeted++;
-      end
-    end
+    if (aim != AIM_NONE) aim_at(bus_arrival, aim);
     index = register_index(address);
     if (index >= 0) begin
       if (write) begin
@@ -785,12 +887,12 @@ module lockstep_tb;
 
   // Opening configuration: adapt at once and give the pool groups their tones
   task automatic opening_writes();
-    apb_transfer(1, ADDR_DELAY, 32'(bus_range(0, 40)), 0);
-    apb_transfer(1, ADDR_LMS_CTRL, 32'h21, 0);
-    apb_transfer(1, ADDR_RLS_CTRL, 32'h31, 0);
+    apb_transfer(1, ADDR_DELAY, 32'(bus_range(0, 40)), AIM_NONE);
+    apb_transfer(1, ADDR_LMS_CTRL, 32'h21, AIM_NONE);
+    apb_transfer(1, ADDR_RLS_CTRL, 32'h31, AIM_NONE);
     for (int i = 0; i < 6; i++) begin
       for (int notch = 0; notch < 2; notch++) begin
-        apb_transfer(1, ADDR_NOTCH_CTRL, {2'd0, 6'(pool[i]), 2'd0, 1'(notch), 1'b1, 20'(tone_freq[pool[i]][notch])}, 0);
+        apb_transfer(1, ADDR_NOTCH_CTRL, {2'd0, 6'(pool[i]), 2'd0, 1'(notch), 1'b1, 20'(tone_freq[pool[i]][notch])}, AIM_NONE);
       end
     end
   endtask
@@ -799,7 +901,8 @@ module lockstep_tb;
     bit write;
     logic [11:0] address;
     logic [31:0] data;
-    bit aim;
+    int aim;
+    longint pending;
     // Start once the APB unit is out of its reset: a transfer whose access phase starts inside it
     // is never answered by the model, and the design may take it once the reset ends.
     wait (traffic_on);
@@ -814,9 +917,33 @@ module lockstep_tb;
         default: repeat (bus_range(4, 20)) @(negedge pclk);
       endcase
       choose_transfer(write, address, data);
-      aim = bus_chance(35) && next_strobe_cycle - cycle < 400;
-      if (aim) begin
+      aim = AIM_NONE;
+      if (bus_chance(35)) begin
+        pending = result_pending();
+        if (engine_waits() && bus_chance(40)) aim = AIM_TAKE;
+        else if (pending - cycle > 24 && pending - cycle < 700 && bus_chance(40)) aim = AIM_RESULT;
+        else if (next_strobe_cycle - cycle < 400) aim = AIM_STROBE;
+        if (aim != AIM_NONE && bus_chance(30)) status_transfer(write, address, data);
+        if (aim == AIM_STROBE && model.burst[0].state != 0 && model.burst[1].state != 0 && bus_chance(50)) begin
+          write = bus_chance(50);
+          address = ADDR_SKIPPED;
+        end
+        if (aim == AIM_RESULT && bus_chance(30)) begin
+          write = 1;
+          address = ADDR_NOTCH_CTRL;
+          data = notch_value(result_group());
+        end
+        if (aim == AIM_TAKE && bus_chance(50)) begin
+          write = 1;
+          address = ADDR_RLS_CTRL;
+          data = {25'd0, 3'(bus_range(0, 7)), 3'd0, 1'(bus_chance(75))};
+        end
+      end
+      if (aim == AIM_STROBE) begin
         while (next_strobe_cycle - cycle > 24 && cycle < run_cycles) @(negedge pclk);
+      end
+      if (aim == AIM_RESULT) begin
+        while (arrival_cycle(pclk_edge_ps(pclk_edges + 3)) < pending + 2 && cycle < run_cycles) @(negedge pclk);
       end
       if (write && address == ADDR_DELAY) delay_belief = int'(data[6:0]);
       apb_transfer(write, address, data, aim);
@@ -914,10 +1041,10 @@ module lockstep_tb;
     end
     finished = 1;
 
-    $display("lockstep: %0d strobes accepted, %0d dropped, %0d captures, %0d results written, %0d step size changes while adapting",
-             accepted_strobes.size(), dropped_strobes, captures_view, writebacks_view, mu_changes_adapting);
-    $display("lockstep: %0d transfers (%0d to unmapped or misaligned addresses, %0d core accesses ended in pslverr), %0d aimed at a strobe, %0d cut by presetn",
-             transfers_done, unmapped_transfers, core_errors, targeted, presetn_cuts);
+    $display("lockstep: %0d strobes accepted, %0d dropped, %0d captures, %0d skipped, %0d results written, %0d step size changes while adapting",
+             accepted_strobes.size(), dropped_strobes, captures_view, skips, writebacks_view, mu_changes_adapting);
+    $display("lockstep: %0d transfers (%0d to unmapped or misaligned addresses, %0d core accesses ended in pslverr), %0d aimed at a strobe, %0d at the engine's take, %0d at a write-back, %0d cut by presetn",
+             transfers_done, unmapped_transfers, core_errors, targeted, aimed_takes, aimed_results, presetn_cuts);
     $display("lockstep: configuration writes landed where predicted %0d times, elsewhere %0d times", arrival_agreed,
              arrival_missed);
     near_line = "";
@@ -941,6 +1068,7 @@ module lockstep_tb;
     if (accepted_strobes.size() < 50) coverage_fail("fewer than 50 strobes accepted");
     if (dropped_strobes == 0) coverage_fail("no strobe dropped");
     if (captures_view == 0) coverage_fail("no capture started");
+    if (skips == 0) coverage_fail("no capture skipped");
     if (writebacks_view == 0) coverage_fail("no notch result written");
     if (mu_changes_adapting == 0) coverage_fail("the step size never changed while the taps adapt");
     if (arrival_missed != 0) coverage_fail("the bench mispredicted where a command arrives");
