@@ -95,6 +95,8 @@ module lockstep_tb;
   logic resp_slverr;
   logic [31:0] resp_count;
   logic strobe_accepted;
+  logic live_valid_view;
+  logic [5:0] live_group_view;
   logic [15:0] skipped_view;
   logic [31:0] captures_view;
   logic [31:0] writebacks_view;
@@ -150,8 +152,8 @@ module lockstep_tb;
     .frame_pair_index(),
     .strobe_accepted(strobe_accepted),
     .core_in_reset(),
-    .live_valid_view(),
-    .live_group_view(),
+    .live_valid_view(live_valid_view),
+    .live_group_view(live_group_view),
     .dropped_view(),
     .skipped_view(skipped_view),
     .applied_view(),
@@ -276,8 +278,8 @@ module lockstep_tb;
 
   always @(posedge clk) cycle++;
 
-  // Cycle in which a command arrives for an access phase first sampled at q_ps: the one that the
-  // third clk rising edge after it ends
+  // Cycle in which a command arrives, for an access phase first sampled at q_ps. The third clk
+  // rising edge after q_ps ends it.
   function automatic longint arrival_cycle(input longint q_ps);
     longint index;
     index = longint'($floor(q_ps / CLK_HALF_PS)) - 2;
@@ -346,7 +348,7 @@ module lockstep_tb;
     return traffic_range(0, 63);
   endfunction
 
-  // Frame lengths: long enough to capture a full burst, mid, short, and inside the sequencer's busy time
+  // Frame lengths, from a full burst's and longer down to inside the sequencer's busy time
   function automatic int frame_length();
     int r;
     r = traffic_range(0, 99);
@@ -405,6 +407,8 @@ module lockstep_tb;
     if (core_reset_at >= 0 && cycle == core_reset_at) begin
       rst_n = 0;
       core_quiet_from = cycle;
+      row_word = 0;
+      row_group = 0;
     end
     if (core_reset_at >= 0 && cycle == core_reset_at + core_reset_cycles) begin
       rst_n = 1;
@@ -547,7 +551,7 @@ module lockstep_tb;
     end
     if (traffic_on && skipped_view > last_skipped) skips += int'(skipped_view - last_skipped);
     last_skipped = skipped_view;
-    if (model.mu_shift != last_mu_shift && model.lms_enable && last_lms_enable && model.live_valid) mu_changes_adapting++;
+    if (model.mu_shift != last_mu_shift && model.lms_enable && last_lms_enable && live_valid_view) mu_changes_adapting++;
     last_mu_shift = model.mu_shift;
     last_lms_enable = model.lms_enable;
     check_config_arrival();
@@ -637,6 +641,9 @@ module lockstep_tb;
   int targeted = 0;
   int aimed_takes = 0;
   int aimed_results = 0;
+  int row_word = 0;
+  int row_group = 0;
+  int live_notch_words = 0;
 
   function automatic int register_index(input logic [11:0] address);
     for (int i = 0; i < REGISTERS; i++) if (REGISTER_ADDRESS[i] == address) return i;
@@ -744,10 +751,10 @@ module lockstep_tb;
 
   // Pull presetn low while a transfer waits, hold it four pclk periods, then let the bus settle
   task automatic presetn_pulse();
+    note($sformatf("cycle %0d: presetn low, the transfer to %h is cut", cycle, bus_address));
     presetn = 0;
     apb_idle();
     presetn_cuts++;
-    note($sformatf("cycle %0d: presetn low, the transfer to %h is cut", cycle, paddr));
     repeat (4) @(negedge pclk);
     presetn = 1;
     repeat (6) @(negedge pclk);
@@ -862,6 +869,8 @@ module lockstep_tb;
     end else begin
       unmapped_transfers++;
     end
+    if (write && address == ADDR_ROW_DATA && row_word >= 8 && live_valid_view && row_group == int'(live_group_view))
+      live_notch_words++;
     note($sformatf("cycle %0d: %s %h%s, arrival predicted in %0d", cycle, write ? "write" : "read", address,
                    write ? $sformatf(" data %h", data) : "", bus_arrival));
     @(negedge pclk);
@@ -880,6 +889,10 @@ module lockstep_tb;
                                 "a completion");
     end
     if (pslverr === 1'b1 && index >= 0 && address != ADDR_ID && address != ADDR_APB_STATUS) core_errors++;
+    if (write && address == ADDR_ROW_SEL && pslverr === 1'b0) begin
+      row_word = int'(data[3:0]);
+      row_group = int'(data[13:8]);
+    end
     transfers_done++;
     @(negedge pclk);
     apb_idle();
@@ -1045,6 +1058,7 @@ module lockstep_tb;
              accepted_strobes.size(), dropped_strobes, captures_view, skips, writebacks_view, mu_changes_adapting);
     $display("lockstep: %0d transfers (%0d to unmapped or misaligned addresses, %0d core accesses ended in pslverr), %0d aimed at a strobe, %0d at the engine's take, %0d at a write-back, %0d cut by presetn",
              transfers_done, unmapped_transfers, core_errors, targeted, aimed_takes, aimed_results, presetn_cuts);
+    $display("lockstep: %0d ROW_DATA writes to a notch word of the live group", live_notch_words);
     $display("lockstep: configuration writes landed where predicted %0d times, elsewhere %0d times", arrival_agreed,
              arrival_missed);
     near_line = "";
@@ -1070,6 +1084,7 @@ module lockstep_tb;
     if (captures_view == 0) coverage_fail("no capture started");
     if (skips == 0) coverage_fail("no capture skipped");
     if (writebacks_view == 0) coverage_fail("no notch result written");
+    if (live_notch_words == 0) coverage_fail("no ROW_DATA write to a notch word of the live group");
     if (mu_changes_adapting == 0) coverage_fail("the step size never changed while the taps adapt");
     if (arrival_missed != 0) coverage_fail("the bench mispredicted where a command arrives");
     if (presetn_cuts == 0) coverage_fail("the APB reset never cut a transfer");

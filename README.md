@@ -159,6 +159,22 @@ from synthesis through global placement with its constraint, floorplan and
 scan checks (`make ci-place`), and the early sign-off of the placed
 constraints (`make early-check`).
 
+`make ci` also runs the lockstep test (`make lockstep`). It runs the RTL of
+`design.json` beside the reference model on random traffic, frames and
+register writes, and compares `res_valid`, `res_data` and `scan_out` with
+the model in every `clk` cycle. The APB outcomes cross between the clocks,
+so `prdata` and `pslverr` are compared per transfer in order, as in the
+locked testbench. Every register is written and read at random cycles, and
+part of the transfers are aimed at the cycles in which a setting takes
+effect: around a strobe, at the capture decision, when the engine takes a
+buffer, and at a write-back. Each seed starts from random power-up values in
+every flop and SRAM word. `LOCKSTEP_SEEDS` (default 1 to 8) and
+`LOCKSTEP_CYCLES` (default 300,000) set the run, and you can repeat one seed
+with `build/lockstep/obj/lockstep +seed=N +cycles=N` (`+trace` lists the APB
+outcomes). `make test-lockstep` shows the test failing on a copy of the RTL
+in which the echo canceller sees `LMS_CTRL.mu_shift` one cycle late
+(`tests/cases/lockstep_lag/`).
+
 `make ci` runs these as parallel make jobs. The function checks run beside
 synthesis and placement, and every check of the placed database runs beside
 the others once global placement has written it. `CI_JOBS` (default 6) sets
@@ -233,4 +249,5 @@ The project needs these installed tools:
 | `flow/` | Tcl flow library and its settings, hand-off rules |
 | `signoff/` | sign-off configuration with its locked limits and the project's own goals |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
+| `tests/lockstep/` | lockstep test of the RTL against the reference model |
 | `tests/cases/` | bad cases of the project's own checks |
