@@ -309,6 +309,8 @@ module lockstep_tb;
   // placed by aimed transfers: a strobe dropped right after the next one, and a one-pair gap
   int drop_after = 0;
   longint gap_at = -1;
+  longint clip_from = -1;
+  longint clip_to = -1;
 
   // a train of strobes three cycles apart, each accepted, which keeps the sequencer busy
   longint train_first = -1;
@@ -385,7 +387,9 @@ module lockstep_tb;
       end
     end
     sum += real'(traffic_range(-noise_peak, noise_peak));
-    if (impulse_percent > 0 && traffic_chance(impulse_percent)) return (traffic_random() & 1) != 0 ? 2047 : -2048;
+    if ((impulse_percent > 0 && traffic_chance(impulse_percent)) || (cycle >= clip_from && cycle <= clip_to)) begin
+      return (traffic_random() & 1) != 0 ? 2047 : -2048;
+    end
     return clip12(int'(sum));
   endfunction
 
@@ -465,6 +469,9 @@ module lockstep_tb;
   int transfers_done = 0;
   int outcomes_compared = 0;
   int presetn_high_edges = 0;
+
+  // pclk cycles from the model's answer to the design's completion, reported only
+  int completion_lag [4] = '{0, 0, 0, 0};
 
   // comparison of the residual and scan ports, every clk cycle
 
@@ -584,6 +591,9 @@ module lockstep_tb;
       seen = dut_outcomes.pop_front();
       expected = model_outcomes.pop_front();
       outcomes_compared++;
+      if (seen.edge_seen - expected.edge_seen >= 0 && seen.edge_seen - expected.edge_seen < 8) begin
+        completion_lag[int'(seen.edge_seen - expected.edge_seen) / 2]++;
+      end
       if (seen.error !== expected.error) begin
         fail_run($sformatf("pslverr (%s of %h)", seen.write ? "write" : "read", seen.address),
                  $sformatf("%b", seen.error), $sformatf("%b", expected.error));
@@ -772,21 +782,26 @@ module lockstep_tb;
     pwdata = bus_random();
   endtask
 
-  // Offsets of an arrival from the strobe where the spec's switch timing changes: the sequencer
-  // busy from s+1 to s+3, the load in s+3, the group live from s+4, the capture decision in s+7.
+  // aim kinds
   localparam int AIM_NONE = 0;
   localparam int AIM_STROBE = 1;
   localparam int AIM_TAKE = 2;
   localparam int AIM_RESULT = 3;
+
+  // Offsets of an arrival from the strobe where the spec's switch timing changes: the sequencer
+  // busy from s+1 to s+3, the load in s+3, the group live from s+4, the capture decision in s+7.
   localparam int CRITICAL_OFFSETS = 7;
   localparam int CRITICAL_OFFSET [CRITICAL_OFFSETS] = '{-1, 0, 1, 2, 3, 4, 6};
 
-  // Place the next strobe around a command's arrival, or close the open capture with one invalid
-  // pair so that the engine takes its buffer in or next to the arrival cycle (Z = gap + 7).
+  // the model's codes of a free buffer and of one that a capture fills
+  localparam int BUFFER_FREE = 0;
+  localparam int BUFFER_CAPTURE = 1;
+
+  // A capture is open and the engine is free.
   function automatic bit engine_waits();
     bit capturing;
     capturing = 0;
-    for (int b = 0; b < 2; b++) if (model.burst[b].state == 1) capturing = 1;
+    for (int b = 0; b < 2; b++) if (model.burst[b].state == BUFFER_CAPTURE) capturing = 1;
     return capturing && model.engine_buffer < 0;
   endfunction
 
@@ -805,6 +820,8 @@ module lockstep_tb;
     return (bus_write && bus_address inside {ADDR_RLS_CTRL, ADDR_NOTCH_CTRL}) || bus_address == ADDR_SKIPPED;
   endfunction
 
+  // Place strobes around a command's arrival, or close the open capture with one invalid pair so
+  // that the engine takes its buffer beside the arrival (Z = gap + 7).
   function automatic void aim_at(input longint arrival, input int kind);
     longint strobe_at;
     longint gap;
@@ -832,22 +849,38 @@ module lockstep_tb;
       end
       return;
     end
-    if (decision_sensitive() && bus_chance(50)) strobe_at = arrival - bus_range(6, 8);
-    else if (bus_chance(50)) strobe_at = arrival - CRITICAL_OFFSET[bus_range(0, CRITICAL_OFFSETS - 1)];
-    else strobe_at = arrival - bus_range(-NEAR_SWITCH, NEAR_SWITCH + 2);
+    drop_after = bus_chance(25) ? bus_range(1, 2) : 0;
+    if (bus_address == ADDR_DROPPED && bus_chance(60)) begin
+      // DROPPED counts in the cycle after a dropped strobe
+      drop_after = bus_range(1, 2);
+      strobe_at = arrival - drop_after - bus_range(0, 2);
+    end else if (bus_address inside {ADDR_LIVE, ADDR_WRITTEN0, ADDR_WRITTEN1} && bus_chance(60)) begin
+      strobe_at = arrival - bus_range(3, 5);
+    end else if (decision_sensitive() && bus_chance(70)) begin
+      // a write lands in the decision cycle s+7, and a read sees a count of s+6 only then
+      strobe_at = arrival - (bus_write ? 6 : 8) + (bus_chance(30) ? bus_range(-1, 1) : 0);
+    end else if (bus_chance(50)) begin
+      strobe_at = arrival - CRITICAL_OFFSET[bus_range(0, CRITICAL_OFFSETS - 1)];
+    end else begin
+      strobe_at = arrival - bus_range(-NEAR_SWITCH, NEAR_SWITCH + 2);
+    end
+    if (bus_address == ADDR_SATURATED) begin
+      // clip in every cycle that the count or its clear can meet
+      clip_from = arrival - 12;
+      clip_to = arrival + 2;
+    end
     if (strobe_at > cycle + 1) begin
       next_strobe_cycle = strobe_at;
-      drop_after = bus_chance(25) ? bus_range(1, 2) : 0;
       targeted++;
+    end else begin
+      drop_after = 0;
     end
   endfunction
 
-  // One transfer, from the setup phase at a falling pclk edge to the falling edge after its end.
-  // A targeted transfer moves the next strobe to a few cycles before or after its arrival.
+  // One transfer, from the setup phase at a falling pclk edge to the falling edge after its end
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input int aim);
     int waits;
     int index;
-    longint strobe_at;
     psel = 1;
     penable = 0;
     pwrite = write;
@@ -922,6 +955,7 @@ module lockstep_tb;
     repeat (4) @(posedge pclk);
     @(negedge pclk);
     opening_writes();
+
     while (cycle < run_cycles) begin
       // idle time: none, a few cycles, or long
       case (bus_range(0, 9))
@@ -930,6 +964,8 @@ module lockstep_tb;
         default: repeat (bus_range(4, 20)) @(negedge pclk);
       endcase
       choose_transfer(write, address, data);
+
+      // aim a part of the transfers, some with a transfer of their own
       aim = AIM_NONE;
       if (bus_chance(35)) begin
         pending = result_pending();
@@ -937,7 +973,8 @@ module lockstep_tb;
         else if (pending - cycle > 24 && pending - cycle < 700 && bus_chance(40)) aim = AIM_RESULT;
         else if (next_strobe_cycle - cycle < 400) aim = AIM_STROBE;
         if (aim != AIM_NONE && bus_chance(30)) status_transfer(write, address, data);
-        if (aim == AIM_STROBE && model.burst[0].state != 0 && model.burst[1].state != 0 && bus_chance(50)) begin
+        if (aim == AIM_STROBE && model.burst[0].state != BUFFER_FREE && model.burst[1].state != BUFFER_FREE
+            && bus_chance(50)) begin
           write = bus_chance(50);
           address = ADDR_SKIPPED;
         end
@@ -946,12 +983,19 @@ module lockstep_tb;
           address = ADDR_NOTCH_CTRL;
           data = notch_value(result_group());
         end
+        if (aim == AIM_STROBE && !model.written[live_group_view] && live_valid_view && bus_chance(50)) begin
+          write = 0;
+          address = live_group_view < 32 ? ADDR_WRITTEN0 : ADDR_WRITTEN1;
+        end
+        if (aim == AIM_STROBE && write && address == ADDR_RLS_CTRL && bus_chance(70)) data[0] = !model.rls_enable;
         if (aim == AIM_TAKE && bus_chance(50)) begin
           write = 1;
           address = ADDR_RLS_CTRL;
           data = {25'd0, 3'(bus_range(0, 7)), 3'd0, 1'(bus_chance(75))};
         end
       end
+
+      // wait for the strobe or the pending result to come near
       if (aim == AIM_STROBE) begin
         while (next_strobe_cycle - cycle > 24 && cycle < run_cycles) @(negedge pclk);
       end
@@ -1059,6 +1103,8 @@ module lockstep_tb;
     $display("lockstep: %0d transfers (%0d to unmapped or misaligned addresses, %0d core accesses ended in pslverr), %0d aimed at a strobe, %0d at the engine's take, %0d at a write-back, %0d cut by presetn",
              transfers_done, unmapped_transfers, core_errors, targeted, aimed_takes, aimed_results, presetn_cuts);
     $display("lockstep: %0d ROW_DATA writes to a notch word of the live group", live_notch_words);
+    $display("lockstep: the design completed 0, 1, 2 and 3 pclk cycles after the model answered %0d, %0d, %0d and %0d times",
+             completion_lag[0], completion_lag[1], completion_lag[2], completion_lag[3]);
     $display("lockstep: configuration writes landed where predicted %0d times, elsewhere %0d times", arrival_agreed,
              arrival_missed);
     near_line = "";
