@@ -463,6 +463,8 @@ module lockstep_tb;
     longint edge_seen;
   } outcome_t;
 
+  // Each outcome carries the index of the rising pclk edge that ends it.
+
   outcome_t dut_outcomes [$];
   outcome_t model_outcomes [$];
   logic [31:0] model_count_seen = 0;
@@ -577,7 +579,7 @@ module lockstep_tb;
       if (resp_count - model_count_seen != 1) fail_run("model answer count", $sformatf("%0d", resp_count),
                                                        $sformatf("%0d plus one", model_count_seen));
       model_outcomes.push_back('{write: 1'b0, address: 12'd0, data: resp_rdata, error: resp_slverr,
-                                 edge_seen: pclk_edges});
+                                 edge_seen: pclk_edges % 2 == 1 ? pclk_edges : pclk_edges - 1});
       model_count_seen = resp_count;
       if (trace) $display("trace: cycle %0d, pclk edge %0d, model answer %0d: pslverr %b data %h", cycle, pclk_edges,
                           resp_count, resp_slverr, resp_rdata);
@@ -609,7 +611,7 @@ module lockstep_tb;
     if (!finished) begin
       sample_model_answer();
       if (traffic_on && psel === 1'b1 && penable === 1'b1 && pready === 1'b1) begin
-        dut_outcomes.push_back('{write: pwrite, address: paddr, data: prdata, error: pslverr, edge_seen: pclk_edges});
+        dut_outcomes.push_back('{write: pwrite, address: paddr, data: prdata, error: pslverr, edge_seen: pclk_edges + 1});
         if (trace) $display("trace: cycle %0d, pclk edge %0d, DUT completes %s of %h: pslverr %b data %h", cycle,
                             pclk_edges, pwrite ? "write" : "read", paddr, pslverr, prdata);
       end
@@ -1103,7 +1105,7 @@ module lockstep_tb;
     $display("lockstep: %0d transfers (%0d to unmapped or misaligned addresses, %0d core accesses ended in pslverr), %0d aimed at a strobe, %0d at the engine's take, %0d at a write-back, %0d cut by presetn",
              transfers_done, unmapped_transfers, core_errors, targeted, aimed_takes, aimed_results, presetn_cuts);
     $display("lockstep: %0d ROW_DATA writes to a notch word of the live group", live_notch_words);
-    $display("lockstep: the design completed 0, 1, 2 and 3 pclk cycles after the model answered %0d, %0d, %0d and %0d times",
+    $display("lockstep: the design completed at the model's answer %0d times, and 1, 2 and 3 pclk cycles after it %0d, %0d and %0d times",
              completion_lag[0], completion_lag[1], completion_lag[2], completion_lag[3]);
     $display("lockstep: configuration writes landed where predicted %0d times, elsewhere %0d times", arrival_agreed,
              arrival_missed);
