@@ -3,11 +3,11 @@
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK := $(WORK)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift
+HANDOFF_SDCS := func func_fast shift
 HANDOFF_SPEFS := $(OUT)/final_slow.spef $(OUT)/final_fast.spef
 HANDOFF_KIT := flow/kit.tcl flow/settings.tcl
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach name,$(HANDOFF_SDCS),_$(name).sdc)) \
   $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt
 
 # Kit cells of each corner; the SRAMs have a typical view only
@@ -92,27 +92,47 @@ $(HANDOFF_WORK)/liberty.checked: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_D
 # run's database, so the fast comparison allows 8 ps and the slow one none.
 HANDOFF_FAST_TOLERANCE ?= 8.0
 
-$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(OUT)/final.odb $(OUT)/final.v $(HANDOFF_SPEFS) \
-  flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl flow/handoff_slack.tcl $(HANDOFF_KIT) $(LIB_DIR)/.unpacked
-	@mkdir -p $(dir $@) $(HANDOFF_WORK)
-	HANDOFF_MODE=$* HANDOFF_FLOW_SDC=$< HANDOFF_SPEF=$(OUT)/final_slow.spef HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_$*.sdc \
-	  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$*_flow.txt $(OPENROAD) -log $(HANDOFF_WORK)/sdc_$*.log flow/handoff_sdc.tcl
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_$*.sdc HANDOFF_NETLIST=$(OUT)/final.v HANDOFF_SPEF=$(OUT)/final_slow.spef \
-	  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$*_standalone.txt HANDOFF_FLOW_FIGURES=$(HANDOFF_WORK)/slack_$*_flow.txt DESIGN=$(DESIGN) \
-	  sta -no_init -exit -threads $(THREADS) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/sdc_$*_check.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/sdc_$*_check.log; exit 1; }
-	@grep -E "^(ok|FAIL) |^handoff" $(HANDOFF_WORK)/sdc_$*_check.log
-	@! grep -iE "warning|error" $(HANDOFF_WORK)/sdc_$*_check.log || { echo "handoff: the standalone $* SDC reads with messages"; exit 1; }
-	HANDOFF_MODE=$* HANDOFF_PROCESS=FF HANDOFF_FLOW_SDC=$< HANDOFF_SPEF=$(OUT)/final_fast.spef \
-	  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$*_flow_fast.txt $(OPENROAD) -log $(HANDOFF_WORK)/sdc_$*_fast.log flow/handoff_sdc.tcl
-	HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_$*.sdc HANDOFF_NETLIST=$(OUT)/final.v HANDOFF_SPEF=$(OUT)/final_fast.spef \
-	  HANDOFF_PROCESS=FF HANDOFF_TOLERANCE=$(HANDOFF_FAST_TOLERANCE) \
-	  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$*_standalone_fast.txt HANDOFF_FLOW_FIGURES=$(HANDOFF_WORK)/slack_$*_flow_fast.txt DESIGN=$(DESIGN) \
-	  sta -no_init -exit -threads $(THREADS) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/sdc_$*_check_fast.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/sdc_$*_check_fast.log; exit 1; }
-	@grep -E "^(ok|FAIL) |^handoff" $(HANDOFF_WORK)/sdc_$*_check_fast.log
-	@! grep -iE "warning|error" $(HANDOFF_WORK)/sdc_$*_check_fast.log || { echo "handoff: the standalone $* SDC reads with messages"; exit 1; }
+# Standalone SDC: name, mode, flow SDC, period of clk
+define handoff_sdc
+@mkdir -p $(dir $@) $(HANDOFF_WORK)
+HANDOFF_MODE=$(2) HANDOFF_PERIOD_PS=$(4) HANDOFF_FLOW_SDC=$(3) HANDOFF_SPEF=$(OUT)/final_slow.spef HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_$(1).sdc \
+  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$(1)_flow.txt $(OPENROAD) -log $(HANDOFF_WORK)/sdc_$(1).log flow/handoff_sdc.tcl
+HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_$(1).sdc HANDOFF_NETLIST=$(OUT)/final.v HANDOFF_SPEF=$(OUT)/final_slow.spef \
+  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$(1)_standalone.txt HANDOFF_FLOW_FIGURES=$(HANDOFF_WORK)/slack_$(1)_flow.txt DESIGN=$(DESIGN) \
+  sta -no_init -exit -threads $(THREADS) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/sdc_$(1)_check.log 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_check.log; exit 1; }
+@grep -E "^(ok|FAIL) |^handoff" $(HANDOFF_WORK)/sdc_$(1)_check.log
+@! grep -iE "warning|error" $(HANDOFF_WORK)/sdc_$(1)_check.log || { echo "handoff: the standalone $(1) SDC reads with messages"; exit 1; }
+HANDOFF_MODE=$(2) HANDOFF_PERIOD_PS=$(4) HANDOFF_PROCESS=FF HANDOFF_FLOW_SDC=$(3) HANDOFF_SPEF=$(OUT)/final_fast.spef \
+  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$(1)_flow_fast.txt $(OPENROAD) -log $(HANDOFF_WORK)/sdc_$(1)_fast.log flow/handoff_sdc.tcl
+HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_$(1).sdc HANDOFF_NETLIST=$(OUT)/final.v HANDOFF_SPEF=$(OUT)/final_fast.spef \
+  HANDOFF_PROCESS=FF HANDOFF_TOLERANCE=$(HANDOFF_FAST_TOLERANCE) \
+  HANDOFF_FIGURES=$(HANDOFF_WORK)/slack_$(1)_standalone_fast.txt HANDOFF_FLOW_FIGURES=$(HANDOFF_WORK)/slack_$(1)_flow_fast.txt DESIGN=$(DESIGN) \
+  sta -no_init -exit -threads $(THREADS) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/sdc_$(1)_check_fast.log 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/sdc_$(1)_check_fast.log; exit 1; }
+@grep -E "^(ok|FAIL) |^handoff" $(HANDOFF_WORK)/sdc_$(1)_check_fast.log
+@! grep -iE "warning|error" $(HANDOFF_WORK)/sdc_$(1)_check_fast.log || { echo "handoff: the standalone $(1) SDC reads with messages"; exit 1; }
+endef
+HANDOFF_SDC_INPUTS := $(OUT)/final.odb $(OUT)/final.v $(HANDOFF_SPEFS) flow/handoff_sdc.tcl flow/handoff_sdc_check.tcl \
+  flow/handoff_slack.tcl $(HANDOFF_KIT) $(LIB_DIR)/.unpacked
+
+# Each mode at the specification's period, which the shift SDC does not read
+$(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,$*,$*,$<,$(SPEC_PERIOD_PS))
 	cp $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@
+
+# Functional mode at the fast grade's period, which must differ from the specification grade's in the period alone
+handoff_sdc_rest = grep -v -e '^\# Manaus-EC ' -e '^create_clock -name clk ' $(1) > $(2)
+
+$(HANDOFF_DIR)/$(DESIGN)_func_fast.sdc: $(FUNC_SDC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,func_fast,func,$<,$(FAST_PERIOD_PS))
+	@$(call handoff_sdc_rest,$(HANDOFF_DIR)/$(DESIGN)_func.sdc,$(HANDOFF_WORK)/func_rest.sdc)
+	@$(call handoff_sdc_rest,$(HANDOFF_WORK)/$(DESIGN)_func_fast.sdc,$(HANDOFF_WORK)/func_fast_rest.sdc)
+	@cmp -s $(HANDOFF_WORK)/func_rest.sdc $(HANDOFF_WORK)/func_fast_rest.sdc || \
+	  { diff $(HANDOFF_WORK)/func_rest.sdc $(HANDOFF_WORK)/func_fast_rest.sdc | head; \
+	    echo "handoff: the fast grade's SDC differs from the specification grade's beyond the period of clk"; exit 1; }
+	@echo "handoff: the fast grade's SDC differs from the specification grade's in the period of clk alone"
+	cp $(HANDOFF_WORK)/$(DESIGN)_func_fast.sdc $@
 
 # Scan chains traced from the database
 $(HANDOFF_DIR)/scan_chains.txt: $(OUT)/final.odb flow/handoff_scan.tcl flow/scan_trace.tcl $(HANDOFF_KIT)
@@ -123,6 +143,7 @@ $(HANDOFF_DIR)/scan_chains.txt: $(OUT)/final.odb flow/handoff_scan.tcl flow/scan
 # Manifest of the folder
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/liberty.checked flow/handoff_manifest.py
 	$(PYTHON_EXE) flow/handoff_manifest.py --design $(DESIGN) --out-dir $(OUT) --gds-summary $(HANDOFF_WORK)/gds.txt \
+	  --spec-period $(SPEC_PERIOD_PS) --fast-period $(FAST_PERIOD_PS) \
 	  --folder $(HANDOFF_DIR) $(notdir $(HANDOFF_VIEWS))
 
 # Keep each corner's model as write_timing_model wrote it
@@ -130,7 +151,8 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/liberty.checked fl
 
 # Show each hand-off check failing on a bad copy of the views: a LEF without its VDD pin and with a south pin
 # on M4, the typical model checked as the fast one, a model with 10 fF of port load in its pins, the corners
-# out of order, and an SDC with a misspelt port and 10 ps more setup uncertainty
+# out of order, an SDC with a misspelt port and 10 ps more setup uncertainty, and a fast-grade SDC at the
+# specification's period
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 
 test-handoff-checks: $(HANDOFF_DIR)/MANIFEST.txt
@@ -169,6 +191,16 @@ test-handoff-checks: $(HANDOFF_DIR)/MANIFEST.txt
 	  || ! grep -qi warning $(HANDOFF_CASES)/sdc_check.log; then \
 	  echo "error: the SDC check passed a misspelt port or a changed WNS"; exit 1; fi
 	@grep -iE "^(FAIL|warning)" $(HANDOFF_CASES)/sdc_check.log; echo "handoff_sdc_check failed on the bad SDC, as it must"
+	@sed 's/^create_clock -name clk -period $(FAST_PERIOD_PS) /create_clock -name clk -period $(SPEC_PERIOD_PS) /' \
+	  $(HANDOFF_DIR)/$(DESIGN)_func_fast.sdc > $(HANDOFF_CASES)/$(DESIGN)_func_fast.sdc
+	@! cmp -s $(HANDOFF_DIR)/$(DESIGN)_func_fast.sdc $(HANDOFF_CASES)/$(DESIGN)_func_fast.sdc || \
+	  { echo "error: no create_clock of clk at $(FAST_PERIOD_PS) ps in $(HANDOFF_DIR)/$(DESIGN)_func_fast.sdc"; exit 1; }
+	@if HANDOFF_SDC=$(HANDOFF_CASES)/$(DESIGN)_func_fast.sdc HANDOFF_NETLIST=$(OUT)/final.v HANDOFF_SPEF=$(OUT)/final_slow.spef \
+	  HANDOFF_FIGURES=$(HANDOFF_CASES)/slack_func_fast_standalone.txt HANDOFF_FLOW_FIGURES=$(HANDOFF_WORK)/slack_func_fast_flow.txt DESIGN=$(DESIGN) \
+	  sta -no_init -exit -threads $(THREADS) flow/handoff_sdc_check.tcl > $(HANDOFF_CASES)/sdc_fast_check.log 2>&1; then \
+	  echo "error: the SDC check passed the fast grade's SDC at the specification's period"; exit 1; fi
+	@grep "^FAIL clk_period_ps" $(HANDOFF_CASES)/sdc_fast_check.log || { tail -5 $(HANDOFF_CASES)/sdc_fast_check.log; exit 1; }
+	@echo "handoff_sdc_check failed on the fast grade's SDC at the specification's period, as it must"
 
 # LEF pins against release 1.1's. flow/lef_pins_release11.txt holds the PIN blocks of release 1.1's hand-off LEF,
 # written by 'make lef-pins-reference REFERENCE_LEF=...' from the LEF of a build of release 1.1's layout.

@@ -18,7 +18,10 @@ VIEWS = {
     "_slow.spef": ("Extracted parasitics", "slow", "final_slow.spef (views stage)"),
     "_typical.spef": ("Extracted parasitics", "typical", "final_slow.spef (views stage)"),
     "_fast.spef": ("Extracted parasitics", "fast", "final_fast.spef (views stage)"),
-    "_func.sdc": ("Standalone constraints, functional mode", "arrivals of the slow corner", "constraints/manaus_ec_func.sdc on final.odb"),
+    "_func.sdc": ("Standalone constraints, functional mode, clk at {spec} ps", "arrivals of the slow corner",
+                  "constraints/manaus_ec_func.sdc on final.odb"),
+    "_func_fast.sdc": ("Standalone constraints, functional mode, clk at {fast} ps", "arrivals of the slow corner",
+                       "constraints/manaus_ec_func.sdc on final.odb"),
     "_shift.sdc": ("Standalone constraints, scan shift mode", "arrivals of the slow corner", "constraints/manaus_ec_shift.sdc on final.odb"),
 }
 OTHERS = {
@@ -27,13 +30,13 @@ OTHERS = {
 }
 
 
-def describe(name, design):
+def describe(name, design, periods):
     if name in OTHERS:
         return OTHERS[name]
     if name.startswith(design):
         suffix = name[len(design):]
         if suffix in VIEWS:
-            return VIEWS[suffix]
+            return tuple(field.format(**periods) for field in VIEWS[suffix])
     return None
 
 
@@ -51,14 +54,17 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--out-dir", required=True, help="the flow's output folder that the views come from")
     parser.add_argument("--gds-summary", required=True)
+    parser.add_argument("--spec-period", required=True, help="clk period of the specification's grade (ps)")
+    parser.add_argument("--fast-period", required=True, help="clk period of the fast grade (ps)")
     parser.add_argument("files", nargs="+")
     arguments = parser.parse_args()
+    periods = {"spec": arguments.spec_period, "fast": arguments.fast_period}
 
     # Exactly the listed files, each described and not empty
     problems = []
     for name in arguments.files:
         path = os.path.join(arguments.folder, name)
-        if describe(name, arguments.design) is None:
+        if describe(name, arguments.design, periods) is None:
             problems.append(f"{name} has no description")
         elif not os.path.isfile(path) or os.path.getsize(path) == 0:
             problems.append(f"{name} is missing or empty")
@@ -88,7 +94,7 @@ def main():
         f"{'File':<24} {'Contents':<62} {'Corner':<32} Source",
     ]
     for name in arguments.files:
-        contents, corner, source = describe(name, design)
+        contents, corner, source = describe(name, design, periods)
         lines.append(f"{name:<24} {contents:<62} {corner:<32} {source}")
     notes = [
         f"The GDS holds the layout of the {summary.get('standard', '?')} standard cells that the block uses. The SRAM macros "
@@ -104,6 +110,9 @@ def main():
         "of it as slack. The views "
         "time the functional mode only: scan_en, test_mode and scan_in are held low, so the scan ports have no arcs. VDD "
         "and VSS are supply pins (pg_pin), and the area is the die's.",
+        f"The functional SDC comes once for each grade, with clk at {arguments.spec_period} ps (the specification's) "
+        f"in {design}_func.sdc and at {arguments.fast_period} ps (the fast grade) in {design}_func_fast.sdc, and the two "
+        f"files differ in that period alone. The shift SDC serves both grades.",
         "The SDC files keep the driving cell, the load and the derates, which are the block's own constraints. Their port "
         "delays count from the clock pin of the register nearest the mean arrival (-reference_pin), so they follow the "
         "tree at every corner. That register is chosen at the slow corner. At the fast corner the flow's SDC can choose "

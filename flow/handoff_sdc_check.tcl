@@ -42,6 +42,12 @@ proc read_figures {file_name} {
 set flow [read_figures $::env(HANDOFF_FLOW_FIGURES)]
 set standalone [read_figures $::env(HANDOFF_FIGURES)]
 set failures 0
+set flow_period [dict get $flow clk_period_ps]
+set standalone_period [dict get $standalone clk_period_ps]
+set same [expr {[string is double -strict $flow_period] && [string is double -strict $standalone_period]
+  && abs($flow_period - $standalone_period) < 0.001}]
+puts [format "%-4s %-12s flow SDC %9s  standalone %9s" [expr {$same ? "ok" : "FAIL"}] clk_period_ps $flow_period $standalone_period]
+incr failures [expr {!$same}]
 foreach key {setup_wns_ps hold_wns_ps} {
   set same [expr {abs([dict get $flow $key] - [dict get $standalone $key]) <= $tolerance}]
   puts [format "%-4s %-12s flow SDC %9.2f  standalone %9.2f" [expr {$same ? "ok" : "FAIL"}] $key [dict get $flow $key] [dict get $standalone $key]]
