@@ -67,10 +67,30 @@ $(HANDOFF_WORK)/$(DESIGN)_model.sdc: $(FUNC_SDC) flow/handoff.mk
 	@grep -q '^set_load ' $< || { echo "handoff: $< has no set_load to leave out"; exit 1; }
 	sed -e '/^set_driving_cell /d' -e '/^set_load /d' $< > $@
 
-$(HANDOFF_WORK)/$(DESIGN)_%.lib: $(OUT)/final.odb $(HANDOFF_SPEFS) $(HANDOFF_WORK)/$(DESIGN)_model.sdc flow/handoff_lib.tcl $(HANDOFF_KIT) $(LIB_DIR)/.unpacked
-	HANDOFF_CORNER=$* HANDOFF_PROCESS=$(call handoff_process,$*) HANDOFF_SPEF=$(call handoff_spef,$*) \
-	  HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_model.sdc HANDOFF_LIB=$@ DESIGN=$(DESIGN) \
-	  $(OPENROAD) -log $(HANDOFF_WORK)/lib_$*.log flow/handoff_lib.tcl
+# Model of a corner at a period of clk, written to a file with its log
+handoff_model = HANDOFF_CORNER=$(1) HANDOFF_PROCESS=$(call handoff_process,$(1)) HANDOFF_SPEF=$(call handoff_spef,$(1)) \
+  HANDOFF_PERIOD_PS=$(2) HANDOFF_SDC=$(HANDOFF_WORK)/$(DESIGN)_model.sdc HANDOFF_LIB=$(3) DESIGN=$(DESIGN) \
+  $(OPENROAD) -log $(4) flow/handoff_lib.tcl
+HANDOFF_MODEL_INPUTS := $(OUT)/final.odb $(HANDOFF_SPEFS) $(HANDOFF_WORK)/$(DESIGN)_model.sdc flow/handoff_lib.tcl $(HANDOFF_KIT) $(LIB_DIR)/.unpacked
+
+$(HANDOFF_WORK)/$(DESIGN)_%.lib: $(HANDOFF_MODEL_INPUTS)
+	$(call handoff_model,$*,$(SPEC_PERIOD_PS),$@,$(HANDOFF_WORK)/lib_$*.log)
+
+# The views serve both grades. Write the slow and fast models again at the fast grade's period and require
+# the same arcs, so that a period-dependent line in the model SDC cannot go unnoticed.
+HANDOFF_GRADE_CORNERS := slow fast
+
+$(HANDOFF_WORK)/fast_grade/$(DESIGN)_%.lib: $(HANDOFF_MODEL_INPUTS)
+	@mkdir -p $(dir $@)
+	$(call handoff_model,$*,$(FAST_PERIOD_PS),$@,$(HANDOFF_WORK)/fast_grade/lib_$*.log)
+
+$(HANDOFF_WORK)/liberty_grades.checked: $(foreach corner,$(HANDOFF_GRADE_CORNERS),$(HANDOFF_WORK)/$(DESIGN)_$(corner).lib \
+  $(HANDOFF_WORK)/fast_grade/$(DESIGN)_$(corner).lib) flow/handoff_lib.py
+	@for corner in $(HANDOFF_GRADE_CORNERS); do \
+	  $(PYTHON_EXE) flow/handoff_lib.py grades --spec-period $(SPEC_PERIOD_PS) --fast-period $(FAST_PERIOD_PS) \
+	    $(HANDOFF_WORK)/$(DESIGN)_$$corner.lib $(HANDOFF_WORK)/fast_grade/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	@touch $@
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/$(DESIGN)_%.lib $(OUT)/final.v flow/handoff_lib.py
 	@mkdir -p $(dir $@)
@@ -141,18 +161,19 @@ $(HANDOFF_DIR)/scan_chains.txt: $(OUT)/final.odb flow/handoff_scan.tcl flow/scan
 	cp $(HANDOFF_WORK)/scan_chains.txt $@
 
 # Manifest of the folder
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/liberty.checked flow/handoff_manifest.py
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/liberty.checked $(HANDOFF_WORK)/liberty_grades.checked flow/handoff_manifest.py
 	$(PYTHON_EXE) flow/handoff_manifest.py --design $(DESIGN) --out-dir $(OUT) --gds-summary $(HANDOFF_WORK)/gds.txt \
 	  --spec-period $(SPEC_PERIOD_PS) --fast-period $(FAST_PERIOD_PS) \
 	  --folder $(HANDOFF_DIR) $(notdir $(HANDOFF_VIEWS))
 
 # Keep each corner's model as write_timing_model wrote it
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN)_$(corner).lib)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/$(DESIGN)_$(corner).lib) \
+  $(foreach corner,$(HANDOFF_GRADE_CORNERS),$(HANDOFF_WORK)/fast_grade/$(DESIGN)_$(corner).lib)
 
 # Show each hand-off check failing on a bad copy of the views: a LEF without its VDD pin and with a south pin
 # on M4, the typical model checked as the fast one, a model with 10 fF of port load in its pins, the corners
-# out of order, an SDC with a misspelt port and 10 ps more setup uncertainty, and a fast-grade SDC at the
-# specification's period
+# out of order, a fast-grade model with one value 1 ps off, an SDC with a misspelt port and 10 ps more setup
+# uncertainty, and a fast-grade SDC at the specification's period
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
 
 test-handoff-checks: $(HANDOFF_DIR)/MANIFEST.txt
@@ -183,6 +204,12 @@ test-handoff-checks: $(HANDOFF_DIR)/MANIFEST.txt
 	@if $(PYTHON_EXE) flow/handoff_lib.py compare --design $(DESIGN) $(foreach corner,fast typical slow,$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
 	  > $(HANDOFF_CASES)/lib_compare.log; then echo "error: the corner order check passed fast, typical, slow"; exit 1; fi
 	@tail -1 $(HANDOFF_CASES)/lib_compare.log; echo "handoff_lib.py compare failed on the corners out of order, as it must"
+	@perl -pe 'if (!$$done && s/values\("([0-9.]+)/sprintf("values(\"%.5f", $$1 + 1)/e) { $$done = 1 }' \
+	  $(HANDOFF_WORK)/fast_grade/$(DESIGN)_slow.lib > $(HANDOFF_CASES)/$(DESIGN)_slow_fast_grade.lib
+	@if $(PYTHON_EXE) flow/handoff_lib.py grades --spec-period $(SPEC_PERIOD_PS) --fast-period $(FAST_PERIOD_PS) \
+	  $(HANDOFF_WORK)/$(DESIGN)_slow.lib $(HANDOFF_CASES)/$(DESIGN)_slow_fast_grade.lib > $(HANDOFF_CASES)/lib_grades.log; then \
+	  echo "error: the grade comparison passed a model with one value 1 ps off"; exit 1; fi
+	@grep "^FAIL" $(HANDOFF_CASES)/lib_grades.log; echo "handoff_lib.py grades failed on the model with one value 1 ps off, as it must"
 	@sed -e 's/^set_clock_uncertainty -setup 30 /set_clock_uncertainty -setup 40 /' -e 's/{rx_valid rx_data\[\*\]}/{rx_valid_in rx_data[*]}/' \
 	  $(HANDOFF_DIR)/$(DESIGN)_func.sdc > $(HANDOFF_CASES)/$(DESIGN)_func.sdc
 	@if HANDOFF_SDC=$(HANDOFF_CASES)/$(DESIGN)_func.sdc HANDOFF_NETLIST=$(OUT)/final.v HANDOFF_SPEF=$(OUT)/final_slow.spef \

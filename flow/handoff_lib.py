@@ -261,6 +261,40 @@ def compare_corners(arguments):
         fail("the corners' clock-to-output delays are out of order; a view has another corner's timing")
 
 
+def compare_grades(arguments):
+    number = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+    with open(arguments.spec) as spec, open(arguments.fast) as fast:
+        spec_lines = spec.read().splitlines()
+        fast_lines = fast.read().splitlines()
+    if len(spec_lines) != len(fast_lines):
+        fail(f"{len(spec_lines)} lines at {arguments.spec_period} ps and {len(fast_lines)} at {arguments.fast_period} ps")
+    count = 0
+    worst = (0.0, 0, "")
+    problems = []
+    for index, (spec_line, fast_line) in enumerate(zip(spec_lines, fast_lines), 1):
+        if number.sub("#", spec_line) != number.sub("#", fast_line):
+            problems.append(f"line {index} differs: {spec_line.strip()} | {fast_line.strip()}")
+            continue
+        for spec_value, fast_value in zip(number.findall(spec_line), number.findall(fast_line)):
+            count += 1
+            difference = abs(float(spec_value) - float(fast_value))
+            if difference > worst[0]:
+                worst = (difference, index, spec_line.strip())
+            if difference > arguments.tolerance:
+                problems.append(f"line {index}: {spec_value} at {arguments.spec_period} ps, {fast_value} at "
+                                f"{arguments.fast_period} ps")
+    print(f"handoff_lib: {count} values of {arguments.spec} compared with the model written at "
+          f"{arguments.fast_period} ps, largest difference {worst[0]:.5f} (line {worst[1]})")
+    if not count:
+        problems.append("no values compared")
+    if problems:
+        for problem in problems[:10]:
+            print(f"FAIL {problem}")
+        fail(f"the model changes with the period of clk in {len(problems)} places")
+    print(f"handoff_lib: the arcs are the same at {arguments.spec_period} ps and {arguments.fast_period} ps "
+          f"to {arguments.tolerance:g}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -274,9 +308,17 @@ def main():
     compare = commands.add_parser("compare", help="order the clock-to-output delay over the corners")
     compare.add_argument("--design", required=True)
     compare.add_argument("libs", nargs="+", help="the slow, typical and fast views")
+    grades = commands.add_parser("grades", help="hold one corner's model at the fast grade's period to the model at the specification's")
+    grades.add_argument("--spec-period", required=True)
+    grades.add_argument("--fast-period", required=True)
+    grades.add_argument("--tolerance", type=float, default=0.001, help="in the file's units (ps, fF)")
+    grades.add_argument("spec", help="the model written at the specification's period")
+    grades.add_argument("fast", help="the same corner's model written at the fast grade's period")
     arguments = parser.parse_args()
     if arguments.command == "corner":
         check_corner(arguments)
+    elif arguments.command == "grades":
+        compare_grades(arguments)
     else:
         compare_corners(arguments)
 

@@ -7,7 +7,8 @@ source $platform_dir/liberty_suppressions.tcl
 set corner $::env(HANDOFF_CORNER)
 set process $::env(HANDOFF_PROCESS)
 set out_dir $::env(OUT_DIR)
-puts "handoff_lib: $corner corner, $process cells, [file tail $::env(HANDOFF_SPEF)]"
+set period $::env(HANDOFF_PERIOD_PS)
+puts "handoff_lib: $corner corner, $process cells, [file tail $::env(HANDOFF_SPEF)], clk_period_ps $period"
 
 # Read the routed block with this corner's cells alone; the SRAMs have a typical view only
 read_db $out_dir/final.odb
@@ -18,6 +19,7 @@ foreach lib [concat [cell_libs $process] $macro_libs] {
 # Time it on the extracted wires with the model SDC, which has no driving cell and no port load
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+set ::clk_period_ps $period
 read_sdc $::env(HANDOFF_SDC)
 
 # Report the mean clock arrivals without the driving cell

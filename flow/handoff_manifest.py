@@ -12,9 +12,9 @@ VIEWS = {
     ".gds": ("Layout, merged with the kit's standard cells", "-", "final.gds (GDS stage)"),
     ".lef": ("LEF abstract: pins, M9 supply straps, obstructions", "-", "final.odb (final stage)"),
     ".v": ("Scan-inserted gate-level netlist, without fill and tap cells", "-", "final.v (final stage)"),
-    "_slow.lib": ("Liberty timing model, functional mode", "slow: SS cells, 0.63 V, 100 C", "final.odb, final_slow.spef"),
-    "_typical.lib": ("Liberty timing model, functional mode", "typical: TT cells, 0.70 V, 25 C", "final.odb, final_slow.spef"),
-    "_fast.lib": ("Liberty timing model, functional mode", "fast: FF cells, 0.77 V, 0 C", "final.odb, final_fast.spef"),
+    "_slow.lib": ("Liberty timing model, functional mode, both grades", "slow: SS cells, 0.63 V, 100 C", "final.odb, final_slow.spef"),
+    "_typical.lib": ("Liberty timing model, functional mode, both grades", "typical: TT cells, 0.70 V, 25 C", "final.odb, final_slow.spef"),
+    "_fast.lib": ("Liberty timing model, functional mode, both grades", "fast: FF cells, 0.77 V, 0 C", "final.odb, final_fast.spef"),
     "_slow.spef": ("Extracted parasitics", "slow", "final_slow.spef (views stage)"),
     "_typical.spef": ("Extracted parasitics", "typical", "final_slow.spef (views stage)"),
     "_fast.spef": ("Extracted parasitics", "fast", "final_fast.spef (views stage)"),
@@ -110,9 +110,11 @@ def main():
         "of it as slack. The views "
         "time the functional mode only: scan_en, test_mode and scan_in are held low, so the scan ports have no arcs. VDD "
         "and VSS are supply pins (pg_pin), and the area is the die's.",
-        f"The functional SDC comes once for each grade, with clk at {arguments.spec_period} ps (the specification's) "
-        f"in {design}_func.sdc and at {arguments.fast_period} ps (the fast grade) in {design}_func_fast.sdc, and the two "
-        f"files differ in that period alone. The shift SDC serves both grades.",
+        f"The views serve both grades, clk at {arguments.spec_period} ps (the specification's) and at "
+        f"{arguments.fast_period} ps (the fast grade), on the same layout. The Liberty arcs do not depend on the period: "
+        f"the slow and fast models were written again at {arguments.fast_period} ps and matched every value of these "
+        f"to 0.001. The functional SDC comes once for each grade ({design}_func.sdc and {design}_func_fast.sdc), and "
+        f"the two files differ in the period of clk alone. The shift SDC serves both grades.",
         "The SDC files keep the driving cell, the load and the derates, which are the block's own constraints. Their port "
         "delays count from the clock pin of the register nearest the mean arrival (-reference_pin), so they follow the "
         "tree at every corner. That register is chosen at the slow corner. At the fast corner the flow's SDC can choose "
