@@ -15,8 +15,7 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 DESIGN = "manaus_ec"
 VIEW_FILES = [f"{DESIGN}.lef", f"{DESIGN}_slow.lib", f"{DESIGN}_typical.lib", f"{DESIGN}_fast.lib", f"{DESIGN}.v",
-              f"{DESIGN}_slow.spef", f"{DESIGN}_fast.spef", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc",
-              "pin_order.txt", "scan_chains.txt"]
+              f"{DESIGN}_slow.spef", f"{DESIGN}_fast.spef", f"{DESIGN}_shift.sdc", "pin_order.txt", "scan_chains.txt"]
 CORNERS = ["slow", "fast"]
 
 # Items that each step must report, whatever their outcome
@@ -167,10 +166,34 @@ def check_typical_view(views):
             f"library {library}, {len(names)} pins, {len(pins - names)} only in the LEF, {len(names - pins)} only in the Liberty")
 
 
+def check_sdc_period(views, sdc, period):
+    """The functional SDC must create clk at the node's period."""
+    periods = []
+    for line in open(os.path.join(views, sdc)):
+        if re.match(r"\s*create_clock\b.*-name\s+clk\s", line):
+            found = re.search(r"-period\s+(\S+)", line)
+            periods.append(found.group(1) if found else "none")
+    try:
+        ok = len(periods) == 1 and abs(float(periods[0]) - float(period)) < 0.001
+    except ValueError:
+        ok = False
+    return ("PASS" if ok else "FAIL", "views.sdc_period",
+            f"{sdc} creates clk with period {' '.join(periods) or 'none'}, the node runs it at {period} ps")
+
+
+def period_argument(text):
+    if not re.fullmatch(r"\d+(\.\d+)?", text) or float(text) <= 0:
+        raise argparse.ArgumentTypeError(f"{text} is no period in ps")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Integrate the hand-off views into a four-copy node and judge them")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--out", required=True, help="output folder")
+    parser.add_argument("--period", required=True, type=period_argument, help="period of clk at the node (ps)")
+    parser.add_argument("--sdc", default=f"{DESIGN}_func.sdc", help="the views' functional SDC at that period")
+    parser.add_argument("--lib-dir", help="folder for the unpacked kit Liberty, by default lib in the output folder")
     parser.add_argument("--threads", type=int, default=4, help="cores for the whole check, at most 4")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     args = parser.parse_args()
@@ -179,14 +202,16 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
     results = []
+    say(f"clk at {args.period} ps, functional constraints {args.sdc}")
 
     # Check that every view is there and readable
-    absent = [name for name in VIEW_FILES
+    files = VIEW_FILES + [args.sdc]
+    absent = [name for name in files
               if not os.path.isfile(os.path.join(views, name)) or not os.access(os.path.join(views, name), os.R_OK)]
     results.append(("FAIL" if absent else "PASS", "views.files",
-                    f"{len(VIEW_FILES) - len(absent)} of {len(VIEW_FILES)} in {views}, absent {absent}"))
+                    f"{len(files) - len(absent)} of {len(files)} in {views}, absent {absent}"))
     print(" ".join(results[-1]), flush=True)
-    lib_dir = os.path.join(out, "lib")
+    lib_dir = os.path.abspath(args.lib_dir) if args.lib_dir else os.path.join(out, "lib")
     problem = unpack_kit_liberty(args.flow_home, lib_dir)
     if problem:
         results.append(("FAIL", "run.kit", problem))
@@ -194,8 +219,10 @@ def main():
     if tools:
         results.append(("FAIL", "run.tools", f"not on PATH: {' '.join(tools)}"))
     if absent or problem or tools:
-        return verdict(results, out)
-    for name, check in (("views.scan_chains", check_scan_chains), ("views.liberty_typical", check_typical_view)):
+        return verdict(results, out, args.period)
+    checks = (("views.scan_chains", check_scan_chains), ("views.liberty_typical", check_typical_view),
+              ("views.sdc_period", lambda views: check_sdc_period(views, args.sdc, args.period)))
+    for name, check in checks:
         try:
             results.append(check(views))
         except (Exception, SystemExit) as error:
@@ -207,7 +234,8 @@ def main():
         for path in glob.glob(os.path.join(out, pattern)):
             os.remove(path)
 
-    environment = dict(os.environ, ABSTRACT_DIR=views, ABSTRACT_OUT=out, LIB_DIR=lib_dir, FLOW_HOME=args.flow_home)
+    environment = dict(os.environ, ABSTRACT_DIR=views, ABSTRACT_OUT=out, LIB_DIR=lib_dir, FLOW_HOME=args.flow_home,
+                       ABSTRACT_PERIOD_PS=args.period, ABSTRACT_SDC=args.sdc)
 
     def corner_environment(corner):
         return dict(environment, ABSTRACT_CORNER=corner)
@@ -248,20 +276,21 @@ def main():
         step.run()
     for step in timings + arcs:
         results += step.results()
-    return verdict(results, out)
+    return verdict(results, out, args.period)
 
 
-def verdict(results, out):
+def verdict(results, out, period):
     failed = [name for state, name, figure in results if state == "FAIL"]
     with open(os.path.join(out, "results.txt"), "w") as summary:
         for state, name, figure in results:
             summary.write(f"{state} {name} {figure}\n")
-        summary.write(f"{'FAIL' if failed else 'PASS'} verdict {len(failed)} of {len(results)} items failed\n")
+        summary.write(f"{'FAIL' if failed else 'PASS'} verdict {len(failed)} of {len(results)} items failed, "
+                      f"clk at {period} ps\n")
     print("")
     for state, name, figure in results:
         print(f"{state} {name} {figure}")
-    print(f"check-abstract: {'FAIL' if failed else 'PASS'}, {len(failed)} of {len(results)} items failed"
-          + (f" ({' '.join(failed)})" if failed else ""), flush=True)
+    print(f"check-abstract: {'FAIL' if failed else 'PASS'} with clk at {period} ps, {len(failed)} of {len(results)} "
+          f"items failed" + (f" ({' '.join(failed)})" if failed else ""), flush=True)
     return 1 if failed else 0
 
 

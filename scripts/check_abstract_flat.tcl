@@ -3,6 +3,7 @@
 set views $::env(ABSTRACT_DIR)
 set out_dir $::env(ABSTRACT_OUT)
 set corner $::env(ABSTRACT_CORNER)
+set func_sdc $::env(ABSTRACT_SDC)
 set design manaus_ec
 source [file dirname [info script]]/../flow/kit.tcl
 
@@ -14,7 +15,7 @@ proc stop {message} {
   puts "FAIL flat.$::corner $message"
   exit 1
 }
-foreach name [list $design.v ${design}_$corner.spef ${design}_func.sdc] {
+foreach name [list $design.v ${design}_$corner.spef $func_sdc] {
   if {![file readable $views/$name]} {
     stop "$views/$name is missing or unreadable"
   }
@@ -31,8 +32,8 @@ read_spef $views/${design}_$corner.spef
 say "netlist $views/$design.v, parasitics ${design}_$corner.spef, cells $process"
 
 # Read the standalone SDC without its driving cells and port loads, as the views were written without them
-set sdc $out_dir/${design}_func_undriven.sdc
-set file [open $views/${design}_func.sdc]
+set sdc $out_dir/[file rootname $func_sdc]_undriven.sdc
+set file [open $views/$func_sdc]
 set text [read $file]
 close $file
 set kept {}
@@ -46,7 +47,7 @@ foreach line [split $text \n] {
 }
 dict for {command count} $dropped {
   if {!$count} {
-    stop "$views/${design}_func.sdc has no $command to leave out"
+    stop "$views/$func_sdc has no $command to leave out"
   }
 }
 set file [open $sdc w]
