@@ -86,18 +86,21 @@ def main():
         shutil.rmtree(args.out)
     os.makedirs(args.out)
 
-    # Link every good view, then replace the three that are made wrong
+    # Link every good view, then replace the three that are made wrong and swap the two grades' functional SDCs
     edits = {"manaus_ec.lef": move_pin, "manaus_ec_slow.lib": shift_arc,
              "manaus_ec_fast.lib": lambda text: raise_hold(text, pin, shift)}
+    swapped = {"manaus_ec_func.sdc": "manaus_ec_func_fast.sdc", "manaus_ec_func_fast.sdc": "manaus_ec_func.sdc"}
     for name in sorted(os.listdir(args.views)):
         source = os.path.abspath(os.path.join(args.views, name))
         target = os.path.join(args.out, name)
         if name in edits:
             with open(source) as good, open(target, "w") as bad:
                 bad.write(edits[name](good.read()))
+        elif name in swapped:
+            os.symlink(os.path.abspath(os.path.join(args.views, swapped[name])), target)
         else:
             os.symlink(source, target)
-    missing = [name for name in edits if not os.path.exists(os.path.join(args.out, name))]
+    missing = [name for name in list(edits) + list(swapped) if not os.path.exists(os.path.join(args.out, name))]
     if missing:
         sys.exit(f"make_bad: no {' '.join(missing)} in {args.views}")
     print(f"make_bad: bad views in {args.out}")
