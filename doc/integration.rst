@@ -84,8 +84,10 @@ positions above.
 Clocks
 ------
 
-``clk`` runs at 1.024 GHz (976.5625 ps) and ``pclk`` at 100 MHz, and the two
-are asynchronous. In shift mode both run at 100 MHz.
+``clk`` runs at 1.024 GHz (976.5625 ps) in the specification's grade and at
+1.1264 GHz (887.784 ps) in the fast grade, which is signed off on the same
+layout. ``pclk`` runs at 100 MHz, and the two clocks are asynchronous. In
+shift mode both run at 100 MHz.
 
 The Liberty views carry the block's clock insertion inside every arc, so the
 node times a copy by propagating its clock to the copy's ``clk`` pin and
@@ -160,11 +162,11 @@ pin, with no logic between.
      - Input and output delay against ``pclk``
      - 4,000
 
-The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on
-every port, with 30 ps of setup and 8 ps of hold uncertainty and 5% on-chip
-variation on cells and wires (10% on the SRAMs). The Liberty views were
-written without the driving cell and the load, so the node's own drivers and
-wires take their place.
+The budgets are the same at both grades. They assume a ``BUFx4_ASAP7_75t_L``
+driving every input and 10 fF on every port, with 30 ps of setup and 8 ps of
+hold uncertainty and 5% on-chip variation on cells and wires (10% on the
+SRAMs). The Liberty views were written without the driving cell and the
+load, so the node's own drivers and wires take their place.
 
 The views carry no on-chip variation, since ``write_timing_model`` leaves the
 derates out. The node must keep at least the block's own share of it as
@@ -262,8 +264,11 @@ Views
      - Scan-inserted netlist
    * - ``manaus_ec_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - Extracted parasitics
-   * - ``manaus_ec_func.sdc``, ``manaus_ec_shift.sdc``
-     - Constraints of each mode, standing alone
+   * - ``manaus_ec_func.sdc``, ``manaus_ec_func_fast.sdc``
+     - Constraints of the functional mode, standing alone, at 976.5625 ps and
+       at 887.784 ps
+   * - ``manaus_ec_shift.sdc``
+     - Constraints of the shift mode, standing alone
    * - ``pin_order.txt``, ``scan_chains.txt``
      - Pin order, and each chain's ports, clock and length
    * - ``MANIFEST.txt``
@@ -275,6 +280,13 @@ The standalone SDCs name the register nearest the mean ``clk`` and ``pclk``
 arrival as the reference of the port budgets, so they follow the tree at
 every corner. The kit has one set of extraction rules, so the three SPEF
 files hold the same parasitics.
+
+One set of views serves both grades. The Liberty arcs do not depend on the
+period of ``clk``, and ``make handoff`` checks this by writing the slow and
+fast models again at 887.784 ps and comparing every value. Read
+``manaus_ec_func.sdc`` for the specification's grade and
+``manaus_ec_func_fast.sdc`` for the fast grade. The two files differ in the
+period of ``clk`` alone, and the shift SDC serves both grades.
 
 Release 2.0's views are rebuilt by ``make handoff`` into ``build/handoff``
 from release 2.0's own final database. Its outline, supply straps and pin
@@ -290,12 +302,22 @@ pins, supply straps and pin order are release 1.1's, and the node acceptance
 below passed on them (run eco12: node setup +261.4 ps against the block's
 OCV share of 19.0 ps, node hold +29.3 ps against 10.1 ps).
 
-``make check-abstract`` plays a node integration of the views. It places four
-copies at ``R0`` and ``MY`` in a node-sized top, joins a node M8 and M9 grid
-to every supply strap, routes the node's connections to every pin globally,
-times the node at the slow and fast corners with the port budgets, and
-compares the views' arcs at the sample ports with flat timing of the
-netlist and SPEF.
+``make check-abstract`` plays a node integration of the views. It places
+four copies at ``R0`` and ``MY`` in a node-sized top, joins a node M8 and M9
+grid to every supply strap, routes the node's connections to every pin
+globally, times the node at the slow and fast corners with the port budgets,
+and compares the views' arcs at the sample ports with flat timing of the
+netlist and SPEF. It runs once for each grade, with ``clk`` at that grade's
+period and with that grade's functional SDC.
+
+On run r23's build, which is release 2.0's layout, the node acceptance
+passed all 40 items at both grades. The node's setup slack at the slow
+corner was +256.2 ps at 976.5625 ps and +167.4 ps at 887.784 ps, and its
+hold slack at the fast corner was +38.8 ps at both. The check times only the
+node's paths to and from the copies. The block's own paths miss 887.784 ps
+on the same build (setup WNS -72.4 ps at the slow corner, from the fast
+SDC's read-back in ``make handoff``), so a passing node check does not make
+the fast grade. That grade is decided by the block's own sign-off.
 
 Estimates
 ---------

@@ -137,10 +137,18 @@ abstract with the M9 supply straps as pins, Liberty timing models at the
 slow, typical and fast corners (each written in a session of its own, from
 the functional SDC without its driving cell and port load), the
 scan-inserted netlist, the SPEF of each corner, a standalone SDC for each
-mode, the pin order and the scan chains, with a manifest. `make
-check-abstract` places four copies in a node-sized top, joins a node grid
-to their supply straps, routes to every pin, times the node at both corners
-and compares the views' port arcs with flat timing. `make lef-pins`
+mode, the pin order and the scan chains, with a manifest. One set of views
+serves both speed grades. The Liberty arcs do not depend on the period of
+`clk`, which is checked by writing the slow and fast models again at the
+fast grade's period. The functional mode has a standalone SDC for each grade,
+`manaus_ec_func.sdc` at 976.5625 ps and `manaus_ec_func_fast.sdc` at
+887.784 ps (`SPEC_PERIOD_PS` and `FAST_PERIOD_PS` in `flow/config.mk`).
+`make check-abstract` places four copies in a node-sized top, joins a node
+grid to their supply straps, routes to every pin, times the node at both
+corners and compares the views' port arcs with flat timing. It does so once
+for each grade, with that grade's period and SDC, and writes each grade's
+results to its own folder (`build/scripts/check_abstract/spec` and
+`build/scripts/check_abstract/fast`). `make lef-pins`
 compares the LEF's pins (name, layer, shape) with release 1.1's, listed in
 `flow/lef_pins_release11.txt` (written by `make lef-pins-reference` from
 release 1.1's LEF), and `make test-lef-pins` shows it failing on a moved
