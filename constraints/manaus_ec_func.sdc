@@ -72,10 +72,10 @@ set_false_path -hold -from [get_ports presetn]
 
 # Crossings between clk and pclk
 # Bound the APB handshake to one clk period: toggles cross into two-flop synchronizers and the data they qualify is held stable, so only the delay matters
-set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $::clk_period_ps -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold on the same crossing, which has no fixed phase
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Bound the status return to one clk period, for the same handshake
-set_max_delay -ignore_clock_latency 976.5625 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $::clk_period_ps -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold on the return, which has no fixed phase
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -98,7 +98,7 @@ foreach line [lrange $lines 1 end] {
     }
   } elseif {[regexp {^#.*clk_period_ps} $line]} {
     lappend text $line
-  } elseif {[regexp {^create_clock .*\$::clk_period_ps} $line]} {
+  } elseif {[regexp {^(create_clock|set_max_delay) .*\$::clk_period_ps} $line]} {
     lappend text [string map [list {$::clk_period_ps} $period] $line]
   } elseif {[regexp {^source /opt/signoff/sdc\.tcl$} $line]} {
     if {[lindex $text end] eq "# Port budgets count from the registers' mean clock arrival"} {
