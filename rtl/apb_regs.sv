@@ -49,6 +49,10 @@ module apb_regs
   input  logic [31:0]           sw_rdata
 );
 
+  // Flags held above the register code
+  localparam int NOT_NOTCH_BIT = 4;
+  localparam int STATE_BIT = 5;
+
   // APB side
 
   logic        core_reset_seen;
@@ -61,6 +65,7 @@ module apb_regs
   logic        local_hit;
   logic        core_hit;
   logic [3:0]  decoded_register;
+  logic [5:0]  decoded_command;
   logic [31:0] local_data;
   logic        core_start;
   logic        immediate;
@@ -73,7 +78,7 @@ module apb_regs
   logic        apb_request;
   logic        apb_reference;
   logic [31:0] apb_read_data;
-  logic [3:0]  apb_register;
+  logic [5:0]  apb_register;
   logic        apb_write;
   logic [31:0] apb_write_data;
 
@@ -127,6 +132,13 @@ module apb_regs
       default: core_hit = 1'b0;
     endcase
   end
+
+  // Decode the state command and NOTCH_CTRL here, so the core takes them as flops
+  // The NOTCH_CTRL flag is held inverted, which keeps its core flop from taking the name of the sw_notch_ctrl
+  // port in the flat netlist, so the flags stay in the crossing list of the held command.
+  assign decoded_command[STATE_BIT] = decoded_register == REG_ROW_DATA || (decoded_register == REG_NOTCH_CTRL && pwrite);
+  assign decoded_command[NOT_NOTCH_BIT] = decoded_register != REG_NOTCH_CTRL;
+  assign decoded_command[3:0] = decoded_register;
 
   assign aligned = paddr[1:0] == 2'b00;
   assign access = psel & penable;
@@ -182,7 +194,7 @@ module apb_regs
   // Hold the command while an access is outstanding
   always_ff @(posedge pclk) begin
     if (!apb_busy) begin
-      apb_register <= decoded_register;
+      apb_register <= decoded_command;
       apb_write <= pwrite;
       apb_write_data <= pwdata;
     end
@@ -196,11 +208,10 @@ module apb_regs
   logic        core_reference;
   logic        pending;
   logic        answer;
-  logic        state_command;
   logic        register_write;
   logic [31:0] status_data;
 
-  logic [3:0]  command_register;
+  logic [5:0]  command_register;
   logic        command_write;
   logic [31:0] command_data;
 
@@ -223,9 +234,7 @@ module apb_regs
   assign reload = core_reset | ~apb_running;
   assign pending = (request_seen != core_reference) & ~reload;
 
-  assign state_command = command_register == REG_ROW_DATA
-      || (command_register == REG_NOTCH_CTRL && command_write);
-  assign answer = pending & (~state_command | sw_done);
+  assign answer = pending & (~command_register[STATE_BIT] | sw_done);
 
   always_ff @(posedge clk) begin
     if (reload || answer) begin
@@ -251,7 +260,7 @@ module apb_regs
   end
 
   // Execute register writes in the arrival cycle
-  assign register_write = pending & command_write & ~state_command;
+  assign register_write = pending & command_write & ~command_register[STATE_BIT];
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -263,7 +272,7 @@ module apb_regs
       row_word <= '0;
       row_group <= '0;
     end else if (register_write) begin
-      case (command_register)
+      case (command_register[3:0])
         REG_DELAY: cfg_delay <= command_data[6:0];
         REG_LMS_CTRL: begin
           cfg_lms_enable <= command_data[0];
@@ -282,22 +291,22 @@ module apb_regs
     end
   end
 
-  assign clear_dropped = register_write & (command_register == REG_DROPPED);
-  assign clear_skipped = register_write & (command_register == REG_SKIPPED);
-  assign clear_results = register_write & (command_register == REG_RESULTS);
-  assign clear_saturated = register_write & (command_register == REG_SATURATED);
+  assign clear_dropped = register_write & (command_register[3:0] == REG_DROPPED);
+  assign clear_skipped = register_write & (command_register[3:0] == REG_SKIPPED);
+  assign clear_results = register_write & (command_register[3:0] == REG_RESULTS);
+  assign clear_saturated = register_write & (command_register[3:0] == REG_SATURATED);
 
   // Pass state commands to the context store
-  assign sw_valid = pending & state_command;
+  assign sw_valid = pending & command_register[STATE_BIT];
   assign sw_write = command_write;
-  assign sw_notch_ctrl = command_register == REG_NOTCH_CTRL;
-  assign sw_group = sw_notch_ctrl ? command_data[29:24] : row_group;
+  assign sw_notch_ctrl = ~command_register[NOT_NOTCH_BIT];
+  assign sw_group = command_register[NOT_NOTCH_BIT] ? row_group : command_data[29:24];
   assign sw_word = row_word;
   assign sw_wdata = command_data;
 
   // Select the read value
   always_comb begin
-    case (command_register)
+    case (command_register[3:0])
       REG_DELAY: status_data = {25'd0, cfg_delay};
       REG_LMS_CTRL: status_data = {24'd0, cfg_mu_shift, 3'd0, cfg_lms_enable};
       REG_RLS_CTRL: status_data = {25'd0, cfg_lambda_shift, 3'd0, cfg_rls_enable};
