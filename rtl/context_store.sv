@@ -75,14 +75,17 @@ module context_store
   logic                  wb_start;
   logic                  sw_live;
   logic                  sw_ready;
+  logic                  sw_port_ready;
   logic                  sw_exec_live;
   logic                  sw_exec_port;
+  logic                  sw_live_write;
   logic                  sw_start;
   logic                  sw_row_read;
   logic [1:0]            sw_touch;
   logic [ROW_WORDS-1:0]  sw_word_select;
   logic [1:0]            sw_notch_select;
   logic [1:0]            live_discard;
+  logic [1:0]            wb_valid_q;
 
   logic                  read_start;
   logic [GROUP_BITS-1:0] read_group;
@@ -141,14 +144,17 @@ module context_store
   assign wb_start = wb_pending & ~wb_live & port_free;
   assign wb_done = wb_live_write | wb_start;
 
+  // Leave the write-back compare for last, as its group arrives late
   assign sw_live = live_valid & (live_group == sw_group);
   assign sw_ready = sw_valid & ~row_read_done & sequencer_idle;
+  assign sw_port_ready = sw_ready & ~sw_live & ~modify_write;
   assign sw_exec_live = sw_ready & sw_live;
-  assign sw_exec_port = sw_ready & ~sw_live & ~modify_write & ~wb_start;
+  assign sw_exec_port = sw_port_ready & (~wb_pending | wb_live);
   assign sw_start = sw_exec_port & sw_write;
   assign sw_row_read = sw_exec_port & ~sw_write;
+  assign sw_live_write = sw_exec_live & sw_write;
 
-  assign sw_done = ((sw_exec_live | sw_exec_port) & ~sw_row_read) | row_read_done;
+  assign sw_done = sw_exec_live | sw_start | row_read_done;
 
   // Decode the software fields
   always_comb begin
@@ -167,19 +173,27 @@ module context_store
   assign sw_touch[1] = sw_notch_select[1]
       | (~sw_notch_ctrl & sw_word >= 4'd12);
 
-  assign sw_invalidate = ((sw_exec_live & sw_write) | sw_start) & (sw_touch != 2'b00);
+  assign sw_invalidate = (sw_live_write | sw_start) & (sw_touch != 2'b00);
   assign sw_invalidate_group = sw_group;
   assign sw_invalidate_notch = sw_touch;
 
   // Drop a live result that software discards in the same cycle
-  assign live_discard = sw_exec_live & sw_write ? sw_touch : 2'b00;
+  assign live_discard = sw_live_write ? sw_touch : 2'b00;
+
+  // Register the valid notches of the held result
+  // A pending result loses valid notches only to software discards, and in its write-back cycle only a live write
+  // to its own group can discard one, which live_discard covers. The bits of the cycle before therefore stand in
+  // for wb_valid, which carries the engine's discard logic.
+  always_ff @(posedge clk) begin
+    wb_valid_q <= wb_valid;
+  end
 
   // Write the live state
   row_write_fields u_live_fields (
-    .word_enable   (sw_exec_live && sw_write ? sw_word_select : '0),
+    .word_enable   (sw_live_write ? sw_word_select : '0),
     .word_data     (sw_wdata),
-    .notch_clear   (sw_exec_live && sw_write ? sw_notch_select : 2'b00),
-    .result_enable (wb_live_write ? wb_valid & ~live_discard : 2'b00),
+    .notch_clear   (sw_live_write ? sw_notch_select : 2'b00),
+    .result_enable (wb_live_write ? wb_valid_q & ~live_discard : 2'b00),
     .result_amp0   (wb_a0),
     .result_r0     (wb_r0),
     .result_amp1   (wb_a1),
@@ -201,7 +215,7 @@ module context_store
       row_read_done <= sw_row_read;
       modify_word_enable <= sw_start ? sw_word_select : '0;
       modify_notch_clear <= sw_start ? sw_notch_select : 2'b00;
-      modify_result_enable <= wb_start ? wb_valid : 2'b00;
+      modify_result_enable <= wb_start ? wb_valid_q : 2'b00;
     end
   end
 
