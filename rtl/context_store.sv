@@ -91,6 +91,7 @@ module context_store
   logic [GROUP_BITS-1:0] read_group;
   logic                  ram_enable;
   logic                  ram_write;
+  logic [GROUP_BITS-1:0] write_group;
   logic [GROUP_BITS-1:0] ram_address;
   logic [ROW_BITS-1:0]   ram_write_data;
   logic [ROW_BITS-1:0]   ram_read_data;
@@ -273,7 +274,8 @@ module context_store
 
   assign ram_write = switch_save | modify_write;
   assign ram_enable = read_start | ram_write;
-  assign ram_address = switch_save ? live_group : modify_write ? modify_group : read_group;
+  assign write_group = switch_save ? live_group : modify_group;
+  assign ram_address = ram_write ? write_group : read_group;
   assign ram_write_data = (switch_save ? state_q : merged_row) & PRESENT;
 
   ram_context u_ram_a (
@@ -301,7 +303,7 @@ module context_store
     if (core_reset) begin
       written <= '0;
     end else if (ram_write) begin
-      written[ram_address] <= 1'b1;
+      written[write_group] <= 1'b1;
     end
   end
 
@@ -309,8 +311,12 @@ module context_store
   for (genvar copy = 0; copy < WRITTEN_COPIES; copy++) begin : g_read_written
     (* keep *)
     always_ff @(posedge clk) begin
-      if (read_start) begin
-        read_written[copy] <= written[read_group];
+      if (switch_read) begin
+        read_written[copy] <= written[target_group];
+      end else if (wb_start) begin
+        read_written[copy] <= written[wb_group];
+      end else if (sw_exec_port) begin
+        read_written[copy] <= written[sw_group];
       end
     end
   end
