@@ -13,6 +13,7 @@ module rls_divider (
   output logic                round_up
 );
 
+  logic [62:0] lower_set;
   logic [62:0] numerator_magnitude;
   logic [48:0] remainder_q;
   logic [15:0] dividend_q;
@@ -24,7 +25,18 @@ module rls_divider (
   logic        fits;
   logic        tie;
 
-  assign numerator_magnitude = numerator[62] ? 63'(-numerator) : numerator;
+  // Negate by inverting the bits above the lowest set bit; the bits set below each position come from a
+  // parallel prefix, since the plain negation was mapped as a ripple
+  always_comb begin
+    logic [62:0] prefix;
+    prefix = {numerator[61:0], 1'b0};
+    for (int span = 1; span < 63; span = 2 * span) begin
+      prefix = prefix | (prefix << span);
+    end
+    lower_set = prefix;
+  end
+
+  assign numerator_magnitude = numerator ^ (lower_set & {63{numerator[62]}});
 
   // Shift in the next dividend bit, or a zero to compare twice the final remainder for rounding
   assign trial = {remainder_q, round ? 1'b0 : dividend_q[15]};

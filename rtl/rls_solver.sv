@@ -64,10 +64,37 @@ module rls_solver (
     BASE_CROSS2
   } base_t;
 
+  typedef struct packed {
+    logic [5:0] operand_a;
+    logic [9:0] operand_b;
+    logic       negate;
+    logic       shift;
+    base_t      base;
+  } operand_select_t;
+
+  typedef struct packed {
+    logic [3:0] first;
+    logic       issue;
+    target_t    target;
+    logic       divide_load;
+    logic       divide_check;
+    logic       divide_shift;
+    logic       divide_round;
+    logic       low_part;
+    logic       high_part;
+  } step_control_t;
+
   logic [5:0]  step_q;
+  operand_select_t operand_select_q;
+  step_control_t   control_q;
+  logic [5:0]  burst_select_q;
   logic        notch_q;
   (* keep *) logic notch_field_q;
+  (* keep *) logic notch_amplitude_q;
   (* keep *) logic notch_sum_q;
+  logic        base_notch;
+  logic [4:0]  base_select;
+  logic [4:0]  base_select_q;
   logic [2:0]  lambda_q;
   logic        gate_enable;
   logic        gated_clk;
@@ -94,6 +121,12 @@ module rls_solver (
   logic signed [24:0] r11_new;
   logic signed [24:0] r12_new;
   logic signed [24:0] r22_new;
+  logic [19:0] rb22_scaled;
+  logic [19:0] rb22_negated;
+  logic [19:0] rb22_count;
+  logic [19:0] rb22_sum;
+  logic [18:0] rb22_carry;
+  logic [19:0] rb22_start;
   logic signed [36:0] v1_q;
   logic signed [36:0] v2_q;
   logic signed [49:0] det_q;
@@ -131,7 +164,6 @@ module rls_solver (
   target_t     stage1_target_q;
   logic [1:0]  stage1_lane_q;
   logic        stage2_negate_q;
-  base_t       stage2_base_q;
   target_t     stage2_target_q;
   logic [1:0]  stage2_lane_q;
   logic signed [63:0] accumulator_q;
@@ -139,40 +171,164 @@ module rls_solver (
   logic signed [63:0] accumulator_next;
 
   // Divider
-  logic        divide_load;
-  logic        divide_check;
-  logic        divide_shift;
-  logic        divide_round;
-  logic        divide_finish;
   logic        divide_negative;
   logic [15:0] divide_quotient;
   logic        divide_round_up;
   logic        det_positive_q;
   logic signed [13:0] amplitude_part;
   logic signed [17:0] amplitude_sum;
+  logic               amplitude_in_range;
   logic signed [13:0] amplitude_new;
-
-  function automatic logic signed [24:0] saturate_25(logic signed [26:0] value);
-    if (value > 27'sd16777215) begin
-      return 25'sd16777215;
-    end else if (value < -27'sd16777216) begin
-      return -25'sd16777216;
-    end
-    return 25'(value);
-  endfunction
 
   // R - (R >>> L) keeps the sign and does not grow
   function automatic logic signed [24:0] forget(logic signed [24:0] r, logic [2:0] shift);
     return r - (r >>> shift);
   endfunction
 
+  // sat_25(R + Rb): the 26-bit sum overflows when its top two bits differ
   function automatic logic signed [24:0] add_burst(logic signed [24:0] r, logic signed [19:0] rb);
-    return saturate_25(27'(r) + 27'(rb));
+    logic signed [25:0] sum;
+    sum = 26'(r) + 26'(rb);
+    if (sum[25] != sum[24]) begin
+      return {sum[25], {24{!sum[25]}}};
+    end
+    return sum[24:0];
+  endfunction
+
+  // A + B + carry in, as one adder: the appended low bits produce the carry
+  function automatic logic [63:0] add_carry_64(logic [63:0] a, logic [63:0] b, logic carry);
+    return 64'(({a, 1'b1} + {b, carry}) >> 1);
+  endfunction
+
+  function automatic logic [17:0] add_carry_18(logic [17:0] a, logic [17:0] b, logic carry);
+    return 18'(({a, 1'b1} + {b, carry}) >> 1);
   endfunction
 
   // Split a multiplicand into 19 unsigned low bits and the signed rest
   function automatic logic signed [19:0] low_part(logic [18:0] value);
     return signed'({1'b0, value});
+  endfunction
+
+  // Operand selects of a step, in the order rb11, rb12, rb22, R11', R12', R22' for A and
+  // delta_i, delta_q, then low and high parts of R22', R12', v1, v2 for B
+  function automatic operand_select_t decode_operands(logic [5:0] step);
+    operand_select_t select;
+    select = '0;
+    select.base = BASE_ACCUMULATOR;
+    case (step)
+      6'd1: begin
+        select.operand_a[0] = 1'b1;
+        select.operand_b[0] = 1'b1;
+        select.negate = 1'b1;
+        select.base = BASE_CROSS1;
+      end
+      6'd2: begin
+        select.operand_a[1] = 1'b1;
+        select.operand_b[1] = 1'b1;
+        select.negate = 1'b1;
+      end
+      6'd3: begin
+        select.operand_a[1] = 1'b1;
+        select.operand_b[0] = 1'b1;
+        select.negate = 1'b1;
+        select.base = BASE_CROSS2;
+      end
+      6'd4: begin
+        select.operand_a[2] = 1'b1;
+        select.operand_b[1] = 1'b1;
+        select.negate = 1'b1;
+      end
+      6'd5: begin
+        select.operand_a[3] = 1'b1;
+        select.operand_b[2] = 1'b1;
+        select.base = BASE_ZERO;
+      end
+      6'd6: begin
+        select.operand_a[3] = 1'b1;
+        select.operand_b[3] = 1'b1;
+        select.shift = 1'b1;
+      end
+      6'd7: begin
+        select.operand_a[4] = 1'b1;
+        select.operand_b[4] = 1'b1;
+        select.negate = 1'b1;
+      end
+      6'd8: begin
+        select.operand_a[4] = 1'b1;
+        select.operand_b[5] = 1'b1;
+        select.negate = 1'b1;
+        select.shift = 1'b1;
+      end
+      6'd9: begin
+        select.operand_a[5] = 1'b1;
+        select.operand_b[6] = 1'b1;
+        select.base = BASE_ZERO;
+      end
+      6'd10: begin
+        select.operand_a[5] = 1'b1;
+        select.operand_b[7] = 1'b1;
+        select.shift = 1'b1;
+      end
+      6'd11: begin
+        select.operand_a[4] = 1'b1;
+        select.operand_b[8] = 1'b1;
+        select.negate = 1'b1;
+      end
+      6'd12: begin
+        select.operand_a[4] = 1'b1;
+        select.operand_b[9] = 1'b1;
+        select.negate = 1'b1;
+        select.shift = 1'b1;
+      end
+      6'd13: begin
+        select.operand_a[3] = 1'b1;
+        select.operand_b[8] = 1'b1;
+        select.base = BASE_ZERO;
+      end
+      6'd14: begin
+        select.operand_a[3] = 1'b1;
+        select.operand_b[9] = 1'b1;
+        select.shift = 1'b1;
+      end
+      6'd15: begin
+        select.operand_a[4] = 1'b1;
+        select.operand_b[6] = 1'b1;
+        select.negate = 1'b1;
+      end
+      6'd16: begin
+        select.operand_a[4] = 1'b1;
+        select.operand_b[7] = 1'b1;
+        select.negate = 1'b1;
+        select.shift = 1'b1;
+      end
+      default: ;
+    endcase
+    return select;
+  endfunction
+
+  // Controls of a step while the solve runs
+  function automatic step_control_t decode_control(logic [5:0] step);
+    step_control_t control;
+    control = '0;
+    control.target = TARGET_NONE;
+    if (step <= 6'd3) begin
+      control.first[step[1:0]] = 1'b1;
+    end
+    control.issue = step >= 6'd1 && step <= 6'd16;
+    case (step)
+      6'd2: control.target = TARGET_V1;
+      6'd4: control.target = TARGET_V2;
+      6'd8: control.target = TARGET_DET;
+      6'd12, 6'd16: control.target = TARGET_NUMERATOR;
+      default: ;
+    endcase
+    control.divide_load = step == 6'd16 || step == 6'd34;
+    control.divide_check = step == 6'd17 || step == 6'd35;
+    control.divide_shift = (step >= 6'd18 && step <= 6'd32) || (step >= 6'd36 && step <= 6'd50);
+    control.divide_round = step == 6'd33 || step == 6'd51;
+    control.low_part = step == 6'd34;
+    control.high_part = step == 6'(LAST_STEP);
+    return control;
   endfunction
 
   // Step through the solve of one notch
@@ -182,7 +338,7 @@ module rls_solver (
       step_q <= '0;
       done <= 1'b0;
     end else begin
-      done <= busy && !abort && step_q == 6'(LAST_STEP);
+      done <= control_q.high_part && !abort;
       if (abort) begin
         busy <= 1'b0;
       end else if (start) begin
@@ -190,9 +346,42 @@ module rls_solver (
         step_q <= '0;
       end else if (busy) begin
         step_q <= step_q + 6'd1;
-        if (step_q == 6'(LAST_STEP)) begin
+        if (control_q.high_part) begin
           busy <= 1'b0;
         end
+      end
+    end
+  end
+
+  // Decode each step a cycle ahead. The operand selects follow step_q even when idle, as the operand
+  // registers load whenever the gated clock runs; the controls hold only while busy.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      operand_select_q <= decode_operands(6'd0);
+      control_q <= '0;
+    end else begin
+      if (abort) begin
+        control_q <= '0;
+      end else if (start) begin
+        operand_select_q <= decode_operands(6'd0);
+        control_q <= decode_control(6'd0);
+      end else if (busy) begin
+        operand_select_q <= decode_operands(step_q + 6'd1);
+        control_q <= decode_control(step_q + 6'd1);
+      end else begin
+        control_q <= '0;
+      end
+    end
+  end
+
+  // Select the burst entry and notch of steps 1 to 3
+  always_ff @(posedge clk) begin
+    if (core_reset || abort || start || !busy) begin
+      burst_select_q <= '0;
+    end else begin
+      for (int entry = 0; entry < 3; entry++) begin
+        burst_select_q[2*entry] <= step_q == 6'(entry) && !notch_q;
+        burst_select_q[2*entry+1] <= step_q == 6'(entry) && notch_q;
       end
     end
   end
@@ -211,6 +400,7 @@ module rls_solver (
     if (start) begin
       notch_q <= start_notch;
       notch_field_q <= start_notch;
+      notch_amplitude_q <= start_notch;
       notch_sum_q <= start_notch;
       lambda_q <= lambda_shift;
     end
@@ -218,8 +408,8 @@ module rls_solver (
 
   // Select the notch; copies of the select share out its load
   assign old_correlation = correlation[notch_field_q];
-  assign old_amplitude = amplitude[notch_field_q];
-  assign old_capture_amplitude = capture_amplitude[notch_field_q];
+  assign old_amplitude = amplitude[notch_amplitude_q];
+  assign old_capture_amplitude = capture_amplitude[notch_amplitude_q];
   assign rb11 = cosine_square_sum[notch_sum_q];
   assign rb12 = cross_sum[notch_sum_q];
   assign notch_entries = notch_q ? entry_result[1] : entry_result[0];
@@ -235,14 +425,23 @@ module rls_solver (
   // Steps 0 and 1: Rb22 = 255*M + (count of 256 sums) - Rb11, and the amplitude deltas
   clock_gate u_trace_gate (
     .clk     (clk),
-    .enable  (busy && (step_q == 6'd0 || step_q == 6'd1)),
+    .enable  (control_q.first[0] || control_q.first[1]),
     .scan_en (scan_en),
     .gclk    (trace_clk)
   );
 
+  // Add 512*M, -2*M and the count in carry-save form; the +1 of the negation sits in the free carry bit
+  assign rb22_scaled = 20'({pairs, 9'd0});
+  assign rb22_negated = ~20'({pairs, 1'b0});
+  assign rb22_count = 20'(excess_count[notch_sum_q]);
+  assign rb22_sum = rb22_scaled ^ rb22_negated ^ rb22_count;
+  assign rb22_carry = (rb22_scaled[18:0] & rb22_negated[18:0]) | (rb22_scaled[18:0] & rb22_count[18:0])
+                    | (rb22_negated[18:0] & rb22_count[18:0]);
+  assign rb22_start = rb22_sum + {rb22_carry, 1'b1};
+
   always_ff @(posedge trace_clk) begin
-    if (step_q == 6'd0) begin
-      rb22_q <= 20'({pairs, 9'd0}) - 20'({pairs, 1'b0}) + 20'(excess_count[notch_sum_q]);
+    if (control_q.first[0]) begin
+      rb22_q <= rb22_start;
     end else begin
       rb22_q <= rb22_q - rb11;
     end
@@ -250,7 +449,7 @@ module rls_solver (
 
   clock_gate u_delta_gate (
     .clk     (clk),
-    .enable  (busy && step_q == 6'd0),
+    .enable  (control_q.first[0]),
     .scan_en (scan_en),
     .gclk    (delta_clk)
   );
@@ -262,25 +461,20 @@ module rls_solver (
 
   // Steps 0 to 3: R' = sat_25(R - (R >>> L) + Rb), one entry per step through each half
   always_comb begin
-    case (step_q[1:0])
-      2'd0: decay_source = signed'(old_correlation[24:0]);
-      2'd1: decay_source = signed'(old_correlation[49:25]);
+    case (1'b1)
+      control_q.first[0]: decay_source = signed'(old_correlation[24:0]);
+      control_q.first[1]: decay_source = signed'(old_correlation[49:25]);
       default: decay_source = signed'(old_correlation[74:50]);
     endcase
-    case (step_q[1:0])
-      2'd1: begin
-        burst_source = r11_new;
-        burst_term = rb11;
-      end
-      2'd2: begin
-        burst_source = r12_new;
-        burst_term = rb12;
-      end
-      default: begin
-        burst_source = r22_new;
-        burst_term = rb22_q;
-      end
-    endcase
+    burst_source = '0;
+    burst_term = '0;
+    for (int entry = 0; entry < 3; entry++) begin
+      burst_source = burst_source | ({25{burst_select_q[2*entry]}} & entry_result[0][entry])
+                   | ({25{burst_select_q[2*entry+1]}} & entry_result[1][entry]);
+    end
+    burst_term = ({20{burst_select_q[0] || burst_select_q[1]}} & rb11)
+               | ({20{burst_select_q[2] || burst_select_q[3]}} & rb12)
+               | ({20{burst_select_q[4] || burst_select_q[5]}} & rb22_q);
   end
 
   assign decayed = forget(decay_source, lambda_q);
@@ -293,13 +487,13 @@ module rls_solver (
 
       clock_gate u_entry_gate (
         .clk     (clk),
-        .enable  (busy && notch_q == 1'(notch) && (step_q == 6'(entry) || step_q == 6'(entry + 1))),
+        .enable  (notch_q == 1'(notch) && (control_q.first[entry] || control_q.first[entry+1])),
         .scan_en (scan_en),
         .gclk    (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= step_q == 6'(entry) ? decayed : burst_added;
+        entry_q <= control_q.first[entry] ? decayed : burst_added;
       end
 
       assign entry_result[notch][entry] = entry_q;
@@ -308,107 +502,28 @@ module rls_solver (
 
   // Steps 1 to 16: select the operands of v1, v2, det and both numerators; each product starts a step later
   always_comb begin
-    issue = busy && step_q >= 6'd1 && step_q <= 6'd16;
-    operand_a = '0;
-    operand_b = '0;
-    issue_negate = 1'b0;
-    issue_shift = 1'b0;
-    issue_base = BASE_ACCUMULATOR;
-    issue_target = TARGET_NONE;
+    issue = control_q.issue;
+    operand_a = ({25{operand_select_q.operand_a[0]}} & 25'(rb11))
+              | ({25{operand_select_q.operand_a[1]}} & 25'(rb12))
+              | ({25{operand_select_q.operand_a[2]}} & 25'(rb22_q))
+              | ({25{operand_select_q.operand_a[3]}} & r11_new)
+              | ({25{operand_select_q.operand_a[4]}} & r12_new)
+              | ({25{operand_select_q.operand_a[5]}} & r22_new);
+    operand_b = ({20{operand_select_q.operand_b[0]}} & 20'(delta_i_q))
+              | ({20{operand_select_q.operand_b[1]}} & 20'(delta_q_q))
+              | ({20{operand_select_q.operand_b[2]}} & low_part(r22_new[18:0]))
+              | ({20{operand_select_q.operand_b[3]}} & 20'(signed'(r22_new[24:19])))
+              | ({20{operand_select_q.operand_b[4]}} & low_part(r12_new[18:0]))
+              | ({20{operand_select_q.operand_b[5]}} & 20'(signed'(r12_new[24:19])))
+              | ({20{operand_select_q.operand_b[6]}} & low_part(v1_q[18:0]))
+              | ({20{operand_select_q.operand_b[7]}} & 20'(signed'(v1_q[36:19])))
+              | ({20{operand_select_q.operand_b[8]}} & low_part(v2_q[18:0]))
+              | ({20{operand_select_q.operand_b[9]}} & 20'(signed'(v2_q[36:19])));
+    issue_negate = operand_select_q.negate;
+    issue_shift = operand_select_q.shift;
+    issue_base = operand_select_q.base;
+    issue_target = control_q.target;
     issue_lane = '0;
-    case (step_q)
-      6'd1: begin
-        operand_a = 25'(rb11);
-        operand_b = 20'(delta_i_q);
-        issue_negate = 1'b1;
-        issue_base = BASE_CROSS1;
-      end
-      6'd2: begin
-        operand_a = 25'(rb12);
-        operand_b = 20'(delta_q_q);
-        issue_negate = 1'b1;
-        issue_target = TARGET_V1;
-      end
-      6'd3: begin
-        operand_a = 25'(rb12);
-        operand_b = 20'(delta_i_q);
-        issue_negate = 1'b1;
-        issue_base = BASE_CROSS2;
-      end
-      6'd4: begin
-        operand_a = 25'(rb22_q);
-        operand_b = 20'(delta_q_q);
-        issue_negate = 1'b1;
-        issue_target = TARGET_V2;
-      end
-      6'd5: begin
-        operand_a = r11_new;
-        operand_b = low_part(r22_new[18:0]);
-        issue_base = BASE_ZERO;
-      end
-      6'd6: begin
-        operand_a = r11_new;
-        operand_b = 20'(signed'(r22_new[24:19]));
-        issue_shift = 1'b1;
-      end
-      6'd7: begin
-        operand_a = r12_new;
-        operand_b = low_part(r12_new[18:0]);
-        issue_negate = 1'b1;
-      end
-      6'd8: begin
-        operand_a = r12_new;
-        operand_b = 20'(signed'(r12_new[24:19]));
-        issue_negate = 1'b1;
-        issue_shift = 1'b1;
-        issue_target = TARGET_DET;
-      end
-      6'd9: begin
-        operand_a = r22_new;
-        operand_b = low_part(v1_q[18:0]);
-        issue_base = BASE_ZERO;
-      end
-      6'd10: begin
-        operand_a = r22_new;
-        operand_b = 20'(signed'(v1_q[36:19]));
-        issue_shift = 1'b1;
-      end
-      6'd11: begin
-        operand_a = r12_new;
-        operand_b = low_part(v2_q[18:0]);
-        issue_negate = 1'b1;
-      end
-      6'd12: begin
-        operand_a = r12_new;
-        operand_b = 20'(signed'(v2_q[36:19]));
-        issue_negate = 1'b1;
-        issue_shift = 1'b1;
-        issue_target = TARGET_NUMERATOR;
-      end
-      6'd13: begin
-        operand_a = r11_new;
-        operand_b = low_part(v2_q[18:0]);
-        issue_base = BASE_ZERO;
-      end
-      6'd14: begin
-        operand_a = r11_new;
-        operand_b = 20'(signed'(v2_q[36:19]));
-        issue_shift = 1'b1;
-      end
-      6'd15: begin
-        operand_a = r12_new;
-        operand_b = low_part(v1_q[18:0]);
-        issue_negate = 1'b1;
-      end
-      6'd16: begin
-        operand_a = r12_new;
-        operand_b = 20'(signed'(v1_q[36:19]));
-        issue_negate = 1'b1;
-        issue_shift = 1'b1;
-        issue_target = TARGET_NUMERATOR;
-      end
-      default: ;
-    endcase
 
     // Phase products of the accumulator take the multiplier outside a solve
     if (phase_issue) begin
@@ -497,7 +612,7 @@ module rls_solver (
     stage1_lane_q <= operand_lane_q;
     product_q <= product_addend;
     stage2_negate_q <= stage1_negate_q;
-    stage2_base_q <= stage1_base_q;
+    base_select_q <= base_select;
     stage2_target_q <= target_t'(stage1_valid_q ? stage1_target_q : TARGET_NONE);
     stage2_lane_q <= stage1_lane_q;
   end
@@ -514,16 +629,27 @@ module rls_solver (
     product_addend = extended ^ {64{stage1_negate_q}};
   end
 
-  // Stage 3: add the product to the accumulator or a start value
+  // Decode the start value of stage 3 with the notch that it will see; order: accumulator, Rb data sums
+  // cosine 0 and 1, sine 0 and 1
+  assign base_notch = start ? start_notch : notch_sum_q;
+
   always_comb begin
-    case (stage2_base_q)
-      BASE_ZERO: accumulator_base = '0;
-      BASE_CROSS1: accumulator_base = 64'(signed'(cosine_data_sum[notch_sum_q]));
-      BASE_CROSS2: accumulator_base = 64'(signed'(sine_data_sum[notch_sum_q]));
-      default: accumulator_base = accumulator_q;
+    base_select = '0;
+    case (stage1_base_q)
+      BASE_ZERO: ;
+      BASE_CROSS1: base_select[1 + 32'(base_notch)] = 1'b1;
+      BASE_CROSS2: base_select[3 + 32'(base_notch)] = 1'b1;
+      default: base_select[0] = 1'b1;
     endcase
-    accumulator_next = accumulator_base + signed'(product_q) + 64'(stage2_negate_q);
   end
+
+  // Stage 3: add the product to the accumulator or a start value, with the +1 of a subtraction as carry in
+  assign accumulator_base = ({64{base_select_q[0]}} & accumulator_q)
+                          | ({64{base_select_q[1]}} & 64'(signed'(cosine_data_sum[0])))
+                          | ({64{base_select_q[2]}} & 64'(signed'(cosine_data_sum[1])))
+                          | ({64{base_select_q[3]}} & 64'(signed'(sine_data_sum[0])))
+                          | ({64{base_select_q[4]}} & 64'(signed'(sine_data_sum[1])));
+  assign accumulator_next = signed'(add_carry_64(accumulator_base, product_q, stage2_negate_q));
 
   always_ff @(posedge gated_clk) begin
     accumulator_q <= accumulator_next;
@@ -565,20 +691,12 @@ module rls_solver (
   assign phase_result = product_q[19:0];
 
   // Steps 16 to 52: divide the in-phase numerator, then the quadrature one
-  always_comb begin
-    divide_load = busy && (step_q == 6'd16 || step_q == 6'd34);
-    divide_check = busy && (step_q == 6'd17 || step_q == 6'd35);
-    divide_shift = busy && ((step_q >= 6'd18 && step_q <= 6'd32) || (step_q >= 6'd36 && step_q <= 6'd50));
-    divide_round = busy && (step_q == 6'd33 || step_q == 6'd51);
-    divide_finish = busy && (step_q == 6'd34 || step_q == 6'd52);
-  end
-
   rls_divider u_divider (
     .clk         (gated_clk),
-    .load        (divide_load),
-    .check       (divide_check),
-    .shift       (divide_shift),
-    .round       (divide_round),
+    .load        (control_q.divide_load),
+    .check       (control_q.divide_check),
+    .shift       (control_q.divide_shift),
+    .round       (control_q.divide_round),
     .numerator   (numerator_q),
     .denominator (det_q[48:0]),
     .negative    (divide_negative),
@@ -587,13 +705,14 @@ module rls_solver (
   );
 
   // Apply the rounded quotient to the amplitude: a + q + up, or a + ~q + !up for a negative quotient
-  assign amplitude_part = step_q == 6'd34 ? signed'(old_amplitude[13:0]) : signed'(old_amplitude[27:14]);
-  assign amplitude_sum = 18'(amplitude_part) + 18'({2'b00, divide_quotient} ^ {18{divide_negative}})
-                       + 18'(divide_negative ^ divide_round_up);
+  assign amplitude_part = control_q.low_part ? signed'(old_amplitude[13:0]) : signed'(old_amplitude[27:14]);
+  assign amplitude_sum = signed'(add_carry_18(18'(amplitude_part), {2'b00, divide_quotient} ^ {18{divide_negative}},
+                                              divide_negative ^ divide_round_up));
+  assign amplitude_in_range = amplitude_sum[17:13] == 5'h00 || amplitude_sum[17:13] == 5'h1F;
 
   // Keep the amplitude when det <= 0
   always_ff @(posedge gated_clk) begin
-    if (divide_load) begin
+    if (control_q.divide_load) begin
       det_positive_q <= !det_q[49] && det_q != '0;
     end
   end
@@ -601,25 +720,21 @@ module rls_solver (
   always_comb begin
     if (!det_positive_q) begin
       amplitude_new = amplitude_part;
-    end else if (amplitude_sum > 18'sd8191) begin
-      amplitude_new = 14'h1FFF;
-    end else if (amplitude_sum < -18'sd8192) begin
-      amplitude_new = 14'h2000;
-    end else begin
+    end else if (amplitude_in_range) begin
       amplitude_new = 14'(amplitude_sum);
+    end else begin
+      amplitude_new = amplitude_sum[17] ? 14'h2000 : 14'h1FFF;
     end
   end
 
   for (genvar notch = 0; notch < 2; notch++) begin : g_amplitude
     for (genvar part = 0; part < 2; part++) begin : g_part
-      localparam logic [5:0] STEP = part == 0 ? 6'd34 : 6'd52;
-
       logic               part_clk;
       logic signed [13:0] part_q;
 
       clock_gate u_part_gate (
         .clk     (clk),
-        .enable  (divide_finish && notch_q == 1'(notch) && step_q == STEP),
+        .enable  (notch_q == 1'(notch) && (part == 0 ? control_q.low_part : control_q.high_part)),
         .scan_en (scan_en),
         .gclk    (part_clk)
       );
@@ -634,7 +749,7 @@ module rls_solver (
 
   // The multiplier takes one issue per cycle
   always_ff @(posedge clk) begin
-    assert (!(phase_issue && busy && step_q >= 6'd1 && step_q <= 6'd16));
+    assert (!(phase_issue && control_q.issue));
   end
 
 endmodule
