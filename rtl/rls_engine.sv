@@ -65,6 +65,7 @@ module rls_engine (
   } notch_state_t;
 
   buffer_state_t buffer_state_q [2];
+  buffer_state_t buffer_state_next [2];
   logic [1:0]    buffer_free;
   logic [1:0]    buffer_ready;
 
@@ -87,11 +88,10 @@ module rls_engine (
   logic [63:0] write_data;
 
   // Tags
-  logic [5:0]       tag_group [2];
+  logic [5:0]       tag_group_next [2];
   logic [18:0]      tag_first_pair [2];
   logic [9:0]       tag_pairs [2];
-  logic [1:0]       tag_valid [2];
-  logic [1:0]       tag_valid_now [2];
+  logic [1:0]       tag_valid_next [2];
   logic [1:0]       tag_discarded [2];
   logic [1:0][19:0] tag_frequency [2];
   logic [1:0][27:0] tag_capture_amplitude [2];
@@ -102,7 +102,17 @@ module rls_engine (
   logic          job_active_q;
   logic          held_q;
   (* keep *) logic held_field_q;
+  (* keep *) logic held_amplitude_q;
+  (* keep *) logic held_pass_q;
   (* keep *) logic held_data_q;
+  logic          held_next;
+  logic          job_active_next;
+  logic [5:0]    held_group_q;
+  logic [1:0]    held_valid_q;
+  logic [1:0]    held_valid_now;
+  logic          held_active_q;
+  logic          held_hit;
+  logic          pending_time_q;
   logic [9:0]    job_count_q;
   logic          pending_time;
   notch_state_t  notch_state_q [2];
@@ -215,11 +225,10 @@ module rls_engine (
       .apply_notch       (wb_valid),
       .apply_amplitude   (new_amplitude),
       .apply_correlation (new_correlation),
-      .group             (tag_group[buffer]),
+      .group_next        (tag_group_next[buffer]),
       .first_pair        (tag_first_pair[buffer]),
       .pairs             (tag_pairs[buffer]),
-      .valid             (tag_valid[buffer]),
-      .valid_now         (tag_valid_now[buffer]),
+      .valid_next        (tag_valid_next[buffer]),
       .discarded         (tag_discarded[buffer]),
       .frequency         (tag_frequency[buffer]),
       .capture_amplitude (tag_capture_amplitude[buffer]),
@@ -234,36 +243,65 @@ module rls_engine (
   assign take_buffer = buffer_ready == 2'b11 ? !last_started : buffer_ready[1];
 
   // Result pending from T + 640; released after the write-back, or at once if no notch result remains
-  assign pending_time = job_count_q == 10'(ENGINE_CYCLES);
+  assign pending_time = pending_time_q;
   assign all_finished = notch_state_q[0] == NOTCH_FINISHED && notch_state_q[1] == NOTCH_FINISHED;
-  assign wb_pending = job_active_q && pending_time && all_finished && tag_valid[held_q] != 2'b00;
-  assign release_now = job_active_q && (wb_done || (pending_time && tag_valid_now[held_q] == 2'b00));
+  assign wb_pending = job_active_q && pending_time && all_finished && held_valid_q != 2'b00;
+  assign release_now = job_active_q && (wb_done || (pending_time && held_valid_now == 2'b00));
 
   // Buffer states
+  always_comb begin
+    buffer_state_next = buffer_state_q;
+    if (capture_start) begin
+      buffer_state_next[capture_buffer] = BUFFER_CAPTURE;
+    end
+    if (capture_close) begin
+      buffer_state_next[close_buffer] = BUFFER_READY;
+    end
+    if (take) begin
+      buffer_state_next[take_buffer] = BUFFER_HELD;
+    end
+    if (release_now) begin
+      buffer_state_next[held_q] = BUFFER_FREE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       buffer_state_q[0] <= BUFFER_FREE;
       buffer_state_q[1] <= BUFFER_FREE;
     end else begin
-      if (capture_start) begin
-        buffer_state_q[capture_buffer] <= BUFFER_CAPTURE;
-      end
-      if (capture_close) begin
-        buffer_state_q[close_buffer] <= BUFFER_READY;
-      end
-      if (take) begin
-        buffer_state_q[take_buffer] <= BUFFER_HELD;
-      end
-      if (release_now) begin
-        buffer_state_q[held_q] <= BUFFER_FREE;
-      end
+      buffer_state_q <= buffer_state_next;
     end
   end
 
+  // Hold the tag fields of the held buffer in registers, loaded from their next values, so that the
+  // write-back request leaves the engine without the buffer select
+  assign held_next = core_reset ? 1'b0 : take ? take_buffer : held_q;
+  assign job_active_next = core_reset ? 1'b0 : take ? 1'b1 : release_now ? 1'b0 : job_active_q;
+
+  always_ff @(posedge clk) begin
+    held_group_q <= tag_group_next[held_next];
+    held_valid_q <= job_active_next ? tag_valid_next[held_next] : 2'b00;
+    held_active_q <= !core_reset && buffer_state_next[held_next] != BUFFER_FREE;
+  end
+
+  // Count to the pending time: 639 steps to 640, then hold until the next take
+  always_ff @(posedge clk) begin
+    if (core_reset || take) begin
+      pending_time_q <= 1'b0;
+    end else if (!release_now && job_count_q == 10'(ENGINE_CYCLES - 1)) begin
+      pending_time_q <= 1'b1;
+    end
+  end
+
+  // Drop the notch results that a software write discards in this cycle
+  assign held_hit = sw_invalidate && held_active_q && sw_invalidate_group == held_group_q;
+  assign held_valid_now = held_valid_q & ~(sw_invalidate_notch & {2{held_hit}});
+
   // Passes in notch order, one at a time; a notch without a valid result skips its pass
   assign pass_notch = notch_state_q[0] == NOTCH_PASS_WAIT ? 1'b0 : 1'b1;
-  assign pass_skip = job_active_q && notch_state_q[pass_notch] == NOTCH_PASS_WAIT && !tag_valid[held_q][pass_notch];
-  assign pass_start = job_active_q && notch_state_q[pass_notch] == NOTCH_PASS_WAIT && tag_valid[held_q][pass_notch]
+  assign pass_skip = job_active_q && notch_state_q[pass_notch] == NOTCH_PASS_WAIT && !held_valid_q[pass_notch];
+  assign pass_start = job_active_q && notch_state_q[pass_notch] == NOTCH_PASS_WAIT && held_valid_q[pass_notch]
                     && accumulator_ready && !solver_busy;
 
   // Solves in notch order; the phase products of a pass and a solve never share the multiplier
@@ -276,6 +314,8 @@ module rls_engine (
       job_active_q <= 1'b0;
       held_q <= 1'b0;
       held_field_q <= 1'b0;
+      held_amplitude_q <= 1'b0;
+      held_pass_q <= 1'b0;
       held_data_q <= 1'b0;
       job_count_q <= '0;
       job_lambda_q <= '0;
@@ -286,6 +326,8 @@ module rls_engine (
         job_active_q <= 1'b1;
         held_q <= take_buffer;
         held_field_q <= take_buffer;
+        held_amplitude_q <= take_buffer;
+        held_pass_q <= take_buffer;
         held_data_q <= take_buffer;
         job_count_q <= 10'd1;
         job_lambda_q <= cfg_lambda_shift;
@@ -328,9 +370,9 @@ module rls_engine (
     .scan_en           (scan_en),
     .start             (pass_start),
     .start_notch       (pass_notch),
-    .start_frequency   (tag_frequency[held_field_q][pass_notch]),
-    .start_first_pair  (tag_first_pair[held_field_q]),
-    .start_pairs       (tag_pairs[held_field_q]),
+    .start_frequency   (tag_frequency[held_pass_q][pass_notch]),
+    .start_first_pair  (tag_first_pair[held_pass_q]),
+    .start_pairs       (tag_pairs[held_pass_q]),
     .ready             (accumulator_ready),
     .setup_busy        (accumulator_setup),
     .done              (accumulator_done),
@@ -363,9 +405,9 @@ module rls_engine (
     .busy              (solver_busy),
     .done              (solver_done),
     .correlation       (tag_correlation[held_field_q]),
-    .amplitude         (tag_amplitude[held_field_q]),
-    .capture_amplitude (tag_capture_amplitude[held_field_q]),
-    .pairs             (tag_pairs[held_field_q]),
+    .amplitude         (tag_amplitude[held_amplitude_q]),
+    .capture_amplitude (tag_capture_amplitude[held_amplitude_q]),
+    .pairs             (tag_pairs[held_amplitude_q]),
     .cosine_square_sum (cosine_square_sum),
     .cross_sum         (cross_sum),
     .excess_count      (excess_count),
@@ -404,8 +446,8 @@ module rls_engine (
   );
 
   // Write-back fields
-  assign wb_group = tag_group[held_q];
-  assign wb_valid = job_active_q ? tag_valid_now[held_q] : 2'b00;
+  assign wb_group = held_group_q;
+  assign wb_valid = held_valid_now;
   assign wb_a0 = new_amplitude[0];
   assign wb_a1 = new_amplitude[1];
   assign wb_r0 = new_correlation[0];

@@ -34,11 +34,10 @@ module rls_tag (
   input  logic [1:0][27:0]   apply_amplitude,
   input  logic [1:0][74:0]   apply_correlation,
 
-  output logic [5:0]         group,
+  output logic [5:0]         group_next,
   output logic [18:0]        first_pair,
   output logic [9:0]         pairs,
-  output logic [1:0]         valid,
-  output logic [1:0]         valid_now,
+  output logic [1:0]         valid_next,
   output logic [1:0]         discarded,
   output logic [1:0][19:0]   frequency,
   output logic [1:0][27:0]   capture_amplitude,
@@ -46,6 +45,9 @@ module rls_tag (
   output logic [1:0][74:0]   correlation
 );
 
+  logic [5:0] group;
+  logic [1:0] valid;
+  logic [1:0] valid_now;
   logic       load_hit;
   logic       invalidate_hit;
   logic [1:0] cleared;
@@ -61,14 +63,18 @@ module rls_tag (
   assign valid_now = valid & ~cleared;
   assign discarded = load ? load_enable & invalidate_notch & {2{load_hit}} : cleared;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (core_reset) begin
-      valid <= '0;
+      valid_next = '0;
     end else if (load) begin
-      valid <= load_enable & ~(invalidate_notch & {2{load_hit}});
+      valid_next = load_enable & ~(invalidate_notch & {2{load_hit}});
     end else begin
-      valid <= valid_now;
+      valid_next = valid_now;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    valid <= valid_next;
   end
 
   // Take a result of the engine for this group that lands after the decision
@@ -88,6 +94,8 @@ module rls_tag (
     .scan_en (scan_en),
     .gclk    (close_clk)
   );
+
+  assign group_next = load ? live_group : group;
 
   always_ff @(posedge decision_clk) begin
     group <= live_group;
