@@ -97,11 +97,6 @@ module rls_accumulator (
   logic [10:0] square_lanes_q;
   logic signed [10:0] cross_lanes_q;
   logic [2:0]  excess_lanes_q;
-  logic signed [19:0] square_next;
-  logic signed [19:0] cross_next;
-  logic [10:0] excess_next;
-  logic signed [34:0] cosine_data_next;
-  logic signed [34:0] sine_data_next;
   logic signed [25:0] cosine_data_lanes;
   logic signed [25:0] sine_data_lanes;
   logic [3:0][10:0] cosine_magnitudes;
@@ -312,14 +307,15 @@ module rls_accumulator (
     assert (table_sum_valid == '1);
   end
 
-  // Stage 2: Rb lane sums; the sample products go through the product sums
+  // Stage 2: Rb lane sums; the sample products go through the product sums. A negative cross term is
+  // added inverted plus one, so the four lanes form one sum rather than a chain of adds and subtracts.
   always_comb begin
     square_lanes = '0;
     cross_lanes = '0;
     excess_lanes = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       square_lanes = square_lanes + 11'(square_q[lane]);
-      cross_lanes = cross_negative_q[lane] ? cross_lanes - 11'(cross_q[lane]) : cross_lanes + 11'(cross_q[lane]);
+      cross_lanes = cross_lanes + (11'(cross_q[lane]) ^ {11{cross_negative_q[lane]}}) + 11'(cross_negative_q[lane]);
       excess_lanes = excess_lanes + 3'(excess_q[lane]);
     end
   end
@@ -356,13 +352,8 @@ module rls_accumulator (
     .total         (sine_data_lanes)
   );
 
-  // Accumulate into the set of the pass: clear at the first read, Rb terms in stage 3, data products in stage 4
-  assign square_next = cosine_square_sum[accumulate_notch_q] + 20'(square_lanes_q);
-  assign cross_next = cross_sum[accumulate_notch_q] + 20'(cross_lanes_q);
-  assign excess_next = excess_count[accumulate_notch_q] + 11'(excess_lanes_q);
-  assign cosine_data_next = cosine_data_sum[accumulate_notch_q] + 35'(cosine_data_lanes);
-  assign sine_data_next = sine_data_sum[accumulate_notch_q] + 35'(sine_data_lanes);
-
+  // Accumulate into the set of the pass: clear at the first read, Rb terms in stage 3, data products in stage 4.
+  // Each notch has its own adders, since only the notch of the pass is clocked.
   for (genvar notch = 0; notch < 2; notch++) begin : g_sums
     logic clear;
     logic term_clk;
@@ -390,14 +381,14 @@ module rls_accumulator (
     );
 
     always_ff @(posedge term_clk) begin
-      square_sum_q <= clear ? '0 : square_next;
-      cross_term_q <= clear ? '0 : cross_next;
-      excess_sum_q <= clear ? '0 : excess_next;
+      square_sum_q <= clear ? '0 : square_sum_q + 20'(square_lanes_q);
+      cross_term_q <= clear ? '0 : cross_term_q + 20'(cross_lanes_q);
+      excess_sum_q <= clear ? '0 : excess_sum_q + 11'(excess_lanes_q);
     end
 
     always_ff @(posedge data_clk) begin
-      cosine_data_q <= clear ? '0 : cosine_data_next;
-      sine_data_q <= clear ? '0 : sine_data_next;
+      cosine_data_q <= clear ? '0 : cosine_data_q + 35'(cosine_data_lanes);
+      sine_data_q <= clear ? '0 : sine_data_q + 35'(sine_data_lanes);
     end
 
     assign cosine_square_sum[notch] = square_sum_q;
