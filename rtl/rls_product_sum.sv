@@ -26,6 +26,8 @@ module rls_product_sum (
   logic [WIDTH-1:0]           carry_q;
   logic signed [6:0]          adjust_q;
   logic [WIDTH-1:0]           correction;
+  logic [WIDTH-1:0]           partial_sum;
+  logic [WIDTH-2:0]           partial_carry;
   logic [WIDTH-1:0]           rounded;
 
   // Form Booth rows of each lane, with the product sign folded into the digit signs
@@ -89,9 +91,13 @@ module rls_product_sum (
   end
 
   // Resolve the sum; it is a multiple of eight by construction. The sign correction has no bits below 16,
-  // so the adjustment and the correction merge into one operand.
+  // so the adjustment and the correction merge into one operand, which a row of full adders takes in
+  // ahead of the one carry chain.
   assign correction = {adjust_q[6] ? SIGN_CORRECTION[WIDTH-1:16] - 13'd1 : SIGN_CORRECTION[WIDTH-1:16], 16'(adjust_q)};
-  assign rounded = sum_q + carry_q + correction;
+  assign partial_sum = sum_q ^ carry_q ^ correction;
+  assign partial_carry = (sum_q[WIDTH-2:0] & carry_q[WIDTH-2:0]) | (sum_q[WIDTH-2:0] & correction[WIDTH-2:0])
+                       | (carry_q[WIDTH-2:0] & correction[WIDTH-2:0]);
+  assign rounded = partial_sum + {partial_carry, 1'b0};
 
   always_ff @(posedge clk) begin
     total <= signed'(rounded[WIDTH-1:3]);
