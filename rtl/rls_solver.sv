@@ -92,9 +92,11 @@ module rls_solver (
   (* keep *) logic notch_field_q;
   (* keep *) logic notch_amplitude_q;
   (* keep *) logic notch_sum_q;
-  logic        base_notch;
-  logic [4:0]  base_select;
-  logic [4:0]  base_select_q;
+  (* keep *) logic notch_data_q;
+  logic [2:0]  base_select;
+  logic [2:0]  base_select_q;
+  logic signed [34:0] cosine_base;
+  logic signed [34:0] sine_base;
   logic [2:0]  lambda_q;
   logic        gate_enable;
   logic        gated_clk;
@@ -402,6 +404,7 @@ module rls_solver (
       notch_field_q <= start_notch;
       notch_amplitude_q <= start_notch;
       notch_sum_q <= start_notch;
+      notch_data_q <= start_notch;
       lambda_q <= lambda_shift;
     end
   end
@@ -629,26 +632,23 @@ module rls_solver (
     product_addend = extended ^ {64{stage1_negate_q}};
   end
 
-  // Decode the start value of stage 3 with the notch that it will see; order: accumulator, Rb data sums
-  // cosine 0 and 1, sine 0 and 1
-  assign base_notch = start ? start_notch : notch_sum_q;
-
+  // Decode the start value of stage 3 a stage ahead: accumulator, Rb cross 1, Rb cross 2, or zero
   always_comb begin
     base_select = '0;
     case (stage1_base_q)
       BASE_ZERO: ;
-      BASE_CROSS1: base_select[1 + 32'(base_notch)] = 1'b1;
-      BASE_CROSS2: base_select[3 + 32'(base_notch)] = 1'b1;
+      BASE_CROSS1: base_select[1] = 1'b1;
+      BASE_CROSS2: base_select[2] = 1'b1;
       default: base_select[0] = 1'b1;
     endcase
   end
 
   // Stage 3: add the product to the accumulator or a start value, with the +1 of a subtraction as carry in
+  assign cosine_base = notch_data_q ? cosine_data_sum[1] : cosine_data_sum[0];
+  assign sine_base = notch_data_q ? sine_data_sum[1] : sine_data_sum[0];
   assign accumulator_base = ({64{base_select_q[0]}} & accumulator_q)
-                          | ({64{base_select_q[1]}} & 64'(signed'(cosine_data_sum[0])))
-                          | ({64{base_select_q[2]}} & 64'(signed'(cosine_data_sum[1])))
-                          | ({64{base_select_q[3]}} & 64'(signed'(sine_data_sum[0])))
-                          | ({64{base_select_q[4]}} & 64'(signed'(sine_data_sum[1])));
+                          | ({64{base_select_q[1]}} & 64'(cosine_base))
+                          | ({64{base_select_q[2]}} & 64'(sine_base));
   assign accumulator_next = signed'(add_carry_64(accumulator_base, product_q, stage2_negate_q));
 
   always_ff @(posedge gated_clk) begin
