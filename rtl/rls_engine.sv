@@ -101,9 +101,11 @@ module rls_engine (
   // Job
   logic          job_active_q;
   logic          held_q;
-  (* keep *) logic held_field_q;
+  (* keep *) logic [1:0] held_field_q;
+  logic [1:0][74:0] held_correlation;
   (* keep *) logic held_amplitude_q;
   (* keep *) logic held_pass_q;
+  (* keep *) logic held_pairs_q;
   (* keep *) logic held_data_q;
   logic          held_next;
   logic          job_active_next;
@@ -237,8 +239,8 @@ module rls_engine (
     );
   end
 
-  // Take the oldest available buffer when no result is held; two copies of the held buffer share out the
-  // load of the tag and read data selects
+  // Take the oldest available buffer when no result is held; copies of the held buffer share out the load
+  // of the tag and read data selects
   assign take = !job_active_q && buffer_ready != 2'b00;
   assign take_buffer = buffer_ready == 2'b11 ? !last_started : buffer_ready[1];
 
@@ -313,9 +315,10 @@ module rls_engine (
     if (core_reset) begin
       job_active_q <= 1'b0;
       held_q <= 1'b0;
-      held_field_q <= 1'b0;
+      held_field_q <= '0;
       held_amplitude_q <= 1'b0;
       held_pass_q <= 1'b0;
+      held_pairs_q <= 1'b0;
       held_data_q <= 1'b0;
       job_count_q <= '0;
       job_lambda_q <= '0;
@@ -325,9 +328,10 @@ module rls_engine (
       if (take) begin
         job_active_q <= 1'b1;
         held_q <= take_buffer;
-        held_field_q <= take_buffer;
+        held_field_q <= {2{take_buffer}};
         held_amplitude_q <= take_buffer;
         held_pass_q <= take_buffer;
+        held_pairs_q <= take_buffer;
         held_data_q <= take_buffer;
         job_count_q <= 10'd1;
         job_lambda_q <= cfg_lambda_shift;
@@ -394,6 +398,11 @@ module rls_engine (
     .sine_data_sum     (sine_data_sum)
   );
 
+  // Select R of each notch with its own copy of the held buffer
+  for (genvar notch = 0; notch < 2; notch++) begin : g_held_correlation
+    assign held_correlation[notch] = tag_correlation[held_field_q[notch]][notch];
+  end
+
   rls_solver u_solver (
     .clk               (clk),
     .core_reset        (core_reset),
@@ -404,10 +413,10 @@ module rls_engine (
     .lambda_shift      (job_lambda_q),
     .busy              (solver_busy),
     .done              (solver_done),
-    .correlation       (tag_correlation[held_field_q]),
+    .correlation       (held_correlation),
     .amplitude         (tag_amplitude[held_amplitude_q]),
     .capture_amplitude (tag_capture_amplitude[held_amplitude_q]),
-    .pairs             (tag_pairs[held_amplitude_q]),
+    .pairs             (tag_pairs[held_pairs_q]),
     .cosine_square_sum (cosine_square_sum),
     .cross_sum         (cross_sum),
     .excess_count      (excess_count),

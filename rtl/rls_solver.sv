@@ -89,7 +89,7 @@ module rls_solver (
   step_control_t   control_q;
   logic [5:0]  burst_select_q;
   logic        notch_q;
-  (* keep *) logic notch_field_q;
+  (* keep *) logic [2:0] notch_field_q;
   (* keep *) logic notch_amplitude_q;
   (* keep *) logic notch_sum_q;
   (* keep *) logic notch_data_q;
@@ -115,8 +115,7 @@ module rls_solver (
   logic signed [1:0][1:0][13:0] amplitude_result;
   logic        delta_clk;
   logic        trace_clk;
-  logic signed [24:0] decay_source;
-  logic signed [24:0] decayed;
+  logic signed [2:0][24:0] decayed;
   logic signed [24:0] burst_source;
   logic signed [19:0] burst_term;
   logic signed [24:0] burst_added;
@@ -401,7 +400,7 @@ module rls_solver (
   always_ff @(posedge gated_clk) begin
     if (start) begin
       notch_q <= start_notch;
-      notch_field_q <= start_notch;
+      notch_field_q <= {3{start_notch}};
       notch_amplitude_q <= start_notch;
       notch_sum_q <= start_notch;
       notch_data_q <= start_notch;
@@ -410,7 +409,10 @@ module rls_solver (
   end
 
   // Select the notch; copies of the select share out its load
-  assign old_correlation = correlation[notch_field_q];
+  for (genvar entry = 0; entry < 3; entry++) begin : g_old_entry
+    assign old_correlation[25*entry +: 25] = correlation[notch_field_q[entry]][25*entry +: 25];
+  end
+
   assign old_amplitude = amplitude[notch_amplitude_q];
   assign old_capture_amplitude = capture_amplitude[notch_amplitude_q];
   assign rb11 = cosine_square_sum[notch_sum_q];
@@ -464,11 +466,6 @@ module rls_solver (
 
   // Steps 0 to 3: R' = sat_25(R - (R >>> L) + Rb), one entry per step through each half
   always_comb begin
-    case (1'b1)
-      control_q.first[0]: decay_source = signed'(old_correlation[24:0]);
-      control_q.first[1]: decay_source = signed'(old_correlation[49:25]);
-      default: decay_source = signed'(old_correlation[74:50]);
-    endcase
     burst_source = '0;
     burst_term = '0;
     for (int entry = 0; entry < 3; entry++) begin
@@ -480,7 +477,10 @@ module rls_solver (
                | ({20{burst_select_q[4] || burst_select_q[5]}} & rb22_q);
   end
 
-  assign decayed = forget(decay_source, lambda_q);
+  // Decay each entry on its own, which saves the entry select ahead of the shift and subtract
+  for (genvar entry = 0; entry < 3; entry++) begin : g_decay
+    assign decayed[entry] = forget(signed'(old_correlation[25*entry +: 25]), lambda_q);
+  end
   assign burst_added = add_burst(burst_source, burst_term);
 
   for (genvar notch = 0; notch < 2; notch++) begin : g_correlation
@@ -496,7 +496,7 @@ module rls_solver (
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= control_q.first[entry] ? decayed : burst_added;
+        entry_q <= control_q.first[entry] ? decayed[entry] : burst_added;
       end
 
       assign entry_result[notch][entry] = entry_q;
