@@ -114,9 +114,8 @@ module rls_engine (
   logic [1:0]    held_valid_now;
   logic          held_active_q;
   logic          held_hit;
-  logic          pending_time_q;
   logic [9:0]    job_count_q;
-  logic          pending_time;
+  logic          pending_time_q;
   notch_state_t  notch_state_q [2];
   logic          all_finished;
   logic          take;
@@ -245,10 +244,9 @@ module rls_engine (
   assign take_buffer = buffer_ready == 2'b11 ? !last_started : buffer_ready[1];
 
   // Result pending from T + 640; released after the write-back, or at once if no notch result remains
-  assign pending_time = pending_time_q;
   assign all_finished = notch_state_q[0] == NOTCH_FINISHED && notch_state_q[1] == NOTCH_FINISHED;
-  assign wb_pending = job_active_q && pending_time && all_finished && held_valid_q != 2'b00;
-  assign release_now = job_active_q && (wb_done || (pending_time && held_valid_now == 2'b00));
+  assign wb_pending = job_active_q && pending_time_q && all_finished && held_valid_q != 2'b00;
+  assign release_now = job_active_q && (wb_done || (pending_time_q && held_valid_now == 2'b00));
 
   // Buffer states
   always_comb begin
@@ -287,7 +285,7 @@ module rls_engine (
     held_active_q <= !core_reset && buffer_state_next[held_next] != BUFFER_FREE;
   end
 
-  // Count to the pending time: 639 steps to 640, then hold until the next take
+  // Flag the pending time as the count steps from 639 to 640; it holds until the next take
   always_ff @(posedge clk) begin
     if (core_reset || take) begin
       pending_time_q <= 1'b0;
@@ -342,7 +340,7 @@ module rls_engine (
         notch_state_q[0] <= NOTCH_FINISHED;
         notch_state_q[1] <= NOTCH_FINISHED;
       end else begin
-        if (!pending_time) begin
+        if (!pending_time_q) begin
           job_count_q <= job_count_q + 10'd1;
         end
         if (pass_skip) begin

@@ -467,7 +467,6 @@ module rls_solver (
   // Steps 0 to 3: R' = sat_25(R - (R >>> L) + Rb), one entry per step through each half
   always_comb begin
     burst_source = '0;
-    burst_term = '0;
     for (int entry = 0; entry < 3; entry++) begin
       burst_source = burst_source | ({25{burst_select_q[2*entry]}} & entry_result[0][entry])
                    | ({25{burst_select_q[2*entry+1]}} & entry_result[1][entry]);
