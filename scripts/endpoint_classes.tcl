@@ -10,7 +10,7 @@ foreach lib [concat [cell_libs SS] $::macro_libs] {
 }
 set_parasitics
 set ::clk_period_ps $::env(CLASS_PERIOD_PS)
-set ::clock_tree_built [expr {$::env(CLASS_SPEF) ne "" || [llength [get_nets -quiet clkbuf*]] > 0}]
+set ::clock_tree_built [expr {$::env(CLASS_SPEF) ne "" || [llength [get_cells -quiet clkbuf*]] > 0}]
 read_sdc $::env(FUNC_SDC)
 
 # Extracted wires when a SPEF is given, else the placement estimate
