@@ -188,33 +188,57 @@ module echo_canceller #(
     );
   end
 
-  // Update each accumulator; a load, then a write, takes precedence
+  // Update each accumulator, a load and then a write taking precedence over the step
   for (genvar j = 0; j < TAPS; j++) begin : g_accumulator
     localparam int REPLICA = j * REPLICAS / TAPS;
 
     logic [21:0] value;
     logic [13:0] step;
-    logic [22:0] sum;
+    logic        negative;
+    logic [7:0]  lower_sum;
+    logic [7:0]  middle_plain;
+    logic [7:0]  middle_carry;
+    logic [14:0] low_sum;
+    logic [7:0]  high;
+    logic [7:0]  high_carry;
+    logic [7:0]  high_plain;
+    logic        overflow_carry;
+    logic        overflow_plain;
     logic [21:0] saturated;
-    logic [21:0] updated;
     logic [21:0] mask;
+    logic [21:0] kept;
+    logic [21:0] take_step;
 
     assign step = $signed(delta[14 * j +: 14]) >>> cfg_mu_shift;
-    assign sum = 23'($signed(value)) + 23'($signed(step));
-    assign saturated = (sum[22] == sum[21]) ? sum[21:0]
-                     : sum[22] ? 22'h200000
-                     : 22'h1fffff;
-    assign updated = update[REPLICA] ? saturated : value;
+    assign negative = delta[14 * j + 13];
+
+    // Add the step to the low half only, its middle seven bits for either carry
+    assign lower_sum = {1'b0, value[6:0]} + {1'b0, step[6:0]};
+    assign middle_plain = {1'b0, value[13:7]} + {1'b0, step[13:7]};
+    assign middle_carry = {1'b0, value[13:7]} + {1'b0, step[13:7]} + 8'd1;
+    assign low_sum = {lower_sum[7] ? middle_carry : middle_plain, lower_sum[6:0]};
+
+    // Prepare both upper halves and their overflow from the tap and the step sign
+    assign high = value[21:14];
+    assign high_carry = high + {7'd0, ~negative};
+    assign high_plain = high - {7'd0, negative};
+    assign overflow_carry = ~negative & (high == 8'h7f);
+    assign overflow_plain = negative & (high == 8'h80);
+
+    // Pick the upper half and the saturation by the low carry
+    assign saturated = low_sum[14] ? (overflow_carry ? 22'h1fffff : {high_carry, low_sum[13:0]})
+                     : overflow_plain ? 22'h200000
+                     : {high_plain, low_sum[13:0]};
+
+    // Merge reset, load and write first so that the step enters at the last mux level
     assign mask = state_write_mask[22 * j +: 22];
+    assign kept = core_reset ? 22'd0
+                : load_enable[REPLICA] ? load_data[22 * j +: 22]
+                : (mask & state_write_data[22 * j +: 22]) | (~mask & value);
+    assign take_step = {22{update[REPLICA] & ~load_enable[REPLICA] & ~core_reset}} & ~mask;
 
     always_ff @(posedge group_clock[REPLICA]) begin
-      if (core_reset) begin
-        value <= '0;
-      end else if (load_enable[REPLICA]) begin
-        value <= load_data[22 * j +: 22];
-      end else begin
-        value <= (mask & state_write_data[22 * j +: 22]) | (~mask & updated);
-      end
+      value <= (take_step & saturated) | (~take_step & kept);
     end
 
     assign accumulator[22 * j +: 22] = value;
