@@ -34,10 +34,14 @@ module notch #(
   logic [TONE_BITS-1:0]        tone_mask;
   logic [TONE_BITS-1:0]        tone_data;
   logic [TONE_BITS-1:0]        tone_state;
+  logic [TONE_BITS-1:0]        tone_kept;
+  logic [TONE_BITS-1:0]        tone_write;
   logic [CORRELATION_BITS-1:0] correlation_load;
   logic [CORRELATION_BITS-1:0] correlation_mask;
   logic [CORRELATION_BITS-1:0] correlation_data;
   logic [CORRELATION_BITS-1:0] correlation_state;
+  logic [CORRELATION_BITS-1:0] correlation_kept;
+  logic [CORRELATION_BITS-1:0] correlation_write;
   logic [1:0]  group_enable;
   logic [1:0]  group_clock;
 
@@ -95,24 +99,23 @@ module notch #(
   end
 
   // Load, then software or write-back writes, then hold
+  // The write mask enters at the last mux level because it arrives late from the context store.
+  assign tone_kept = core_reset ? '0
+                   : load_enable[0] ? tone_load
+                   : tone_state;
+  assign tone_write = tone_mask & {TONE_BITS{~load_enable[0] & ~core_reset}};
+
   always_ff @(posedge group_clock[0]) begin
-    if (core_reset) begin
-      tone_state <= '0;
-    end else if (load_enable[0]) begin
-      tone_state <= tone_load;
-    end else begin
-      tone_state <= (tone_mask & tone_data) | (~tone_mask & tone_state);
-    end
+    tone_state <= (tone_write & tone_data) | (~tone_write & tone_kept);
   end
 
+  assign correlation_kept = core_reset ? '0
+                          : load_enable[1] ? correlation_load
+                          : correlation_state;
+  assign correlation_write = correlation_mask & {CORRELATION_BITS{~load_enable[1] & ~core_reset}};
+
   always_ff @(posedge group_clock[1]) begin
-    if (core_reset) begin
-      correlation_state <= '0;
-    end else if (load_enable[1]) begin
-      correlation_state <= correlation_load;
-    end else begin
-      correlation_state <= (correlation_mask & correlation_data) | (~correlation_mask & correlation_state);
-    end
+    correlation_state <= (correlation_write & correlation_data) | (~correlation_write & correlation_kept);
   end
 
   assign notch_state = {tone_state[TONE_BITS-1], correlation_state, tone_state[TONE_BITS-2:0]};
