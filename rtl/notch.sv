@@ -50,11 +50,13 @@ module notch #(
   logic [13:0] amplitude_q;
   logic        enabled;
 
-  logic [18:0] count_ahead;
-  logic [18:0] product_low;
-  logic [8:0]  product_high;
+  (* keep *) logic [18:0] count_ahead;
+  logic [18:0][18:0] product_rows;
+  logic [18:0] product_sum_value;
+  logic [18:0] product_carry_value;
+  logic [18:0] product_sum;
+  logic [18:0] product_carry;
   logic [19:0] frequency_delayed;
-  logic [18:0] product;
   logic [19:0] phase [2];
   logic [9:0]  table_index [2];
   logic [11:0] sine_value [2];
@@ -129,17 +131,30 @@ module notch #(
     count_ahead <= pair_count + 19'd3;
   end
 
-  // Phase product f * n mod 2**19, split at bit 10 of the count
+  // Phase product f * n mod 2**19, one row per count bit
+  for (genvar row = 0; row < 19; row++) begin : g_product_row
+    assign product_rows[row] = count_ahead[row] ? frequency[18:0] << row : 19'd0;
+  end
+
+  carry_save_tree #(
+    .ROWS  (19),
+    .WIDTH (19)
+  ) u_product (
+    .rows  (product_rows),
+    .sum   (product_sum_value),
+    .carry (product_carry_value)
+  );
+
+  // Register the product in carry-save form and leave the carry propagation to the phase adders
   always_ff @(posedge clk) begin
-    product_low <= frequency[18:0] * {9'd0, count_ahead[9:0]};
-    product_high <= frequency[8:0] * count_ahead[18:10];
+    product_sum <= product_sum_value;
+    product_carry <= product_carry_value;
     frequency_delayed <= frequency;
   end
 
   // Add half a table step so that the index below is the rounded phase
-  assign product = product_low + {product_high, 10'd0};
-  assign phase[0] = {product, 1'b0} + 20'd512;
-  assign phase[1] = {product, 1'b0} + frequency_delayed + 20'd512;
+  assign phase[0] = {product_sum, 1'b0} + {product_carry, 1'b0} + 20'd512;
+  assign phase[1] = {product_sum, 1'b0} + {product_carry, 1'b0} + frequency_delayed + 20'd512;
 
   always_ff @(posedge clk) begin
     table_index[0] <= phase[0][19:10];
