@@ -34,10 +34,14 @@ module notch #(
   logic [TONE_BITS-1:0]        tone_mask;
   logic [TONE_BITS-1:0]        tone_data;
   logic [TONE_BITS-1:0]        tone_state;
+  logic [TONE_BITS-1:0]        tone_kept;
+  logic [TONE_BITS-1:0]        tone_write;
   logic [CORRELATION_BITS-1:0] correlation_load;
   logic [CORRELATION_BITS-1:0] correlation_mask;
   logic [CORRELATION_BITS-1:0] correlation_data;
   logic [CORRELATION_BITS-1:0] correlation_state;
+  logic [CORRELATION_BITS-1:0] correlation_kept;
+  logic [CORRELATION_BITS-1:0] correlation_write;
   logic [1:0]  group_enable;
   logic [1:0]  group_clock;
 
@@ -46,11 +50,13 @@ module notch #(
   logic [13:0] amplitude_q;
   logic        enabled;
 
-  logic [18:0] count_ahead;
-  logic [18:0] product_low;
-  logic [8:0]  product_high;
+  (* keep *) logic [18:0] count_ahead;
+  logic [18:0][18:0] product_rows;
+  logic [18:0] product_sum_value;
+  logic [18:0] product_carry_value;
+  logic [18:0] product_sum;
+  logic [18:0] product_carry;
   logic [19:0] frequency_delayed;
-  logic [18:0] product;
   logic [19:0] phase [2];
   logic [9:0]  table_index [2];
   logic [11:0] sine_value [2];
@@ -95,24 +101,23 @@ module notch #(
   end
 
   // Load, then software or write-back writes, then hold
+  // The write mask enters at the last mux level because it arrives late from the context store.
+  assign tone_kept = core_reset ? '0
+                   : load_enable[0] ? tone_load
+                   : tone_state;
+  assign tone_write = tone_mask & {TONE_BITS{~load_enable[0] & ~core_reset}};
+
   always_ff @(posedge group_clock[0]) begin
-    if (core_reset) begin
-      tone_state <= '0;
-    end else if (load_enable[0]) begin
-      tone_state <= tone_load;
-    end else begin
-      tone_state <= (tone_mask & tone_data) | (~tone_mask & tone_state);
-    end
+    tone_state <= (tone_write & tone_data) | (~tone_write & tone_kept);
   end
 
+  assign correlation_kept = core_reset ? '0
+                          : load_enable[1] ? correlation_load
+                          : correlation_state;
+  assign correlation_write = correlation_mask & {CORRELATION_BITS{~load_enable[1] & ~core_reset}};
+
   always_ff @(posedge group_clock[1]) begin
-    if (core_reset) begin
-      correlation_state <= '0;
-    end else if (load_enable[1]) begin
-      correlation_state <= correlation_load;
-    end else begin
-      correlation_state <= (correlation_mask & correlation_data) | (~correlation_mask & correlation_state);
-    end
+    correlation_state <= (correlation_write & correlation_data) | (~correlation_write & correlation_kept);
   end
 
   assign notch_state = {tone_state[TONE_BITS-1], correlation_state, tone_state[TONE_BITS-2:0]};
@@ -126,17 +131,30 @@ module notch #(
     count_ahead <= pair_count + 19'd3;
   end
 
-  // Phase product f * n mod 2**19, split at bit 10 of the count
+  // Phase product f * n mod 2**19, one row per count bit
+  for (genvar row = 0; row < 19; row++) begin : g_product_row
+    assign product_rows[row] = count_ahead[row] ? frequency[18:0] << row : 19'd0;
+  end
+
+  carry_save_tree #(
+    .ROWS  (19),
+    .WIDTH (19)
+  ) u_product (
+    .rows  (product_rows),
+    .sum   (product_sum_value),
+    .carry (product_carry_value)
+  );
+
+  // Register the product in carry-save form and leave the carry propagation to the phase adders
   always_ff @(posedge clk) begin
-    product_low <= frequency[18:0] * {9'd0, count_ahead[9:0]};
-    product_high <= frequency[8:0] * count_ahead[18:10];
+    product_sum <= product_sum_value;
+    product_carry <= product_carry_value;
     frequency_delayed <= frequency;
   end
 
   // Add half a table step so that the index below is the rounded phase
-  assign product = product_low + {product_high, 10'd0};
-  assign phase[0] = {product, 1'b0} + 20'd512;
-  assign phase[1] = {product, 1'b0} + frequency_delayed + 20'd512;
+  assign phase[0] = {product_sum, 1'b0} + {product_carry, 1'b0} + 20'd512;
+  assign phase[1] = {product_sum, 1'b0} + {product_carry, 1'b0} + frequency_delayed + 20'd512;
 
   always_ff @(posedge clk) begin
     table_index[0] <= phase[0][19:10];
