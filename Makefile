@@ -401,8 +401,9 @@ own-checks: $(HOLD_CASE)
 	done; \
 	exit $$status
 
-# Lockstep test of the RTL against the reference model, and its bad case: the step size reaching
-# the echo canceller one cycle late, which only a write of LMS_CTRL while the taps adapt can show
+# Lockstep test of the RTL against the reference model, and its bad case: the echo canceller's step size
+# decoded from the register instead of its next value, one cycle late, which only a write of LMS_CTRL
+# while the taps adapt can show
 .PHONY: lockstep test-lockstep
 LOCKSTEP_SEEDS ?= 1 2 3 4 5 6 7 8
 LOCKSTEP_CYCLES ?= 300000
@@ -449,10 +450,10 @@ $(LOCKSTEP_LAG_OUT)/obj/lockstep: $(RTL_FILES) $(LOCKSTEP_BENCH) $(LOCKSTEP_LAG_
 	@rm -rf $(LOCKSTEP_LAG_OUT)/rtl && mkdir -p $(LOCKSTEP_LAG_OUT)/rtl
 	@cp $(RTL_FILES) $(LOCKSTEP_LAG_OUT)/rtl/
 	@sed -f $(LOCKSTEP_LAG_SED) $(filter %/manaus_ec.sv,$(RTL_FILES)) > $(LOCKSTEP_LAG_OUT)/rtl/manaus_ec.sv
-	@sed -n '/u_echo[[:space:]]*(/,/);/p' $(LOCKSTEP_LAG_OUT)/rtl/manaus_ec.sv | grep -q '(cfg_mu_shift_late)' \
-	  && [ "$$(grep -c 'cfg_mu_shift_late' $(LOCKSTEP_LAG_OUT)/rtl/manaus_ec.sv)" -eq 3 ] \
+	@sed -n '/u_echo[[:space:]]*(/,/);/p' $(LOCKSTEP_LAG_OUT)/rtl/manaus_ec.sv \
+	  | grep -q '\.cfg_mu_shift_next[[:space:]]*(cfg_mu_shift)' \
 	  || { echo "test-lockstep: $(LOCKSTEP_LAG_SED) does not apply to $(filter %/manaus_ec.sv,$(RTL_FILES))"; exit 1; }
-	@echo "test-lockstep: building the bench on the RTL with the step size one cycle late"
+	@echo "test-lockstep: building the bench on the RTL with the step size decoded one cycle late"
 	@$(call lockstep_build,$(LOCKSTEP_LAG_OUT),$(addprefix $(LOCKSTEP_LAG_OUT)/rtl/,$(notdir $(RTL_FILES))))
 
 # Every seed must end in a mismatch; a crash, a coverage failure or a pass does not count.

@@ -22,7 +22,7 @@ module apb_regs
 
   output logic [6:0]            cfg_delay,
   output logic                  cfg_lms_enable,
-  output logic [3:0]            cfg_mu_shift,
+  output logic [3:0]            cfg_mu_shift_next,
   output logic                  cfg_rls_enable,
   output logic [2:0]            cfg_lambda_shift,
 
@@ -209,6 +209,7 @@ module apb_regs
   logic        pending;
   logic        answer;
   logic        register_write;
+  logic [3:0]  cfg_mu_shift;
   logic [31:0] status_data;
 
   logic [5:0]  command_register;
@@ -262,11 +263,19 @@ module apb_regs
   // Execute register writes in the arrival cycle
   assign register_write = pending & command_write & ~command_register[STATE_BIT];
 
+  // Step size from its next value, which the echo canceller decodes on the same edge
+  assign cfg_mu_shift_next = core_reset ? 4'd8
+                           : register_write && command_register[3:0] == REG_LMS_CTRL ? command_data[7:4]
+                           : cfg_mu_shift;
+
+  always_ff @(posedge clk) begin
+    cfg_mu_shift <= cfg_mu_shift_next;
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cfg_delay <= '0;
       cfg_lms_enable <= 1'b0;
-      cfg_mu_shift <= 4'd8;
       cfg_rls_enable <= 1'b0;
       cfg_lambda_shift <= 3'd3;
       row_word <= '0;
@@ -274,10 +283,7 @@ module apb_regs
     end else if (register_write) begin
       case (command_register[3:0])
         REG_DELAY: cfg_delay <= command_data[6:0];
-        REG_LMS_CTRL: begin
-          cfg_lms_enable <= command_data[0];
-          cfg_mu_shift <= command_data[7:4];
-        end
+        REG_LMS_CTRL: cfg_lms_enable <= command_data[0];
         REG_RLS_CTRL: begin
           cfg_rls_enable <= command_data[0];
           cfg_lambda_shift <= command_data[6:4];

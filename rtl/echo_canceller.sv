@@ -11,7 +11,7 @@ module echo_canceller #(
   input  logic [1:0]   err_nonzero,
   input  logic         err_valid,
   input  logic         cfg_lms_enable,
-  input  logic [3:0]   cfg_mu_shift,
+  input  logic [3:0]   cfg_mu_shift_next,
   input  logic         live_valid,
   input  logic         lms_filled,
   input  logic [3:0]   freeze,
@@ -209,7 +209,23 @@ module echo_canceller #(
     logic [21:0] kept;
     logic [21:0] take_step;
 
-    assign step = $signed(delta[14 * j +: 14]) >>> cfg_mu_shift;
+    // Decode each tap's own copy of the step size from its next value, so that an LMS_CTRL write changes
+    // the step on the same edge as the register
+    (* keep *) logic [15:0] step_select;
+
+    always_ff @(posedge clk) begin
+      step_select <= 16'd1 << cfg_mu_shift_next;
+    end
+
+    always_comb begin
+      step = '0;
+      for (int shift = 0; shift < 16; shift++) begin
+        if (step_select[shift]) begin
+          step = step | 14'($signed(delta[14 * j +: 14]) >>> shift);
+        end
+      end
+    end
+
     assign negative = delta[14 * j + 13];
 
     // Add the step to the low half only, its middle seven bits for either carry

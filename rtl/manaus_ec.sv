@@ -63,7 +63,7 @@ module manaus_ec #(
 
   logic [6:0]                 cfg_delay;
   logic                       cfg_lms_enable;
-  logic [3:0]                 cfg_mu_shift;
+  logic [3:0]                 cfg_mu_shift_next;
   logic                       cfg_rls_enable;
   logic [2:0]                 cfg_lambda_shift;
 
@@ -155,7 +155,7 @@ module manaus_ec #(
     .rst_n             (rst_n),
     .cfg_delay         (cfg_delay),
     .cfg_lms_enable    (cfg_lms_enable),
-    .cfg_mu_shift      (cfg_mu_shift),
+    .cfg_mu_shift_next (cfg_mu_shift_next),
     .cfg_rls_enable    (cfg_rls_enable),
     .cfg_lambda_shift  (cfg_lambda_shift),
     .live_valid        (live_valid),
@@ -244,7 +244,7 @@ module manaus_ec #(
     .err_nonzero      (err_nonzero),
     .err_valid        (err_valid),
     .cfg_lms_enable   (cfg_lms_enable),
-    .cfg_mu_shift     (cfg_mu_shift),
+    .cfg_mu_shift_next (cfg_mu_shift_next),
     .live_valid       (live_valid),
     .lms_filled       (lms_filled),
     .freeze           (freeze),
