@@ -10,6 +10,7 @@ module multiplier_12x14 (
 
   localparam int DIGITS = 6;
   localparam int WIDTH = 26;
+  localparam int SHIFT = 11;
 
   logic [12:0]             booth_bits;
   logic [WIDTH-1:0]        rows [DIGITS];
@@ -19,9 +20,11 @@ module multiplier_12x14 (
   logic [2*WIDTH-1:0]      second;
   logic [2*WIDTH-1:0]      third;
   logic [2*WIDTH-1:0]      fourth;
-  logic [WIDTH-1:0]        sum;
-  logic [WIDTH-1:0]        carry;
-  logic [WIDTH-1:0]        product;
+  logic [SHIFT:0]          low;
+  logic                    low_round;
+  logic                    low_carry;
+  logic [WIDTH-1:SHIFT]    sum;
+  logic [WIDTH-1:SHIFT]    carry;
 
   // Add three rows into a sum row and a carry row
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
@@ -65,17 +68,21 @@ module multiplier_12x14 (
   assign third = compress(second[WIDTH-1:0], second[2*WIDTH-1:WIDTH], first_high[2*WIDTH-1:WIDTH]);
   assign fourth = compress(third[WIDTH-1:0], third[2*WIDTH-1:WIDTH], correction);
 
+  // Add the bits below the rounding point and take the rounding decision ahead of the
+  // register, so that only the kept bits carry after it
+  assign low = {1'b0, fourth[SHIFT-1:0]} + {1'b0, fourth[WIDTH+SHIFT-1:WIDTH]};
+
   always_ff @(posedge clk) begin
-    sum <= fourth[WIDTH-1:0];
-    carry <= fourth[2*WIDTH-1:WIDTH];
+    sum <= fourth[WIDTH-1:SHIFT];
+    carry <= fourth[2*WIDTH-1:WIDTH+SHIFT];
+    low_carry <= low[SHIFT];
+    low_round <= low[SHIFT-1] & ((fourth[SHIFT] ^ fourth[WIDTH+SHIFT] ^ low[SHIFT]) | (low[SHIFT-2:0] != '0));
   end
 
   // Keep product >>> 11 and the increment that rounds it half to even
-  assign product = sum + carry;
-
   always_ff @(posedge clk) begin
-    scaled <= product[25:11];
-    round_up <= product[10] & (product[11] | (product[9:0] != 10'd0));
+    scaled <= sum + carry + {{(WIDTH-SHIFT-1){1'b0}}, low_carry};
+    round_up <= low_round;
   end
 
 endmodule
