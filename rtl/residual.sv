@@ -33,8 +33,25 @@ module residual (
   logic [18:0] echo_estimate [2];
   logic [15:0] notch0_estimate [2];
   logic [15:0] notch1_estimate [2];
-  logic signed [19:0] sum [2];
+  logic [19:0] row_sample [2];
+  logic [19:0] row_echo [2];
+  logic [19:0] row_notch0 [2];
+  logic [19:0] row_notch1 [2];
+  logic [19:0] first_sum [2];
+  logic [19:0] first_carry [2];
+  logic [19:0] sum_row [2];
+  logic [19:0] carry_row [2];
+  logic [7:0]  low [2];
+  logic [7:0]  middle [2][2];
+  logic [5:0]  high [2][2];
+  logic [6:0]  middle_selected [2];
+  logic        high_carry [2];
+  logic [5:0]  high_selected [2];
+  logic        overflow [2][2];
+  logic        overflow_selected [2];
   logic [15:0] sum_saturated [2];
+  logic        sum_negative [2];
+  logic        sum_zero [2];
   logic [15:0] capture [2];
   logic [13:0] residual_saturated [2];
   logic        stage_valid;
@@ -85,13 +102,44 @@ module residual (
   assign notch1_estimate[1] = notch1_estimate1;
 
   for (genvar s = 0; s < 2; s++) begin : g_sum
-    assign sum[s] = $signed({{6{sample[s][11]}}, sample[s], 2'b00})
-                  - $signed({echo_estimate[s][18], echo_estimate[s]})
-                  - $signed({{4{notch0_estimate[s][15]}}, notch0_estimate[s]})
-                  - $signed({{4{notch1_estimate[s][15]}}, notch1_estimate[s]});
-    assign sum_saturated[s] = (sum[s] > 20'sd32767) ? 16'h7fff
-                            : (sum[s] < -20'sd32768) ? 16'h8000
-                            : sum[s][15:0];
+    // Negate each estimate as its complement. The three +1 fill the two zero bits of the sample.
+    assign row_sample[s] = {{6{sample[s][11]}}, sample[s], 2'b11};
+    assign row_echo[s] = ~{echo_estimate[s][18], echo_estimate[s]};
+    assign row_notch0[s] = ~{{4{notch0_estimate[s][15]}}, notch0_estimate[s]};
+    assign row_notch1[s] = ~{{4{notch1_estimate[s][15]}}, notch1_estimate[s]};
+
+    // Compress the four rows to two. The sample comes from the repeaters across the block,
+    // so it enters at the second level.
+    assign first_sum[s] = row_echo[s] ^ row_notch0[s] ^ row_notch1[s];
+    assign first_carry[s] = {(row_echo[s][18:0] & row_notch0[s][18:0])
+                           | (row_echo[s][18:0] & row_notch1[s][18:0])
+                           | (row_notch0[s][18:0] & row_notch1[s][18:0]), 1'b0};
+    assign sum_row[s] = first_sum[s] ^ first_carry[s] ^ row_sample[s];
+    assign carry_row[s] = {(first_sum[s][18:0] & first_carry[s][18:0])
+                         | (first_sum[s][18:0] & row_sample[s][18:0])
+                         | (first_carry[s][18:0] & row_sample[s][18:0]), 1'b0};
+
+    // Add in three blocks, the upper two for either carry into them
+    assign low[s] = {1'b0, sum_row[s][6:0]} + {1'b0, carry_row[s][6:0]};
+
+    for (genvar carry_in = 0; carry_in < 2; carry_in++) begin : g_select
+      assign middle[s][carry_in] = {1'b0, sum_row[s][13:7]} + {1'b0, carry_row[s][13:7]} + 8'(carry_in);
+      assign high[s][carry_in] = sum_row[s][19:14] + carry_row[s][19:14] + 6'(carry_in);
+      assign overflow[s][carry_in] = (high[s][carry_in][5:1] != 5'b00000) && (high[s][carry_in][5:1] != 5'b11111);
+    end
+
+    assign middle_selected[s] = low[s][7] ? middle[s][1][6:0] : middle[s][0][6:0];
+    assign high_carry[s] = low[s][7] ? middle[s][1][7] : middle[s][0][7];
+    assign high_selected[s] = high_carry[s] ? high[s][1] : high[s][0];
+    assign overflow_selected[s] = high_carry[s] ? overflow[s][1] : overflow[s][0];
+
+    // Saturate to 16 bits
+    assign sum_negative[s] = high_selected[s][5];
+    assign sum_saturated[s] = overflow_selected[s] ? {sum_negative[s], {15{~sum_negative[s]}}}
+                            : {high_selected[s][1:0], middle_selected[s], low[s][6:0]};
+
+    // Test the sum for zero without carrying, since a + b is 0 exactly when a ^ b equals (a | b) << 1
+    assign sum_zero[s] = (sum_row[s] ^ carry_row[s]) == {sum_row[s][18:0] | carry_row[s][18:0], 1'b0};
   end
 
   // Register the sum at 16 bits, with the signs for the LMS. Saturating the
@@ -99,8 +147,8 @@ module residual (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       capture[s] <= sum_saturated[s];
-      err_sign[s] <= sum[s][19];
-      err_nonzero[s] <= sum[s] != 20'sd0;
+      err_sign[s] <= sum_negative[s];
+      err_nonzero[s] <= !sum_zero[s];
     end
   end
 
