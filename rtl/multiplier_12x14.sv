@@ -11,6 +11,7 @@ module multiplier_12x14 (
   localparam int DIGITS = 6;
   localparam int WIDTH = 26;
   localparam int SHIFT = 11;
+  localparam int SPLIT = 10;
 
   logic [12:0]             booth_bits;
   logic [WIDTH-1:0]        rows [DIGITS];
@@ -20,11 +21,14 @@ module multiplier_12x14 (
   logic [2*WIDTH-1:0]      second;
   logic [2*WIDTH-1:0]      third;
   logic [2*WIDTH-1:0]      fourth;
-  logic [SHIFT:0]          low;
-  logic                    low_round;
+  logic [SPLIT-1:0]        low_sum;
+  logic [SPLIT-1:0]        low_carry_row;
+  logic [SPLIT:0]          low;
   logic                    low_carry;
-  logic [WIDTH-1:SHIFT]    sum;
-  logic [WIDTH-1:SHIFT]    carry;
+  logic                    sticky;
+  logic [WIDTH-1:SPLIT]    sum;
+  logic [WIDTH-1:SPLIT]    carry;
+  logic [WIDTH-1:SPLIT]    high;
 
   // Add three rows into a sum row and a carry row
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a, input logic [WIDTH-1:0] b,
@@ -68,21 +72,26 @@ module multiplier_12x14 (
   assign third = compress(second[WIDTH-1:0], second[2*WIDTH-1:WIDTH], first_high[2*WIDTH-1:WIDTH]);
   assign fourth = compress(third[WIDTH-1:0], third[2*WIDTH-1:WIDTH], correction);
 
-  // Add the bits below the rounding point and take the rounding decision ahead of the
-  // register, so that only the kept bits carry after it
-  assign low = {1'b0, fourth[SHIFT-1:0]} + {1'b0, fourth[WIDTH+SHIFT-1:WIDTH]};
+  // Resolve the carry out of the bits below the rounding bit ahead of the register, so
+  // that only the upper 16 bits carry after it
+  assign low_sum = fourth[SPLIT-1:0];
+  assign low_carry_row = fourth[WIDTH+SPLIT-1:WIDTH];
+  assign low = {1'b0, low_sum} + {1'b0, low_carry_row};
 
+  // Test those bits for zero without carrying, since a + b is 0 exactly when a ^ b equals (a | b) << 1
   always_ff @(posedge clk) begin
-    sum <= fourth[WIDTH-1:SHIFT];
-    carry <= fourth[2*WIDTH-1:WIDTH+SHIFT];
-    low_carry <= low[SHIFT];
-    low_round <= low[SHIFT-1] & ((fourth[SHIFT] ^ fourth[WIDTH+SHIFT] ^ low[SHIFT]) | (low[SHIFT-2:0] != '0));
+    sum <= fourth[WIDTH-1:SPLIT];
+    carry <= fourth[2*WIDTH-1:WIDTH+SPLIT];
+    low_carry <= low[SPLIT];
+    sticky <= (low_sum ^ low_carry_row) != {low_sum[SPLIT-2:0] | low_carry_row[SPLIT-2:0], 1'b0};
   end
 
   // Keep product >>> 11 and the increment that rounds it half to even
+  assign high = sum + carry + {{(WIDTH-SPLIT-1){1'b0}}, low_carry};
+
   always_ff @(posedge clk) begin
-    scaled <= sum + carry + {{(WIDTH-SHIFT-1){1'b0}}, low_carry};
-    round_up <= low_round;
+    scaled <= high[WIDTH-1:SHIFT];
+    round_up <= high[SHIFT-1] & (high[SHIFT] | sticky);
   end
 
 endmodule
