@@ -46,7 +46,7 @@ split_clock_gate_ties [ord::get_db_block] $tie_low
 # Repair slew, capacitance and fanout, then setup
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $place_setup_margin_ps -repair_tns 100
 
 # Legalize
 detailed_placement

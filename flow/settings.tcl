@@ -27,6 +27,9 @@ set supply_pin_layer M9
 
 # Placement
 set place_density 0.62
+# Setup margin of the repair at placement, on ideal clocks: at the fast grade the tree took 19 to 45 ps from
+# the placed slack (runs m1 and r30a, tree stage against placement), which its own repair did not win back
+set place_setup_margin_ps 20.0
 
 # Clock tree
 set clock_gate_group 24
