@@ -1125,3 +1125,92 @@ configuration holds the power, setup, hold and area targets as
 the project's own goals on the figures ``power_mw``, ``setup_slack_ns``,
 ``hold_slack_ns`` and ``cell_area_um2``. Sign-off does not count hold
 buffers, so that bound goes into the own targets script.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the fast speed grade (section "Speed grades") to release
+2.0's function. The layout is implemented at 887.784 ps from synthesis on
+and signed off twice on one final database: at 976.5625 ps by
+``signoff/manaus_ec.toml`` and at 887.784 ps by
+``signoff/manaus_ec_fast.toml``. The two differ only in the period of
+``clk``, in the fast grade's power workload, which runs the locked
+testbench at 887.784 ps, and in the SRAM power of the fast grade's drop
+analysis (4.4, 3.3 and 2.75 mW, the figures above scaled by the clock). The
+outline, pins and their order, macros, power grid and the eight scan chains
+are release 1.1's. ``ID`` still reads 0x4D454302, since the function and
+the registers are unchanged.
+
+Release 2.0's final database misses 887.784 ps by up to 72.4 ps on 1,001
+endpoints, in a few deep cones of 20 to 26 gates, about half of them SLVT
+already. The cones were shortened in the RTL without changing the cycle at
+which any register or port changes:
+
+1. Selects decoded ahead of their use (the solver's step decodes, the echo
+   canceller's step size, the engine's held buffer fields) are registered
+   from their source's next value, so that both change on the same edge. The
+   step size register exports its next value (``cfg_mu_shift_next``) for
+   this. A decode registered from the source itself would make a software
+   write take effect one cycle late, which the locked testbench cannot see
+   and the lockstep test can.
+2. Software writes and loads are merged ahead of the arithmetic, so that
+   the new value enters the state registers at the last mux level.
+3. Adders are split where a carry chain limits the cone: carry-select
+   blocks with the saturation decided per block, rounding decided from the
+   carry-save rows ahead of the product register, a carry-save phase
+   product.
+4. Quasi-static commands are decoded on ``pclk`` and held with the
+   register code, so the core's command selects come from flops.
+
+The flow then works to the fast period: synthesis maps for it, placement
+repairs to a 20 ps setup margin for what the tree and the wires take, and
+the timing ECO and the flavour swap aim at +5 ps at SS. Hold repair, the
+tree balance and the hold buffers' setup guard are release 2.0's, the guard
+at the fast grade's target (8 ps in the timing ECO).
+
+Release 3.0's targets are these, beside every target above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 2.0 (run r23)
+     - Release 3.0
+   * - Fast grade (``manaus_ec_fast``)
+     - --
+     - SIGNOFF PASS at 887.784 ps: setup at least 0 at SS with 5% OCV and
+       30 ps, hold at least 0 at FF with 8 ps, in both modes
+   * - Specification's grade (``manaus_ec``)
+     - SIGNOFF PASS, setup +16.4 ps at SS
+     - SIGNOFF PASS on the same database
+   * - Power on the locked workload at 1.024 GHz
+     - 55.04 mW
+     - at most 59.2 mW
+   * - Power and IR drop at 1.1264 GHz
+     - 60.45 mW, 2.18% (release 2.0's layout)
+     - reported; IR drop at most 3%
+   * - Hold buffers in the final netlist
+     - 487
+     - at most 1,500
+   * - SLVT share
+     - 8.0%
+     - at most 35%
+   * - Standard cell area
+     - 9,131.8 um2
+     - at most 9,588 um2 (5% over release 2.0)
+   * - Function
+     - bench 16 of 16; 48,240 / 6 / 7 cycles
+     - the same on the locked testbench at both periods; ``rtl`` and
+       ``equiv`` pass; the lockstep test passes
+   * - Layout
+     - outline, pins, macros, grid, eight chains
+     - unchanged; LEF pins equal release 1.1's
+   * - Clock tree
+     - skew 28.7 ps over all flops at SS, insertion 296.4 ps
+     - skew at most 30 ps, insertion near 300 ps
+
+Both sign-off configurations hold the area ceiling, and the fast one setup
+and hold at 0, as the project's own goals; the specification's grade keeps
+release 2.0's power, setup and hold goals. The hold buffers and the SLVT
+share are counted by the own targets script.
