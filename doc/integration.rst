@@ -89,6 +89,43 @@ Clocks
 layout. ``pclk`` runs at 100 MHz, and the two clocks are asynchronous. In
 shift mode both run at 100 MHz.
 
+Choose the grade from the echo delay that the node must cover. The bulk
+delay and the capture are counted in clocks and samples, so the fast grade
+covers a shorter delay in time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Cycles or samples
+     - 976.5625 ps grade
+     - 887.784 ps grade
+   * - Programmable bulk delay (``DELAY``)
+     - 0 to 127 clocks
+     - 0 to 124.0 ns
+     - 0 to 112.7 ns
+   * - Reference delay of tap 0 (7 clocks and ``DELAY``)
+     - 7 to 134 clocks
+     - 6.8 to 130.9 ns
+     - 6.2 to 119.0 ns
+   * - Capture buffer
+     - 1,024 samples
+     - 500.0 ns
+     - 454.5 ns
+   * - Residual latency
+     - 7 clocks
+     - 6.8 ns
+     - 6.2 ns
+   * - Context switch
+     - 6 clocks
+     - 5.9 ns
+     - 5.3 ns
+
+An echo 120 ns behind the reference needs about 116 clocks of ``DELAY`` at
+976.5625 ps and about 128 at 887.784 ps, beyond the register's range, so it
+is cancelled only at the specification's grade.
+
 The Liberty views carry the block's clock insertion inside every arc, so the
 node times a copy by propagating its clock to the copy's ``clk`` pin and
 reading the views. In release 1.1 the mean arrival at the port registers
