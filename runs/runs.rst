@@ -614,3 +614,36 @@ not reach the stage that gives the figure.
      - 0
      - 54.1%
      - Release 2.0: respin with ECO 1 in the RTL, hold and power recovery
+   * - f0
+     - ae42437 (release 2.0's RTL, flow at 887.784 ps), four threads
+     - detailed placement; endpoint classes at 887.784 ps
+     - 67,519
+     - -16.4 (887.784 ps)
+     - -555.9
+     - -4.9
+     - --
+     - --
+     - 53.5%
+     - Release 3.0: the 1.1264 GHz speed grade
+   * - r30a
+     - 393ba0c (release 2.0's RTL), clean clone
+     - make signoff; stopped after detailed route for run r30b; routed and extracted: 566 endpoints under 0 ps at 887.784 ps, tree stage -61.0 ps
+     - 69,239 (global route)
+     - -56.8 (extracted, 887.784 ps)
+     - --
+     - +8.0 (global route)
+     - --
+     - --
+     - --
+     - Release 3.0: the 1.1264 GHz speed grade
+   * - m1
+     - 1a73834 (engine and context store changes), four threads
+     - tree stage; 11 endpoints under 0 ps at placement, 70 at the tree stage
+     - 70,562 (tree stage)
+     - -22.4 (tree stage, 887.784 ps)
+     - -384.9
+     - +7.9
+     - --
+     - --
+     - 53.7% (placement)
+     - Release 3.0: the 1.1264 GHz speed grade
