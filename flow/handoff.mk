@@ -141,13 +141,16 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF_SDC_INPUTS
 	$(call handoff_sdc,$*,$*,$<,$(SPEC_PERIOD_PS))
 	cp $(HANDOFF_WORK)/$(DESIGN)_$*.sdc $@
 
-# Functional mode at the fast grade's period, which must differ from the specification grade's in the period alone
-handoff_sdc_rest = grep -v -e '^\# Manaus-EC ' -e '^create_clock -name clk ' $(1) > $(2)
+# Functional mode at the fast grade's period, which must differ from the specification grade's in the period of
+# clk alone: its clock and the two crossings' bounds of one period. Each file's own period is written as a token,
+# and every other line must be equal.
+handoff_sdc_rest = grep -v -e '^\# Manaus-EC ' $(1) | \
+  sed -E 's/(^|[^0-9.])$(subst .,\.,$(3))([^0-9.]|$$)/\1@clk_period_ps@\2/g' > $(2)
 
 $(HANDOFF_DIR)/$(DESIGN)_func_fast.sdc: $(FUNC_SDC) $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SDC_INPUTS)
 	$(call handoff_sdc,func_fast,func,$<,$(FAST_PERIOD_PS))
-	@$(call handoff_sdc_rest,$(HANDOFF_DIR)/$(DESIGN)_func.sdc,$(HANDOFF_WORK)/func_rest.sdc)
-	@$(call handoff_sdc_rest,$(HANDOFF_WORK)/$(DESIGN)_func_fast.sdc,$(HANDOFF_WORK)/func_fast_rest.sdc)
+	@$(call handoff_sdc_rest,$(HANDOFF_DIR)/$(DESIGN)_func.sdc,$(HANDOFF_WORK)/func_rest.sdc,$(SPEC_PERIOD_PS))
+	@$(call handoff_sdc_rest,$(HANDOFF_WORK)/$(DESIGN)_func_fast.sdc,$(HANDOFF_WORK)/func_fast_rest.sdc,$(FAST_PERIOD_PS))
 	@cmp -s $(HANDOFF_WORK)/func_rest.sdc $(HANDOFF_WORK)/func_fast_rest.sdc || \
 	  { diff $(HANDOFF_WORK)/func_rest.sdc $(HANDOFF_WORK)/func_fast_rest.sdc | head; \
 	    echo "handoff: the fast grade's SDC differs from the specification grade's beyond the period of clk"; exit 1; }
