@@ -25,7 +25,7 @@ SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl CLOCK_PERIOD_PS=$(CLOCK_P
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: function-check-fast design-fast early-check-spec early-check-fast classes all synth floorplan global_place place cts route clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
+.PHONY: function-check-fast design-fast early-check-spec early-check-fast classes all synth floorplan global_place place cts route clock_rehang clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -125,15 +125,25 @@ eco_attempts = rm -f $(WORK)/$(1)_nets.txt; \
     [ "$$(cat $(WORK)/$(1)_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" ] || exit 1; \
   done; exit 1
 
-# Clock leaf ECO on the extracted routed wires
-$(WORK)/clock_eco.stamp: $(OUT)/route.odb FORCE
-	@$(STAMP) $@ $(OUT)/route.odb flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
+# Clock trunk rehang on the extracted routed wires: tree cells with a long input wire move to a nearer trunk net
+$(WORK)/clock_rehang.stamp: $(OUT)/route.odb FORCE
+	@$(STAMP) $@ $(OUT)/route.odb flow/clock_rehang.tcl flow/eco_route.tcl flow/extract.tcl $(FUNC_SDC) $(SETUP)
+
+$(OUT)/clock_rehang.odb: $(WORK)/clock_rehang.stamp
+	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/clock_rehang_extract.log flow/extract.tcl
+	@$(call eco_attempts,clock_rehang,EXTRACT_SPEF=$(WORK)/route.spef)
+
+clock_rehang: $(OUT)/clock_rehang.odb
+
+# Clock leaf ECO on the extracted wires of the rehang
+$(WORK)/clock_eco.stamp: $(OUT)/clock_rehang.odb FORCE
+	@$(STAMP) $@ $(OUT)/clock_rehang.odb flow/clock_eco.tcl flow/clock_balance.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl \
 	  flow/reports.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/clock_eco.odb: $(WORK)/clock_eco.stamp
-	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/clock_eco_extract.log flow/extract.tcl
+	EXTRACT_STAGE=clock_rehang EXTRACT_SPEF=$(WORK)/clock_rehang.spef $(OPENROAD) -log $(OUT)/logs/clock_eco_extract.log flow/extract.tcl
 	@rm -f $(WORK)/clock_eco_choices.tcl
-	@$(call eco_attempts,clock_eco,EXTRACT_SPEF=$(WORK)/route.spef CLOCK_ECO_CHOICES=$(WORK)/clock_eco_choices.tcl)
+	@$(call eco_attempts,clock_eco,EXTRACT_SPEF=$(WORK)/clock_rehang.spef CLOCK_ECO_CHOICES=$(WORK)/clock_eco_choices.tcl)
 
 clock_eco: $(OUT)/clock_eco.odb
 

@@ -5,7 +5,7 @@ source [file dirname [info script]]/reports.tcl
 source [file dirname [info script]]/clock_gates.tcl
 source [file dirname [info script]]/eco_route.tcl
 
-load_stage route
+load_stage clock_rehang
 set ::clock_tree_built 1
 read_repair_constraints
 set block [ord::get_db_block]

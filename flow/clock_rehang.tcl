@@ -1,0 +1,182 @@
+# Clock trunk rehang on the routed database
+#
+# The tree builder may hang a leaf buffer or clock gate of clk on a trunk net whose driver stands far away. The
+# tree stage times that wire on the M5 estimate; routed, it can take several times as long, and the leaf's
+# registers then arrive later than the clock ECO can bring back, since the leaf's parent is already the
+# largest that the ECO may give it (run r30b: clkbuf_leaf_1_clk and clkbuf_leaf_2_clk, 80 to 95 um from their
+# parent, took 41 and 43 ps of extracted wire where their siblings took 4 to 7, and the echo replica gates and
+# a notch gate behind them put the clk registers' skew at 63 ps at SS). Each tree cell whose input wire takes
+# more than clock_rehang_wire_ps is moved onto the nearest tree net of clk, ungated and clocking no SRAM, whose loads arrive
+# within clock_rehang_early_ps before to clock_rehang_late_ps after its siblings, and that is not driven from
+# its own fanout. Only the two nets whose pins change are routed again; the clock ECO then balances the
+# leaves on this stage's extracted wires.
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco_route.tcl
+
+# A tree cell of clk whose extracted input wire takes longer than this moves (its siblings' wires took 4 to
+# 10 ps in run r30b, the two far leaves 41 and 43 ps)
+set clock_rehang_wire_ps 20.0
+# to the nearest ungated tree net within this reach of its input pin
+set clock_rehang_reach_um 30.0
+# whose pins arrive from this much before to this much after the median of its siblings
+set clock_rehang_early_ps 3.0
+set clock_rehang_late_ps 8.0
+
+load_stage route
+set ::clock_tree_built 1
+read_repair_constraints
+read_spef -corner slow $::env(EXTRACT_SPEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+proc input_of {inst} { $inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}] }
+proc output_of {inst} { $inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}] }
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc late_arrival {iterm} { get_property [get_pins [pin_name $iterm]] arrival_max_rise }
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list $x $y
+}
+
+# The clk tree's nets driven by a tree cell, and the cells in the fanout of each tree cell
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match *pclk* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![is_buffer $inst] && ![is_gate $inst]} continue
+  lappend tree_nets $net
+}
+# A net is ungated when no clock gate stands between clk and its driver
+proc ungated {net} {
+  set inst [[$net getFirstOutput] getInst]
+  while 1 {
+    if {[is_gate $inst]} { return 0 }
+    set up [[input_of $inst] getNet]
+    if {$up eq "NULL"} { return 0 }
+    if {[$up getName] eq "clk"} { return 1 }
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![is_buffer $inst] && ![is_gate $inst]} { return 0 }
+  }
+}
+# The tree cells in the fanout of a tree cell, and whether an SRAM is among its sinks
+proc fanout_cells {inst} {
+  set found [dict create]
+  set todo [list $inst]
+  while {[llength $todo]} {
+    set cell [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    set output [output_of $cell]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      if {[[$sink getMaster] isBlock]} {
+        set ::fanout_macro 1
+      }
+      if {[dict exists $found [$sink getName]] || (![is_buffer $sink] && ![is_gate $sink])} continue
+      dict set found [$sink getName] 1
+      lappend todo $sink
+    }
+  }
+  return $found
+}
+
+# Candidates: ungated tree nets that clock no SRAM, whose taps are aimed ahead of the registers
+proc clocks_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+set candidates {}
+foreach net $tree_nets {
+  if {[ungated $net] && ![clocks_macro $net]} {
+    lappend candidates $net
+  }
+}
+puts "clock_rehang: [llength $tree_nets] tree nets of clk, [llength $candidates] of them ungated"
+
+# Tree cells with a long input wire
+set moves {}
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  set drive_ps [late_arrival $driver]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] || [is_gate $inst]} {
+      lappend loads [list $iterm [late_arrival $iterm]]
+    }
+  }
+  foreach load $loads {
+    lassign $load iterm arrival
+    set wire_ps [expr {$arrival - $drive_ps}]
+    if {$wire_ps <= $clock_rehang_wire_ps} continue
+    set siblings [lmap other $loads {
+      if {[lindex $other 0] eq $iterm || [lindex $other 1] - $drive_ps > $clock_rehang_wire_ps} continue
+      lindex $other 1
+    }]
+    if {![llength $siblings]} {
+      set target [expr {$drive_ps + $clock_rehang_wire_ps}]
+    } else {
+      set target [lindex [lsort -real $siblings] [expr {[llength $siblings] / 2}]]
+    }
+    set inst [$iterm getInst]
+    lassign [iterm_xy $iterm] x y
+    set ::fanout_macro 0
+    set own [fanout_cells $inst]
+    # SRAM clocks are aimed ahead of the registers by the tree stage's taps, and stay where they are
+    if {$::fanout_macro} {
+      puts [format "clock_rehang: %s on %s: wire %.1f ps, left: it clocks an SRAM" [pin_name $iterm] [$net getName] $wire_ps]
+      continue
+    }
+    set best {}
+    foreach other $candidates {
+      if {$other eq $net || [dict exists $own [[[$other getFirstOutput] getInst] getName]]} continue
+      set nearest {}
+      foreach pin [$other getITerms] {
+        lassign [iterm_xy $pin] px py
+        set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+        if {$distance > $clock_rehang_reach_um} continue
+        set pin_ps [late_arrival $pin]
+        if {$pin_ps < $target - $clock_rehang_early_ps || $pin_ps > $target + $clock_rehang_late_ps} continue
+        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance $pin_ps]
+        }
+      }
+      if {[llength $nearest] && (![llength $best] || [lindex $nearest 0] < [lindex $best 1])} {
+        set best [list $other {*}$nearest]
+      }
+    }
+    if {![llength $best]} {
+      puts [format "clock_rehang: %s on %s: wire %.1f ps, siblings at %.1f ps, no tree net within %.0f um" \
+              [pin_name $iterm] [$net getName] $wire_ps $target $clock_rehang_reach_um]
+      continue
+    }
+    lassign $best other distance pin_ps
+    puts [format "clock_rehang: %s on %s: wire %.1f ps (arrival %.1f, siblings %.1f); to %s, %.1f um from a pin at %.1f ps" \
+            [pin_name $iterm] [$net getName] $wire_ps $arrival $target [$other getName] $distance $pin_ps]
+    lappend moves [list $iterm $net $other]
+  }
+}
+puts "clock_rehang: [llength $moves] tree cells moved to another tree net"
+
+if {[llength $moves]} {
+  eco_snapshot $block
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move iterm from to
+    $iterm disconnect
+    $iterm connect $to
+  }
+  eco_route $block $::env(ECO_NETS) clock_rehang
+}
+write_db $out_dir/clock_rehang.odb
