@@ -17,6 +17,8 @@ proc check {name ok detail} {
 # Targets of the floorplan
 set target_utilization 0.54
 set target_aspect 1.6
+# Release 1.1's outline, frozen since
+set target_die {207.792 131.760}
 set target_orients {R0 MY}
 set min_channel 8.0
 set edge_rule 14.0
@@ -74,6 +76,9 @@ set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+lassign $target_die die_width die_height
+check outline.die [expr {abs([um [$die dx]] - $die_width) < 0.0005 && abs([um [$die dy]] - $die_height) < 0.0005}] \
+  [format "die %.3f x %.3f um, frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 check outline.aspect [expr {abs($aspect / $target_aspect - 1) <= 0.01}] [format "core %.3f x %.3f um, %.3f:1" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $aspect]
 
 # Utilization: cells, taps and macros over the core

@@ -48,6 +48,14 @@ puts [format "Floorplan: at %.0f%% the core needs %.0f um2, at %.2f:1 that is %.
   [expr {$core_utilization * 100}] $core_area $aspect_ratio $width [expr {$core_area / $width}]]
 puts [format "Floorplan: snapped to %.3f x %.3f um (%.3f:1)" $snapped_width $snapped_height [expr {$snapped_width / $snapped_height}]]
 
+# The frozen outline, where the settings give one, replaces the sized core
+if {[info exists core_size]} {
+  lassign $core_size snapped_width snapped_height
+  puts [format "Floorplan: frozen core %.3f x %.3f um (%.3f:1), %.1f%% of it for the cells, taps and macros" \
+    $snapped_width $snapped_height [expr {$snapped_width / $snapped_height}] \
+    [expr {100.0 * ($cell_area + $macro_area + $tap_estimate) / ($snapped_width * $snapped_height)}]]
+}
+
 # Create the outline and rows
 set die_width [expr {$snapped_width + 2 * $core_margin}]
 set die_height [expr {$snapped_height + 2 * $core_margin}]

@@ -4,6 +4,10 @@
 set core_utilization 0.54
 set aspect_ratio 1.6
 set core_margin 2.16
+# The outline is frozen at release 1.1's core, 203.472 x 127.440 um (die 207.792 x 131.760 um with the
+# margin); the floorplan takes it as it is, and the starting utilization follows the netlist. Sized from the
+# utilization instead, release 3.0's larger netlist gave a core 1.296 um wider (run r30b).
+set core_size {203.472 127.440}
 set tap_distance 25
 set tap_halo 1.08
 

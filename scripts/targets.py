@@ -12,7 +12,7 @@ SLVT_MAX_PCT = 35.0
 INSERTION_MAX_PS = 300.0
 SKEW_MAX_PS = 30.0
 HOLD_BUFFERS_MAX = 1500
-FLOORPLAN_ITEMS = ["outline.aspect", "outline.utilization", "pins.south.place", "pins.south.order",
+FLOORPLAN_ITEMS = ["outline.die", "outline.aspect", "outline.utilization", "pins.south.place", "pins.south.order",
                    "pins.east.place", "pins.east.order"]
 WORKLOAD_FIGURES = ["workload_cycles", "residual_samples", "residual_cycles", "switch_cycles", "latency_cycles"]
 
@@ -73,7 +73,7 @@ def floorplan(database, out_dir, threads):
     lines = {}
     for match in re.finditer(r"^(ok|FAIL)\s+(\S+)\s+(.*)$", result.stdout if result else "", re.M):
         lines[match.group(2)] = (match.group(1) == "ok", match.group(3).strip())
-    limits = {"outline.aspect": "1.6:1 within 1%", "outline.utilization": "54% within 1 point"}
+    limits = {"outline.die": "207.792 x 131.760 um (release 1.1)", "outline.aspect": "1.6:1 within 1%", "outline.utilization": "54% within 1 point"}
     for item in FLOORPLAN_ITEMS:
         if error or item not in lines:
             record(item, limits.get(item, "pin order file"), "not measured", False,
