@@ -250,7 +250,8 @@ module rls_engine (
 
   // Buffer states
   always_comb begin
-    buffer_state_next = buffer_state_q;
+    buffer_state_next[0] = buffer_state_q[0];
+    buffer_state_next[1] = buffer_state_q[1];
     if (capture_start) begin
       buffer_state_next[capture_buffer] = BUFFER_CAPTURE;
     end
@@ -270,7 +271,8 @@ module rls_engine (
       buffer_state_q[0] <= BUFFER_FREE;
       buffer_state_q[1] <= BUFFER_FREE;
     end else begin
-      buffer_state_q <= buffer_state_next;
+      buffer_state_q[0] <= buffer_state_next[0];
+      buffer_state_q[1] <= buffer_state_next[1];
     end
   end
 

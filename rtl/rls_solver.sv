@@ -313,7 +313,7 @@ module rls_solver (
     control = '0;
     control.target = TARGET_NONE;
     if (step <= 6'd3) begin
-      control.first[step[1:0]] = 1'b1;
+      control.first = 4'b0001 << step[1:0];
     end
     control.issue = step >= 6'd1 && step <= 6'd16;
     case (step)
@@ -410,7 +410,8 @@ module rls_solver (
 
   // Select the notch; copies of the select share out its load
   for (genvar entry = 0; entry < 3; entry++) begin : g_old_entry
-    assign old_correlation[25*entry +: 25] = correlation[notch_field_q[entry]][25*entry +: 25];
+    assign old_correlation[25*entry +: 25] = notch_field_q[entry] ? correlation[1][25*entry +: 25]
+                                                                  : correlation[0][25*entry +: 25];
   end
 
   assign old_amplitude = amplitude[notch_amplitude_q];
@@ -741,9 +742,10 @@ module rls_solver (
       always_ff @(posedge part_clk) begin
         part_q <= amplitude_new;
       end
-
-      assign amplitude_result[notch][part] = part_q;
     end
+
+    // Icarus Verilog takes no genvar select of a packed array here, so the two parts are joined by name
+    assign amplitude_result[notch] = {g_part[1].part_q, g_part[0].part_q};
   end
 
   // The multiplier takes one issue per cycle
