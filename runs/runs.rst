@@ -647,3 +647,38 @@ not reach the stage that gives the figure.
      - --
      - 53.7% (placement)
      - Release 3.0: the 1.1264 GHz speed grade
+   * - r30b
+     - 3ab71ee, resumed at 3f26b10 (the hand-off's SDC comparison)
+     - sign-off at both grades; SIGNOFF FAIL on the die area alone; own
+       checks miss the skew (63.2 / 54.1 ps), the Icarus start, the node
+       acceptance and the LEF pins
+     - 69,813 placed
+     - +12.5 at 887.784 ps, +66.9 at 976.5625 ps (sign-off)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 violations
+     - 54.4% (routed)
+     - Release 3.0: the 1.1264 GHz speed grade
+   * - r30d
+     - 51e93b9 (clock trunk rehang) on run r30b's routed database
+     - clock ECO and timing ECO (run in progress when recorded)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Release 3.0: the 1.1264 GHz speed grade
+   * - r30f
+     - 7aa2e10 (frozen outline, Icarus-clean RTL), empty build folder
+     - started; floorplan at 54.4%, outline.die passes
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 54.4% (floorplan)
+     - Release 3.0: the 1.1264 GHz speed grade
