@@ -4,12 +4,12 @@ Manaus-EC integration notes
 ``manaus_ec`` is a hard macro for the node SoC, which places four copies, one
 for each RF leg. This guide gives what you need to place, supply, clock,
 constrain and test a copy, and how to rebuild its views. It describes
-release 2.0, which builds release 1.2's function again from a fresh
-synthesis. Release 2.0 keeps release 1.1's outline, pins, pin order, macro
-places and supply straps. The figures come from the run named with each,
-and the README's table gives the latest run. Where these notes give a
-release's figure, it is release 1.1's or 1.2's; release 2.0's figures are in
-the README.
+release 3.0, whose one layout serves two speed grades: ``clk`` at
+976.5625 ps (the specification's grade) and at 887.784 ps (the fast grade).
+Release 3.0 keeps release 1.1's outline, pins, pin order, macro places and
+supply straps, and release 2.0's function and cycle behaviour. The figures
+come from the run named with each, and the README's table gives the latest
+run. Where these notes give an earlier release's figure, they name it.
 
 Outline and placement
 ---------------------
@@ -260,6 +260,13 @@ chain inverts where it holds an odd number of inverting stages. Release
 
 In release 1.2, chain 2 holds the 18 flops of the saturation count and its
 clip flags as well, so it is 867 flops long; the other chains are as above.
+
+In release 3.0 the chains keep release 2.0's ports, clocks and rule, and
+their lengths follow release 3.0's netlist: chains 0 to 6 hold 832 flops
+each and chain 7 82 (5,824 ``clk`` and 82 ``pclk`` flops, traced from run
+r30b's final database by ``make handoff``), and every ``scan_out`` is
+inverted. A node that read release 2.0's scan description must take
+release 3.0's ``scan_chains.txt``.
 
 In release 2.0 each chain keeps its ports and its clock, and its length
 follows the new netlist's flop count: chains 0 to 6 each hold a seventh of

@@ -832,6 +832,19 @@ cell locked, and only the nets that they touch are routed again; an attempt
 that the router stops on a pin without access starts again with the same
 choices, kept in the build folder.
 
+Ahead of the clock ECO, the clock trunk rehang (release 3.0) takes the one
+error that the balancing cannot reach: a leaf buffer or clock gate that the
+tree builder hung on a trunk net whose driver stands far away. The tree
+stage times that wire on the M5 estimate; routed, it can take several times
+as long, and the leaf's parent is already the largest that the clock ECO
+may give it. A tree cell of ``clk`` whose extracted input wire takes more
+than 20 ps (its siblings' take 4 to 10 ps) moves to the nearest ungated
+tree net within 30 um whose pins arrive from 3 ps before to 8 ps after its
+siblings' median, never to a net in its own fanout, and a cell that clocks
+an SRAM stays, since the SRAM taps are aimed ahead of the registers. Only
+the nets whose pins change are routed again, and the clock ECO balances on
+the wires extracted after the rehang.
+
 The timing ECO then works on the wires extracted after the clock ECO. It
 keeps the extracted wires of every net that it does not change and estimates
 each net that it changes from placement. It first repairs slew, splits long
@@ -1166,7 +1179,10 @@ The flow then works to the fast period: synthesis maps for it, placement
 repairs to a 20 ps setup margin for what the tree and the wires take, and
 the timing ECO and the flavour swap aim at +5 ps at SS. Hold repair, the
 tree balance and the hold buffers' setup guard are release 2.0's, the guard
-at the fast grade's target (8 ps in the timing ECO).
+at the fast grade's target (8 ps in the timing ECO). The clock trunk rehang
+(Clock insertion and skew, above) is new: at the fast grade the tree builder
+hung two leaf buffers 80 to 95 um from their parent, and their routed wire
+put the ``clk`` registers' skew at 63 ps at SS.
 
 Release 3.0's targets are these, beside every target above:
 
