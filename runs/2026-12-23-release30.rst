@@ -484,10 +484,37 @@ violations). The clock ECO then read these extracted arrivals of the 5,824
 
 The clock ECO's first attempt stopped on a pin without access and its
 second routed clean. On its extracted wires setup was +0.4 ps and hold
--0.1 ps at 887.784 ps, ahead of the timing ECO. Run r30d keeps run r30b's
-floorplan, so its outline is still the wider one and its sign-off must fail
-the die area again; it measures the rehang and the closure after it, not a
-release. Its later stages were still running when this record was written.
+-0.1 ps at 887.784 ps, ahead of the timing ECO. The timing ECO's second pass
+read +18.2 ps and +4.7 ps, the flavour swap found no cell below its 8 ps
+goal, and the final database's own report, on its extracted wires, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final database (flow's report)
+     - Run r30b
+     - Run r30d
+   * - Setup WNS at SS, 887.784 ps
+     - +12.5 ps
+     - +18.0 ps
+   * - Hold WNS at FF
+     - +5.4 ps
+     - +5.0 ps
+   * - ``clk`` registers' skew at SS, early / late
+     - 55.0 / 63.2 ps
+     - 21.3 / 25.6 ps
+   * - ``clk`` registers' skew at FF, early / late
+     - 46.9 / 54.1 ps
+     - 17.9 / 21.4 ps
+   * - Port registers' mean insertion at SS, late
+     - 295.5 ps
+     - 295.4 ps
+
+The late figures are the own targets script's measure, whose limit is
+30 ps. Run r30d keeps run r30b's floorplan, so its outline is still the
+wider one and its sign-off must fail the die area again; it measures the
+rehang and the closure after it, not a release. Its sign-off and own checks
+were still running when this record was written.
 
 Run r30f: main's flow from an empty build folder
 ------------------------------------------------

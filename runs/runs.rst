@@ -662,11 +662,12 @@ not reach the stage that gives the figure.
      - Release 3.0: the 1.1264 GHz speed grade
    * - r30d
      - 51e93b9 (clock trunk rehang) on run r30b's routed database
-     - clock ECO and timing ECO (run in progress when recorded)
+     - final database; skew 25.6 / 21.4 ps (SS / FF, late); sign-off
+       running when recorded
      - --
-     - --
-     - --
-     - --
+     - +18.0 (887.784 ps, flow's report)
+     - 0
+     - +5.0 (FF)
      - --
      - --
      - --
