@@ -513,8 +513,19 @@ goal, and the final database's own report, on its extracted wires, gives:
 The late figures are the own targets script's measure, whose limit is
 30 ps. Run r30d keeps run r30b's floorplan, so its outline is still the
 wider one and its sign-off must fail the die area again; it measures the
-rehang and the closure after it, not a release. Its sign-off and own checks
-were still running when this record was written.
+rehang and the closure after it, not a release.
+
+Its sign-off (both configurations on the same build, ``--record`` written in
+the run's own clone, not committed) gave SIGNOFF FAIL at both grades with 27
+checks passing and ``goals`` failing on ``die_area_um2`` alone, as run
+r30b: setup +18.0 ps at 887.784 ps and +68.3 ps at 976.5625 ps (SS), hold
++5.0 ps at FF (shift +5.2 ps), 60.23 mW and 54.83 mW, IR drop 2.19% and
+2.00%, 9,308.5 um2, sign-off's skew 23.3 ps and clock-pin slew 44.5 ps. The
+own targets script passed the skew over all flops (25.6 ps at SS, 21.4 ps
+at FF), the port registers' insertion (295.4 ps), 6.6% SLVT and 397 hold
+buffers. The Icarus start failed, since run r30d is at 51e93b9, before the
+RTL was rewritten, and the node acceptance and LEF pins failed on the wider
+outline, as in run r30b.
 
 Run r30f: main's flow from an empty build folder
 ------------------------------------------------

@@ -662,10 +662,10 @@ not reach the stage that gives the figure.
      - Release 3.0: the 1.1264 GHz speed grade
    * - r30d
      - 51e93b9 (clock trunk rehang) on run r30b's routed database
-     - final database; skew 25.6 / 21.4 ps (SS / FF, late); sign-off
-       running when recorded
+     - sign-off at both grades; SIGNOFF FAIL on the die area alone; skew
+       25.6 / 21.4 ps (SS / FF) meets the own target
      - --
-     - +18.0 (887.784 ps, flow's report)
+     - +18.0 at 887.784 ps, +68.3 at 976.5625 ps (sign-off)
      - 0
      - +5.0 (FF)
      - --

@@ -26,9 +26,9 @@ sized the core from the larger netlist), and the own checks miss the clock
 skew, the four-state Icarus start and the node's acceptance of the views
 (its LEF outline). Main now freezes the outline, moves far clock leaves
 before the clock ECO and has RTL that Icarus elaborates. On r30b's routed
-database the clock fix (run r30d) gave 25.6 / 21.4 ps of skew and +18.0 ps
-of setup at 887.784 ps in the flow's final report, and no run of main's
-whole flow has yet reached sign-off. The figures below name their run and
+database the clock fix (run r30d) met the skew target (25.6 / 21.4 ps) with
++18.0 ps of setup at 887.784 ps, its sign-off again failing the die area
+alone, and no run of main's whole flow has yet reached sign-off. The figures below name their run and
 commit; the run record "Release 3.0: the 1.1264 GHz speed grade" has them
 all.
 
