@@ -70,6 +70,8 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 # Bound presetn to its synchronizer's first stage: it is asynchronous to pclk, so no hold check applies
 set_max_delay -ignore_clock_latency 2000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
+# Give presetn's gate on the APB outputs the budget of a pclk input: the outputs must be low while presetn is low
+set_max_delay -ignore_clock_latency 6000 -from [get_ports presetn] -to [get_ports {prdata[*] pready pslverr}]
 
 # Crossings between clk and pclk
 # Bound the APB handshake as in functional mode: toggles cross into two-flop synchronizers and the data they qualify is held stable, so only the delay matters

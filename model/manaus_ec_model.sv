@@ -273,11 +273,12 @@ module manaus_ec_model
   // because they cross between the two clock processes.
   logic rst_meta;
   logic rst_sync;
-  logic preset_meta;
-  logic preset_sync;
+  logic init_meta;
+  logic init_sync;
   logic request_meta;
   logic request_sync;
   logic acknowledge_toggle;
+  logic command_error;
   logic [31:0] command_rdata;
 
   logic preset_meta_apb;
@@ -286,7 +287,7 @@ module manaus_ec_model
   logic core_sync_apb;
   logic ack_meta;
   logic ack_sync;
-  logic access_seen;
+  logic apb_init;
   logic request_toggle;
   logic command_write;
   logic [11:0] command_address;
@@ -349,8 +350,6 @@ module manaus_ec_model
   int row_write_group;
   bit [511:0] row_write_data;
 
-  bit request_reference;
-
   int dropped;
   int skipped;
   int applied;
@@ -360,19 +359,22 @@ module manaus_ec_model
   int saturated;
 
   // APB-side state, pclk process only
-  bit outstanding;
-  bit ack_reference;
+  bit waiting;
+  bit answered;
+  bit answered_error;
+  logic [31:0] answered_data;
   int responses;
 
   // Power-up values, ahead of the first reset
   initial begin
     rst_meta = 1'b0;
     rst_sync = 1'b0;
-    preset_meta = 1'b0;
-    preset_sync = 1'b0;
+    init_meta = 1'b0;
+    init_sync = 1'b0;
     request_meta = 1'b0;
     request_sync = 1'b0;
     acknowledge_toggle = 1'b0;
+    command_error = 1'b0;
     command_rdata = '0;
     preset_meta_apb = 1'b0;
     preset_sync_apb = 1'b0;
@@ -380,7 +382,7 @@ module manaus_ec_model
     core_sync_apb = 1'b0;
     ack_meta = 1'b0;
     ack_sync = 1'b0;
-    access_seen = 1'b0;
+    apb_init = 1'b0;
     request_toggle = 1'b0;
     command_write = 1'b0;
     command_address = '0;
@@ -418,7 +420,6 @@ module manaus_ec_model
     row_write_pending = 1'b0;
     row_write_group = 0;
     row_write_data = '0;
-    request_reference = 1'b0;
     dropped = 0;
     skipped = 0;
     applied = 0;
@@ -426,8 +427,10 @@ module manaus_ec_model
     captures = 0;
     writebacks = 0;
     saturated = 0;
-    outstanding = 1'b0;
-    ack_reference = 1'b0;
+    waiting = 1'b0;
+    answered = 1'b0;
+    answered_error = 1'b0;
+    answered_data = '0;
     responses = 0;
   end
 
@@ -599,6 +602,13 @@ module manaus_ec_model
   end
 
   // Core reset: every core register to its reset value
+  // Acknowledge a request without running it, with an error
+  task automatic absorb_command();
+    if (request_sync != acknowledge_toggle)
+      command_error <= 1'b1;
+    acknowledge_toggle <= request_sync;
+  endtask
+
   task automatic reset_core(longint t);
     view_t empty;
     empty = view_of(zero_state());
@@ -648,7 +658,7 @@ module manaus_ec_model
     applied = 0;
     discarded = 0;
     saturated = 0;
-    request_reference = request_sync;
+    absorb_command();
     exp_res_valid <= 1'b0;
     exp_res_data <= '0;
     strobe_pin <= 1'b0;
@@ -905,9 +915,9 @@ module manaus_ec_model
     end
 
     // APB command in the core
-    if (!preset_sync)
-      request_reference = request_sync;
-    command_here = preset_sync && (request_sync != request_reference);
+    if (init_sync)
+      absorb_command();
+    command_here = !init_sync && (request_sync != acknowledge_toggle);
     if (command_here) begin
       if (command_address == ADDR_ROW_DATA || (command_address == ADDR_NOTCH_CTRL && command_write)) begin
         int group;
@@ -983,8 +993,8 @@ module manaus_ec_model
         end
       end
       if (command_done) begin
-        request_reference = request_sync;
-        acknowledge_toggle <= !acknowledge_toggle;
+        acknowledge_toggle <= request_sync;
+        command_error <= 1'b0;
         command_rdata <= command_write ? '0 : rdata;
       end
     end
@@ -1085,8 +1095,8 @@ module manaus_ec_model
   always @(posedge clk) begin
     rst_meta <= rst_n;
     rst_sync <= rst_meta;
-    preset_meta <= presetn;
-    preset_sync <= preset_meta;
+    init_meta <= apb_init;
+    init_sync <= init_meta;
     request_meta <= request_toggle;
     request_sync <= request_meta;
 
@@ -1140,7 +1150,6 @@ module manaus_ec_model
     resp_rdata <= error ? '0 : data;
     responses++;
     resp_count <= 32'(responses);
-    outstanding = 1'b0;
   endtask
 
   initial begin
@@ -1155,7 +1164,14 @@ module manaus_ec_model
 
   always @(posedge pclk) begin
     bit access;
-    bit first;
+    bit apb_reset;
+    bit core_reset_seen;
+    bit outstanding;
+    bit idle;
+    bit core_access;
+    bit aligned;
+    bit core_hit;
+    bit local_hit;
     preset_meta_apb <= presetn;
     preset_sync_apb <= preset_meta_apb;
     core_meta_apb <= rst_n;
@@ -1163,54 +1179,67 @@ module manaus_ec_model
     ack_meta <= acknowledge_toggle;
     ack_sync <= ack_meta;
     access = psel && penable;
-    first = access && !access_seen;
-    access_seen <= access;
+    apb_reset = !preset_sync_apb;
+    core_reset_seen = !core_sync_apb;
+    outstanding = request_toggle != ack_sync;
+    idle = !waiting && !answered;
     resp_valid <= 1'b0;
 
-    if (!preset_sync_apb) begin
-      outstanding = 1'b0;
-      ack_reference = ack_sync;
-    end else begin
-      // End an outstanding core access; a core reset seen wins over its acknowledge
-      if (outstanding) begin
-        if (!core_sync_apb)
-          respond(1'b1, '0);
-        else if (ack_sync != ack_reference)
-          respond(1'b0, command_write ? '0 : command_rdata);
-      end
-      ack_reference = ack_sync;
+    // Clear the request toggle only in a reset of both sides, a cycle after telling the core
+    apb_init <= apb_reset && core_reset_seen;
+    if (apb_reset && core_reset_seen && apb_init)
+      request_toggle <= 1'b0;
 
-      // Start a transfer
-      if (first) begin
-        if (outstanding) begin
-          $display("%m: transfer at 0x%03h started before the model answered the previous one", paddr);
-          outstanding = 1'b0;
-        end
-        if (paddr[1:0] != 2'b00) begin
+    // Decode the address
+    aligned = paddr[1:0] == 2'b00;
+    local_hit = paddr == ADDR_ID || paddr == ADDR_STATUS;
+    case (paddr)
+      ADDR_DELAY, ADDR_LMS_CTRL, ADDR_RLS_CTRL, ADDR_NOTCH_CTRL, ADDR_ROW_SEL, ADDR_ROW_DATA,
+      ADDR_LIVE, ADDR_DROPPED, ADDR_SKIPPED, ADDR_RESULTS, ADDR_WRITTEN0, ADDR_WRITTEN1,
+      ADDR_SATURATED: core_hit = 1'b1;
+      default: core_hit = 1'b0;
+    endcase
+    core_access = aligned && core_hit && !core_reset_seen;
+
+    if (apb_reset) begin
+      waiting = 1'b0;
+      answered = 1'b0;
+    end else begin
+      // Answer a finished core access while the bus still holds it
+      if (answered && access && presetn === 1'b1)
+        respond(answered_error, answered_data);
+      answered = 1'b0;
+
+      // End the core access in progress; a core reset seen wins over its acknowledge
+      if (waiting && core_reset_seen) begin
+        waiting = 1'b0;
+        answered = 1'b1;
+        answered_error = 1'b1;
+        answered_data = '0;
+      end else if (waiting && !outstanding) begin
+        waiting = 1'b0;
+        answered = 1'b1;
+        answered_error = command_error;
+        answered_data = command_write ? '0 : command_rdata;
+      end
+
+      // Serve a transfer in its access phase; a transfer held through the reset counts from the cycle after it
+      if (access && idle && !core_access && presetn === 1'b1) begin
+        if (!aligned || !(local_hit || core_hit) || core_hit)
           respond(1'b1, '0);
-        end else begin
-          case (paddr)
-            ADDR_ID:
-              respond(1'b0, pwrite ? '0 : BLOCK_ID);
-            ADDR_STATUS:
-              respond(1'b0, pwrite ? '0 : {31'b0, !core_sync_apb});
-            ADDR_DELAY, ADDR_LMS_CTRL, ADDR_RLS_CTRL, ADDR_NOTCH_CTRL, ADDR_ROW_SEL, ADDR_ROW_DATA,
-            ADDR_LIVE, ADDR_DROPPED, ADDR_SKIPPED, ADDR_RESULTS, ADDR_WRITTEN0, ADDR_WRITTEN1,
-            ADDR_SATURATED: begin
-              if (!core_sync_apb) begin
-                respond(1'b1, '0);
-              end else begin
-                request_toggle <= !request_toggle;
-                command_write <= pwrite;
-                command_address <= paddr;
-                command_wdata <= pwdata;
-                outstanding = 1'b1;
-              end
-            end
-            default:
-              respond(1'b1, '0);
-          endcase
-        end
+        else if (paddr == ADDR_ID)
+          respond(1'b0, pwrite ? '0 : BLOCK_ID);
+        else
+          respond(1'b0, pwrite ? '0 : {31'b0, core_reset_seen});
+      end
+
+      // Hand a core access over, unless the command of a cut transfer is still outstanding
+      if (access && idle && core_access && !outstanding && !apb_init) begin
+        request_toggle <= !request_toggle;
+        command_write <= pwrite;
+        command_address <= paddr;
+        command_wdata <= pwdata;
+        waiting = 1'b1;
       end
     end
   end

@@ -72,17 +72,22 @@ module apb_regs
   logic        immediate_error;
   logic        read_ok;
 
-  logic        apb_busy;
+  logic        core_access;
+  logic        outstanding;
+  logic        joint_reset;
+
+  logic        apb_wait;
+  logic        apb_init;
   logic        apb_done;
   logic        apb_error;
   logic        apb_request;
-  logic        apb_reference;
   logic [31:0] apb_read_data;
   logic [5:0]  apb_register;
   logic        apb_write;
   logic [31:0] apb_write_data;
 
   logic [31:0] core_read_data;
+  logic        core_error;
   logic        core_ack;
 
   synchronizer u_core_reset_sync (
@@ -142,58 +147,71 @@ module apb_regs
 
   assign aligned = paddr[1:0] == 2'b00;
   assign access = psel & penable;
-  assign idle = ~apb_busy & ~apb_done;
+  assign idle = ~apb_wait & ~apb_done;
 
   // Complete local, failed and reset-time accesses at once
-  assign core_start = access & idle & aligned & core_hit & ~core_reset_seen;
-  assign immediate = access & idle & ~core_start;
+  // A core access waits while the command of a transfer that the APB reset cut off is still outstanding, so
+  // that every core access completes on its own acknowledge.
+  assign core_access = aligned & core_hit & ~core_reset_seen;
+  assign outstanding = apb_request != ack_seen;
+  assign core_start = access & idle & core_access & ~outstanding & ~apb_init;
+  assign immediate = access & idle & ~core_access;
   assign immediate_error = ~aligned | ~(local_hit | core_hit) | (core_hit & core_reset_seen);
 
-  // Answer only a transfer still in its access phase, since a reset can cut one short
-  assign pready = ~apb_reset & access & (immediate | apb_done);
+  // Answer only a transfer still in its access phase, and nothing while presetn is low
+  assign pready = presetn & ~apb_reset & access & (immediate | apb_done);
   assign pslverr = pready & (apb_done ? apb_error : immediate_error);
   assign read_ok = pready & ~pslverr & ~pwrite;
   assign prdata = ~read_ok ? '0 : apb_done ? apb_read_data : local_data;
 
   // Hand a core access over by toggling the request
+  // A lone reset of either side leaves the toggle alone, so that neither side sees a false request or
+  // acknowledge. It is cleared only while both sides are in reset, one cycle after apb_init has told the core
+  // side to absorb any change of it.
+  assign joint_reset = apb_reset & core_reset_seen;
+
+  always_ff @(posedge pclk) begin
+    apb_init <= joint_reset;
+    if (joint_reset && apb_init) begin
+      apb_request <= 1'b0;
+    end else if (core_start && !apb_reset) begin
+      apb_request <= ~apb_request;
+    end
+  end
+
+  // Wait for the acknowledge of the access in progress
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
-      apb_busy <= 1'b0;
+      apb_wait <= 1'b0;
       apb_done <= 1'b0;
       apb_error <= 1'b0;
-      apb_request <= 1'b0;
-      apb_reference <= ack_seen;
     end else begin
       apb_done <= 1'b0;
       if (core_start) begin
-        apb_busy <= 1'b1;
-        apb_request <= ~apb_request;
+        apb_wait <= 1'b1;
       end
-      if (apb_busy && core_reset_seen) begin
-        apb_busy <= 1'b0;
+      if (apb_wait && core_reset_seen) begin
+        apb_wait <= 1'b0;
         apb_done <= 1'b1;
         apb_error <= 1'b1;
-      end else if (apb_busy && ack_seen != apb_reference) begin
-        apb_busy <= 1'b0;
+      end else if (apb_wait && !outstanding) begin
+        apb_wait <= 1'b0;
         apb_done <= 1'b1;
-        apb_error <= 1'b0;
-      end
-      if (core_reset_seen || (apb_busy && ack_seen != apb_reference)) begin
-        apb_reference <= ack_seen;
+        apb_error <= core_error;
       end
     end
   end
 
   // Take the core read data once the acknowledge is seen
   always_ff @(posedge pclk) begin
-    if (apb_busy && ack_seen != apb_reference) begin
+    if (apb_wait && !outstanding) begin
       apb_read_data <= core_read_data;
     end
   end
 
   // Hold the command while an access is outstanding
   always_ff @(posedge pclk) begin
-    if (!apb_busy) begin
+    if (!outstanding) begin
       apb_register <= decoded_command;
       apb_write <= pwrite;
       apb_write_data <= pwdata;
@@ -203,9 +221,9 @@ module apb_regs
   // Core side
 
   logic        request_seen;
-  logic        apb_running;
-  logic        reload;
-  logic        core_reference;
+  logic        init_seen;
+  logic        absorbing;
+  logic        arrived;
   logic        pending;
   logic        answer;
   logic        register_write;
@@ -225,35 +243,35 @@ module apb_regs
     .q   (request_seen)
   );
 
-  synchronizer u_apb_reset_sync (
+  synchronizer u_init_sync (
     .clk (clk),
-    .d   (presetn),
-    .q   (apb_running)
+    .d   (apb_init),
+    .q   (init_seen)
   );
 
-  // Ignore the request toggle while either side is in reset
-  assign reload = core_reset | ~apb_running;
-  assign pending = (request_seen != core_reference) & ~reload;
+  // Absorb requests without running them while the core is in reset or the toggle is being cleared
+  assign absorbing = core_reset | init_seen;
+  assign arrived = request_seen != core_ack;
+  assign pending = arrived & ~absorbing;
 
   assign answer = pending & (~command_register[STATE_BIT] | sw_done);
 
+  // Acknowledge by copying the request, and an absorbed request with an error
   always_ff @(posedge clk) begin
-    if (reload || answer) begin
-      core_reference <= request_seen;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      core_ack <= 1'b0;
+    if (absorbing) begin
+      core_ack <= request_seen;
+      if (arrived) begin
+        core_error <= 1'b1;
+      end
     end else if (answer) begin
-      core_ack <= ~core_ack;
+      core_ack <= request_seen;
+      core_error <= 1'b0;
     end
   end
 
   // Sample the held command until the request arrives
   always_ff @(posedge clk) begin
-    if (!pending) begin
+    if (!arrived) begin
       command_register <= apb_register;
       command_write <= apb_write;
       command_data <= apb_write_data;

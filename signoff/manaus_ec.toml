@@ -53,7 +53,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "rst_n enters u_core_reset_sync on clk and u_apb.u_core_reset_sync on pclk; presetn enters u_apb_reset_sync on pclk and u_apb.u_apb_reset_sync on clk"
+reason = "rst_n enters u_core_reset_sync on clk and u_apb.u_core_reset_sync on pclk; presetn enters u_apb_reset_sync on pclk, and gates pready, pslverr and prdata without a register so that they are low while it is low"
 
 # APB handshake: request and acknowledge toggles
 [[crossing]]
@@ -61,6 +61,12 @@ scheme = "synchroniser"
 from = ["u_apb.apb_request"]
 to = ["u_apb.u_request_sync.first_stage"]
 reason = "the request toggle on pclk enters the two-flop synchronizer u_apb.u_request_sync on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_init"]
+to = ["u_apb.u_init_sync.first_stage"]
+reason = "the flag that the request toggle is being cleared in a reset of both sides enters the two-flop synchronizer u_apb.u_init_sync on clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -77,9 +83,9 @@ reason = "the command is held on pclk while an access is outstanding, and u_apb.
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.core_read_data"]
-to = ["u_apb.apb_read_data"]
-reason = "the read data is held on clk after the acknowledge toggles, and u_apb.apb_read_data loads it on pclk only once u_apb.u_ack_sync shows the toggle"
+from = ["u_apb.core_read_data", "u_apb.core_error"]
+to = ["u_apb.apb_read_data", "u_apb.apb_error"]
+reason = "the read data and the error flag are held on clk after the acknowledge toggles, and u_apb.apb_read_data and apb_error load them on pclk only once u_apb.u_ack_sync shows the toggle"
 
 # Supply feed points on the M9 pins under the bumps, which stand about 44 um apart on every fourth pin of each
 # rail at three heights; each 16 um bump pad lands on its pin at its centre and 7 um either side. Feeding every
