@@ -25,7 +25,7 @@ SETUP := flow/kit.tcl flow/settings.tcl flow/setup.tcl CLOCK_PERIOD_PS=$(CLOCK_P
 check_floorplan = CHECK_DESIGN=$(1) CHECK_SETTINGS=$(2) CHECK_PINS=$(3) CHECK_STAGE=$(4) \
   $(OPENROAD) -log $(WORK)/check_floorplan_$(subst /,_,$(1)).log flow/check_floorplan.tcl
 
-.PHONY: function-check-fast design-fast early-check-spec early-check-fast classes all synth floorplan global_place place cts route clock_rehang clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan clean FORCE
+.PHONY: function-check-fast design-fast early-check-spec early-check-fast classes all synth floorplan global_place place cts route clock_rehang clock_eco eco final gds views ci ci-place function-check early-check signoff check-floorplan test-check-floorplan test-ci-checks clean FORCE
 .DELETE_ON_ERROR:
 all: place
 
@@ -206,13 +206,28 @@ $(OUT)/views.done: $(OUT)/final.odb flow/views.tcl
 views: $(OUT)/views.done
 
 # What CI runs: synthesis to global placement, then the constraint, layout and scan checks side by side
-CI_PLACE_CHECKS := ci-check-func ci-check-shift ci-check-floorplan test-check-floorplan test-check-scan
+CI_PLACE_CHECKS := ci-check-func ci-check-shift test-ci-checks ci-check-floorplan test-check-floorplan test-check-scan
 .PHONY: $(CI_PLACE_CHECKS)
 
 ci-place: $(CI_PLACE_CHECKS)
 
 ci-check-func ci-check-shift: ci-check-%: $(OUT)/global_place.odb
 	CHECK_DESIGN=$(OUT)/global_place.odb CHECK_MODE=$* $(OPENROAD) -log $(OUT)/logs/ci_place_$*.log flow/ci_checks.tcl
+
+# Setup count case: two flops, one clocked from a port without a clock, must fail exactly the listed count items
+SETUP_CASE_LOG := $(WORK)/cases/setup_one.log
+
+test-ci-checks: $(LIB_DIR)/.unpacked
+	@mkdir -p $(dir $(SETUP_CASE_LOG))
+	@if $(OPENROAD) -log $(SETUP_CASE_LOG) tests/cases/setup_one/count.tcl; then \
+	  echo "error: the placement gate passed the setup count case"; exit 1; \
+	fi; \
+	failed=$$(awk '$$1 == "FAIL" { print $$2 }' $(SETUP_CASE_LOG) | sort); \
+	expected=$$(grep -v '^#' tests/cases/setup_one/failures.txt | sort); \
+	if [ "$$failed" != "$$expected" ]; then \
+	  echo "error: the setup count case failed on" $$failed "instead of" $$expected; exit 1; \
+	fi; \
+	echo "the placement gate failed on the setup count case's" $$(echo $$failed | wc -w) "count items, as it must"
 
 ci-check-floorplan: $(OUT)/global_place.odb
 	$(call check_floorplan,$(OUT)/global_place.odb,flow/settings.tcl,constraints/pin_order.txt,global_place)

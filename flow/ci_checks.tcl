@@ -1,6 +1,7 @@
 # Placement gate
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/ci_gates.tcl
 set mode $::env(CHECK_MODE)
 set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
 read_db $::env(CHECK_DESIGN)
@@ -8,14 +9,6 @@ read_corners
 set_parasitics
 set block [ord::get_db_block]
 puts "ci_checks: $::env(CHECK_DESIGN) in $mode mode"
-
-set failures 0
-proc gate {name ok detail} {
-  puts [format "%-4s %-24s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-  if {!$ok} {
-    incr ::failures
-  }
-}
 
 # Read the mode's constraints; any warning, such as a name that matches nothing, fails
 sta::redirect_string_begin
@@ -44,19 +37,7 @@ if {$mode eq "shift"} {
 
 # Every endpoint constrained and every register clocked
 estimate_parasitics -placement
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -loops
-set report [sta::redirect_string_end]
-puts $report
-foreach {item pattern} {
-  endpoints {There are (\d+) unconstrained endpoints}
-  clocks {There are (\d+) unclocked register/latch pins}
-  loops {There are (\d+) combinational loops}
-} {
-  set count 0
-  regexp $pattern $report -> count
-  gate constrained.$mode.$item [expr {$count == 0}] "$count from check_setup"
-}
+gate_setup_counts $mode
 
 # Macros: inside the core, fixed, overlapping nothing, upright or mirrored
 set core [$block getCoreArea]
