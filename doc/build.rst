@@ -43,6 +43,17 @@ shows the test failing on a copy of the RTL in which the echo canceller sees
 ``LMS_CTRL.mu_shift`` one cycle late (``tests/cases/lockstep_lag/``). The
 lockstep test runs in ``make ci`` only; ``make signoff`` does not run it.
 
+Placement gate
+--------------
+
+``make ci-check-func`` and ``make ci-check-shift`` read the globally placed
+database in each mode's constraints. Among other items they fail on any
+unconstrained endpoint, unclocked register pin or combinational loop that
+``check_setup`` counts, in the singular or the plural, and on a count line
+that they cannot read. ``make test-ci-checks`` shows the gate failing on two
+flops, one of them clocked from a port without a clock
+(``tests/cases/setup_one/``).
+
 Floorplan and scan checks
 -------------------------
 

@@ -86,8 +86,9 @@ Clocks
 
 ``clk`` runs at 1.024 GHz (976.5625 ps) in the specification's grade and at
 1.1264 GHz (887.784 ps) in the fast grade, which is signed off on the same
-layout. ``pclk`` runs at 100 MHz, and the two clocks are asynchronous. In
-shift mode both run at 100 MHz.
+layout. ``pclk`` runs at 100 MHz, and the two clocks are asynchronous.
+``pclk`` may be stopped while the bus is idle, because the core does not
+depend on it. In shift mode both run at 100 MHz.
 
 Choose the grade from the echo delay that the node must cover. The bulk
 delay and the capture are counted in clocks and samples, so the fast grade
@@ -160,10 +161,11 @@ in the block and may be applied alone, in mid-traffic.
   ends also completes with ``pslverr``. Start the first core register access
   once bit 0 of ``APB_STATUS`` reads 0, which shows that the APB unit sees
   the core out of reset.
-- While ``presetn`` is low, and for two ``pclk`` edges after it is first
-  sampled high, the APB unit holds ``pready``, ``pslverr`` and ``prdata`` low
-  and does not answer ``psel``. A transfer whose access phase starts
-  afterwards is served normally. The core keeps running on its last
+- The APB unit is in reset while ``presetn`` is low, and the ``pclk`` edge
+  that first samples ``presetn`` high and the next one are still in reset.
+  In reset it holds ``pready``, ``pslverr`` and ``prdata`` low and does not
+  answer ``psel``. A transfer whose access phase is first sampled at the
+  third edge or later is served normally. The core keeps running on its last
   configuration.
 
 Port budgets

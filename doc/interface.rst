@@ -145,10 +145,16 @@ core in reset, and for an outstanding core access that the core reset ends.
 Writes to read-only registers are ignored without an error. ``prdata`` is
 zero except in the cycle in which a read completes without error.
 
-While ``presetn`` is low, and for two ``pclk`` edges after it is first
-sampled high, the APB unit is in reset: it holds ``pready``, ``pslverr`` and
-``prdata`` low and does not answer ``psel``. A transfer whose access phase
-starts afterwards, including in the first cycle, is served normally.
+The APB unit is in reset while ``presetn`` is low, and the ``pclk`` edge
+that first samples ``presetn`` high and the next one are still in reset. In
+reset the unit holds ``pready``, ``pslverr`` and ``prdata`` low and does not
+answer ``psel``. A transfer whose access phase is first sampled at the third
+edge or later is served normally. A transfer that the bus holds through the
+reset is served as one whose access phase starts in the first cycle after it.
+
+The core command of a transfer that ``presetn`` cuts off runs once or not at
+all. After a lone ``presetn``, if that command is still outstanding, the next
+transfer to a core register waits until it has executed.
 
 Register map
 ------------
@@ -174,7 +180,7 @@ Register map
      - ``APB_STATUS``
      - RO, APB
      - 0
-     - 1
+     - 1 while the APB unit sees ``rst_n`` low. ``presetn`` alone leaves it.
      - Core in reset, as the APB side sees it
    * - 0x010
      - ``DELAY``
@@ -255,6 +261,8 @@ Register map
      - 0
      - Residual samples clipped to 14 bits since the last clear, saturating
 
+Bits not listed read 0, and writes to them are ignored.
+
 All registers but ``ID`` and ``APB_STATUS`` are core registers. Their timing
 is given in the specification's section on APB commands in the core.
 
@@ -266,14 +274,14 @@ notch's fields or enable discards that notch's results for the group that are
 in flight, as a ``NOTCH_CTRL`` write does.
 
 ``SATURATED`` counts every valid residual sample that is clipped to 0x1FFF or
-0x2000 on ``res_data``, so it can add two in one clock. Bits 31:16 read 0.
-The count holds at 0xFFFF until you clear it with a write of any value.
-``rst_n`` clears it, and ``presetn`` alone does not. The exact rule and the
-cycles that a clear loses are in the specification's section on the
-saturation count. Releases 1.2 and 2.0 have ``SATURATED`` at the same
-address with the same behaviour. Release 1.1 has none, and there an access
-to 0x058 ends with ``pslverr`` as for any unmapped address, so read ``ID``
-first if your software must also run on release 1.1.
+0x2000 on ``res_data``, so it can add two in one clock. The count holds at
+0xFFFF until you clear it with a write of any value. ``rst_n`` clears it, and
+``presetn`` alone does not. The exact rule and the cycles that a clear loses
+are in the specification's section on the saturation count. Releases 1.2 and
+2.0 have ``SATURATED`` at the same address with the same behaviour. Release
+1.1 has none, and there an access to 0x058 ends with ``pslverr`` as for any
+unmapped address, so read ``ID`` first if your software must also run on
+release 1.1.
 
 Where requests meet
 -------------------
