@@ -202,8 +202,10 @@ Ingress notches
 ---------------
 
 Each notch ``k`` (0, 1) has a 20-bit frequency word ``f``, an enable ``en``,
-and a 14-bit amplitude pair ``aI``, ``aQ`` in quarter-LSB units. For receive
-sample ``s`` of the pair presented in cycle ``c``, with ``n = n(c)``,
+and a 14-bit amplitude pair ``aI``, ``aQ`` in quarter-LSB units. The
+amplitude that cancels a tone is the tone's amplitude times 2048/2047, since
+the table peaks at 2047. For receive sample ``s`` of the pair presented in
+cycle ``c``, with ``n = n(c)``,
 
 ``q = 2*n + s``, ``phi = (f*q) mod 2**20``, ``m = ((phi + 512) >> 10) mod 1024``
 
@@ -464,12 +466,14 @@ notch result applied.
 A software write that changes notch ``k`` of group ``G`` (a ``NOTCH_CTRL``
 write, or a ``ROW_DATA`` write of a word that holds any bit of that notch's
 fields or enable) in a cycle from ``D`` to ``W`` of a burst of ``G`` discards
-that notch's result. ``RESULTS`` counts it as discarded. If no notch result
-remains valid at ``P``, the buffer is released from ``P+1`` and nothing is
-written. A result that loses its last valid notch after ``P`` is dropped in
-the first cycle in which it holds none, and its buffer is free from the next
-cycle. If software discards the last valid result in ``W`` itself (possible
-only for a live group), nothing is written.
+that notch's result. ``RESULTS`` counts one discard for each burst of ``G``
+in flight whose result for that notch is still valid, and nothing otherwise.
+One write that meets two bursts of the group counts two, and a notch with no
+valid result in flight (``en`` 0 at ``D``, or already discarded) counts
+nothing. If no notch result remains valid at ``P``, the buffer is released
+from ``P+1`` and nothing is written. A result whose last valid notch is
+discarded by a write executed in cycle ``X >= P`` is dropped, nothing is
+written, and its buffer is free from ``X+1``.
 
 Minimum frame length
 --------------------
@@ -488,9 +492,11 @@ APB commands in the core
 
 An APB access to a core register is handed to the core through a toggle
 handshake with two-flop synchronizers, and is executed there as a command.
-For the access whose first access-phase cycle is sampled at ``pclk`` edge
-``Q``, the command *arrives* in the cycle that ends at the third ``clk``
-rising edge after ``Q``. Configuration and status registers execute in the
+A core access starts at the first ``pclk`` edge of its access phase, or at
+the first edge after it at which no earlier command is outstanding (see the
+handshake below). For the access started at ``pclk`` edge ``Q``, the command
+*arrives* in the cycle that ends at the third ``clk`` rising edge after
+``Q``. Configuration and status registers execute in the
 arrival cycle: a write lands at its end, and a read returns the value held in
 it. A counter cleared in the same cycle that it would count is cleared.
 
@@ -511,14 +517,40 @@ A ``NOTCH_CTRL`` write sets ``f`` and ``en`` of the notch and clears its
 The handshake and lone resets
 -----------------------------
 
-Each side keeps the last toggle that it has answered as a reference. ``rst_n``
-is also synchronized into ``pclk`` and ``presetn`` into ``clk``. While either
-domain is in reset, as each side sees it, that side ignores the other's
-toggle and reloads its reference from it, so no side sees a false request or
-acknowledge when the other leaves reset. The APB side ends an outstanding core
-access with ``pslverr`` when it sees the core reset, and answers every access
-to a core register with ``pslverr`` while it sees the core in reset. The core
-ignores ``rx``, ``ref`` and ``frame`` inputs while in reset.
+The APB side toggles a request (``apb_request``), and the core acknowledges
+it by copying the request into its acknowledge (``core_ack``). Each toggle
+crosses through a two-flop synchronizer, and the command and read data are
+held while they are used on the other side. ``rst_n`` is also synchronized
+into ``pclk``, and ``presetn`` reaches the core only through the handshake.
+
+A lone reset of either side leaves both toggles alone, so no side sees a
+false request or acknowledge when the other leaves reset:
+
+* In its reset the core absorbs a request without running it. It copies the
+  toggle and marks the acknowledge as an error (``core_error``). The APB side
+  ends an outstanding core access with ``pslverr`` when it sees the core reset
+  or that mark, and answers every access to a core register with ``pslverr``
+  while it sees the core in reset.
+* A lone ``presetn`` clears the APB unit but not its toggle. The command of a
+  transfer that it cuts off runs once or not at all, and the next core access
+  waits until that command has been acknowledged, so that every core access
+  completes on its own acknowledge. ``pready``, ``pslverr`` and ``prdata`` are
+  gated by ``presetn`` itself and are low as soon as it is low.
+
+The toggle is cleared only while both sides are in reset, to give it a known
+value at power-up. The APB side first raises ``apb_init``, which reaches the
+core through its own synchronizer and makes the core absorb requests, and
+clears the toggle one ``pclk`` period later. A core access starts only after
+``apb_init`` has been low for a ``pclk`` edge. The core must therefore see
+each change of ``apb_init`` within one ``pclk`` period, which holds for any
+``pclk`` period of at least four ``clk`` periods (10 ns against 0.98 or 0.89
+ns here).
+
+The APB unit's state enters reset through its synchronizer, two ``pclk``
+edges after ``presetn`` falls. A core access whose access phase is sampled at
+one of those edges is still handed to the core, although its transfer is cut
+off, and its command runs once. The core ignores ``rx``, ``ref`` and
+``frame`` inputs while in reset.
 
 Receive gaps
 ------------
@@ -630,9 +662,10 @@ Acquisition bound
 For a steady tone with no other signal in a group's frames, and a frequency
 word from 1,024 to ``2**19 - 1024`` (so that a full burst spans at least one
 period and the tone stays clear of zero and half the sample rate), each
-amplitude component lies within 4 quarter-LSB units of the tone's after the
-first acquisition, and stays within that bound, without changing sign, over
-every later burst, at the reset ``lambda_shift`` of 3.
+amplitude component lies within 4 quarter-LSB units of the amplitude that
+cancels the tone (the tone's amplitude times 2048/2047, since the table peaks
+at 2047) after the first acquisition. It stays within that bound, without
+changing sign, over every later burst, at the reset ``lambda_shift`` of 3.
 
 Once ``R`` has settled, a burst corrects about ``2**-L`` of the remaining
 error, so an error below about ``2**(L-1)`` quarter-LSB is no longer
