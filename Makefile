@@ -493,5 +493,43 @@ test-lockstep: $(LOCKSTEP_LAG_OUT)/obj/lockstep
 	  echo "test-lockstep: FAIL, the lockstep test caught the late step size in $$caught of $(words $(LOCKSTEP_SEEDS)) seeds"; exit 1; fi; \
 	echo "test-lockstep: the lockstep test failed on the late step size in all $(words $(LOCKSTEP_SEEDS)) seeds, as it must"
 
+# APB reset handshake test, each case run on its own from power-up on the RTL in RTL_FILES
+.PHONY: apb-reset
+APB_RESET_CASES ?= 1a 1b 1c 1d 1e 1f 2 3a 3b 3c 3d 3e 3f 4a 4b 4c 4d 4e 4f 4g 4h 4i 4j 5a 5b 5c 5d 5e 5f 6
+APB_RESET_OUT ?= build/apb_reset
+APB_RESET_BENCH := model/sram/fakeregfile_128x64.sv model/sram/fakeram_256x64.sv model/sram/fakeram7_64x256.sv \
+  tests/apb_reset/apb_reset_tb.sv
+
+$(APB_RESET_OUT)/obj/apb_reset: $(RTL_FILES) $(APB_RESET_BENCH) design.json
+	@test -n "$(RTL_FILES)" || { echo "apb-reset: no RTL (design.json has no files; give RTL_FILES)"; exit 1; }
+	@echo "apb-reset: building the bench on $(words $(RTL_FILES)) RTL files"
+	@mkdir -p $(APB_RESET_OUT)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-ZERODLY --x-initial unique --x-assign unique --Mdir $(APB_RESET_OUT)/obj --top-module apb_reset_tb -o apb_reset \
+	  -j $(SCRIPT_THREADS) $(RTL_FILES) $(APB_RESET_BENCH) > $(APB_RESET_OUT)/build.log 2>&1 \
+	  || { tail $(APB_RESET_OUT)/build.log; exit 1; }
+
+# Every case prints one result line, and a case without one or with a non-zero exit fails.
+apb-reset: $(APB_RESET_OUT)/obj/apb_reset
+	@passed=0; failed=""; \
+	for name in $(APB_RESET_CASES); do \
+	  start=$$(date +%s%N); \
+	  $(APB_RESET_OUT)/obj/apb_reset +case=$$name +verilator+seed+1 +verilator+rand+reset+2 \
+	    > $(APB_RESET_OUT)/case_$$name.log 2>&1; \
+	  status=$$?; \
+	  line=$$(grep -E '^APB_RESET (PASS|FAIL) case ' $(APB_RESET_OUT)/case_$$name.log | head -1); \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && echo "$$line" | grep -q '^APB_RESET PASS'; then \
+	    passed=$$((passed + 1)); echo "$$line ($$took ms)"; \
+	  else \
+	    failed="$$failed $$name"; echo "$${line:-APB_RESET FAIL case $$name: no result line, exit $$status} ($$took ms)"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "apb-reset: FAIL, $$passed of $(words $(APB_RESET_CASES)) cases passed, failed:$$failed (logs in $(APB_RESET_OUT))"; \
+	  exit 1; \
+	fi; \
+	echo "apb-reset: PASS, all $(words $(APB_RESET_CASES)) cases"
+
 # Hand-off views and the node's acceptance of them
 include flow/handoff.mk scripts/check_abstract.mk
