@@ -26,6 +26,7 @@
     "rtl/row_write_fields.sv",
     "rtl/sine_cosine.sv",
     "rtl/synchronizer.sv",
+    "rtl/reset_synchronizer.sv",
     "rtl/manaus_ec.sv"
   ],
   "inc": [],

@@ -1162,6 +1162,12 @@ module manaus_ec_model
     core_in_reset = 1'b1;
   end
 
+  // Enter the APB reset as soon as presetn falls
+  always @(negedge presetn) begin
+    preset_meta_apb <= 1'b0;
+    preset_sync_apb <= 1'b0;
+  end
+
   always @(posedge pclk) begin
     bit access;
     bit apb_reset;
@@ -1172,8 +1178,8 @@ module manaus_ec_model
     bit aligned;
     bit core_hit;
     bit local_hit;
-    preset_meta_apb <= presetn;
-    preset_sync_apb <= preset_meta_apb;
+    preset_meta_apb <= presetn === 1'b1;
+    preset_sync_apb <= presetn === 1'b1 && preset_meta_apb;
     core_meta_apb <= rst_n;
     core_sync_apb <= core_meta_apb;
     ack_meta <= acknowledge_toggle;

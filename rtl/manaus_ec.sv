@@ -122,10 +122,10 @@ module manaus_ec #(
     .q   (core_running)
   );
 
-  synchronizer u_apb_reset_sync (
-    .clk (pclk),
-    .d   (presetn),
-    .q   (apb_running)
+  reset_synchronizer u_apb_reset_sync (
+    .clk     (pclk),
+    .reset_n (presetn),
+    .q       (apb_running)
   );
 
   assign core_reset = ~core_running;

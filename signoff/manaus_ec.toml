@@ -53,7 +53,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "rst_n enters u_core_reset_sync on clk and u_apb.u_core_reset_sync on pclk; presetn enters u_apb_reset_sync on pclk, and gates pready, pslverr and prdata without a register so that they are low while it is low"
+reason = "rst_n enters u_core_reset_sync on clk and u_apb.u_core_reset_sync on pclk; presetn clears the reset synchronizer u_apb_reset_sync on pclk at once, which leaves reset on the second pclk edge that samples presetn high, and gates pready, pslverr and prdata without a register so that they are low while it is low"
 
 # APB handshake: request and acknowledge toggles
 [[crossing]]
