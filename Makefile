@@ -267,7 +267,7 @@ CI_SIGNOFF_JOBS ?= 6
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) function-check function-check-fast ci-place early-check \
-	  lockstep test-lockstep
+	  lockstep test-lockstep apb-reset test-apb-reset
 
 # Whole sign-off: every stage to GDS and views, the command at both grades with every group and its record,
 # then the own checks
@@ -530,6 +530,27 @@ apb-reset: $(APB_RESET_OUT)/obj/apb_reset
 	  exit 1; \
 	fi; \
 	echo "apb-reset: PASS, all $(words $(APB_RESET_CASES)) cases"
+
+# Bad cases of the APB reset test: each patch breaks one part of the mend in a copy of the RTL, and the
+# cases in its failures.txt must all fail on it
+APB_RESET_BAD := apb_reset_lone apb_reset_plain
+.PHONY: test-apb-reset
+test-apb-reset:
+	@for bad in $(APB_RESET_BAD); do \
+	  dir=tests/cases/$$bad; out=build/$$bad; target=$$(cat $$dir/target.txt); \
+	  rm -rf $$out/rtl && mkdir -p $$out/rtl && cp $(RTL_FILES) $$out/rtl/ || exit 1; \
+	  sed -f $$dir/patch.sed $$target > $$out/rtl/$$(basename $$target); \
+	  if cmp -s $$target $$out/rtl/$$(basename $$target); then echo "test-apb-reset: $$dir/patch.sed does not apply to $$target"; exit 1; fi; \
+	  echo "test-apb-reset: $$bad, $$(grep -v '^#' $$dir/patch.sed | grep . | head -1)"; \
+	  cases=$$(grep -v '^#' $$dir/failures.txt | tr '\n' ' '); \
+	  $(MAKE) --no-print-directory apb-reset APB_RESET_OUT=$$out RTL_FILES="$(addprefix $$out/rtl/,$(notdir $(RTL_FILES)))" \
+	    APB_RESET_CASES="$$cases" > $$out/run.log 2>&1; \
+	  for name in $$cases; do \
+	    if ! grep -q "^APB_RESET FAIL case $$name" $$out/run.log; then \
+	      echo "test-apb-reset: FAIL, case $$name passed on $$bad (log $$out/run.log)"; exit 1; fi; \
+	  done; \
+	  echo "test-apb-reset: cases $$cases failed on $$bad, as they must"; \
+	done
 
 # Hand-off views and the node's acceptance of them
 include flow/handoff.mk scripts/check_abstract.mk

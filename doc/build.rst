@@ -13,8 +13,9 @@ RTL, the testbench, its coverage and its mutants at both speed grades
 (``make function-check`` and ``make function-check-fast``), the flow from
 synthesis through global placement with its constraint, floorplan and scan
 checks (``make ci-place``), the early sign-off of the placed constraints of
-both levels (``make early-check``), and the lockstep test (``make lockstep``
-and ``make test-lockstep``).
+both levels (``make early-check``), the lockstep test (``make lockstep``
+and ``make test-lockstep``), and the APB reset test (``make apb-reset`` and
+``make test-apb-reset``).
 
 ``make ci`` runs these as parallel make jobs. The function checks run beside
 synthesis and placement, and every check of the placed database runs beside
@@ -42,6 +43,21 @@ repeats one seed (``+trace`` lists the APB outcomes). ``make test-lockstep``
 shows the test failing on a copy of the RTL in which the echo canceller sees
 ``LMS_CTRL.mu_shift`` one cycle late (``tests/cases/lockstep_lag/``). The
 lockstep test runs in ``make ci`` only; ``make signoff`` does not run it.
+
+APB reset test
+--------------
+
+``make apb-reset`` drives the RTL of ``design.json`` directly, without the
+model, through 30 directed cases of ``presetn`` and ``rst_n`` pulses of every
+width and phase against core and local transfers, and checks each outcome
+against the interface guide and the specification's section on the handshake
+and lone resets. Each case runs on its own from power-up, and
+``APB_RESET_CASES`` picks cases (``tests/apb_reset/README.txt`` lists them).
+``make test-apb-reset`` shows the test failing on two broken copies of the
+RTL: a request toggle that a lone APB reset clears
+(``tests/cases/apb_reset_lone/``), and an APB reset that enters through a
+plain synchronizer (``tests/cases/apb_reset_plain/``). Both run in
+``make ci``.
 
 Placement gate
 --------------
