@@ -69,11 +69,20 @@ sign-off run (run record "ECO 1: residual saturation count").
        see a new request; ``rst_n`` alone hangs or completes an access with
        stale data.
      - serious
-     - Each side reloads its reference from the other's synchronized toggle
-       while either domain is in reset, as it sees it. The APB side ends an
-       outstanding access with ``pslverr`` on core reset. ``rst_n`` is held
-       at least three ``pclk`` periods.
-     - ``test=resets``; the sign-off crossings check
+     - A lone reset of either side leaves both toggles alone. The
+       acknowledge copies the request, and the core absorbs a request in its
+       reset with an error mark. The toggle is cleared only in a reset of both
+       sides, after ``apb_init`` has reached the core. ``presetn`` clears the
+       APB reset synchronizer at once and gates ``pready``, ``pslverr`` and
+       ``prdata``.
+     - ``test=resets``; the APB reset test (``make apb-reset``): cases 1a to
+       1f (pulses over one and two ``pclk`` edges after odd and even counts,
+       the idle bus holding a write), 3a to 3f (a 2 ns glitch that no ``pclk``
+       edge samples, during a core access, at every phase against ``clk``),
+       4a to 4j (a transfer held in its access phase while ``presetn``
+       falls), 5a to 5f (short and long ``rst_n`` pulses), 6 (200 random
+       pulses); ``make test-apb-reset``; the lockstep test; the sign-off
+       crossings check
    * - R5
      - A write-back ready near a switch of its own group lands after the
        switch has read the stale row, or meets the load of the same flops.
@@ -161,9 +170,13 @@ sign-off run (run record "ECO 1: residual saturation count").
      - A lone reset clears one side's toggle while the other keeps its
        reference, giving a false request or acknowledge.
      - serious
-     - Each side reloads its reference while the other domain is in reset
-       (both resets are synchronized into both clocks).
-     - ``test=resets`` (odd and even numbers of earlier accesses)
+     - Neither side changes its toggle in a lone reset of either side; the
+       core absorbs requests while in reset, and the toggle is cleared only
+       while both sides are in reset (specification, "The handshake and lone
+       resets").
+     - ``test=resets`` (odd and even numbers of earlier accesses); the APB
+       reset test, cases 1a to 1f, 2, 3a to 3f and 6, and its failing copies
+       (``make test-apb-reset``)
    * - S6
      - A result waiting for the live group's capture to close is lost when
        the next strobe repeats the group and the load is suppressed.

@@ -226,7 +226,8 @@ OpenSTA does, or the arc reads about 13 ps short at ``res_data[27]``
 Scan
 ----
 
-Scan is full, with eight chains. Shift with ``test_mode`` and ``scan_en``
+Scan is full except for the two flops of the APB reset synchronizer, which
+``presetn`` clears directly, with eight chains. Shift with ``test_mode`` and ``scan_en``
 high and ``clk`` and ``pclk`` at 10 ns. Chains 0 to 6 are clocked by ``clk``
 and chain 7 by ``pclk``. The scan flop has only an inverting output, so a
 chain inverts where it holds an odd number of inverting stages. Release
