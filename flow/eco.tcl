@@ -159,11 +159,11 @@ puts "eco: [dict size $slow_nets] nets near the slew limit, [dict size $long_net
 set split [split_far_loads $block [dict merge $slow_nets $long_nets] 15 16 15 BUFx4_ASAP7_75t_L]
 puts "$eco_tag: [llength $split] nets split with $eco_splits buffers"
 
-# Upsize the driver of each other net still near the slew limit about three times; repair_design judges a net
-# that it buffers or sizes by its placement estimate, so it can leave a long routed wire from a small driver
+# Upsize the driver of each net still near the slew limit about three times; repair_design judges a net
+# that it buffers or sizes by its placement estimate, so it can leave a long routed wire from a small driver.
+# A split net is upsized too, since its driver still reaches the new buffers, which stand by their loads.
 set upsized [dict create]
 dict for {name net} $slow_sta_nets {
-  if {$name in $split} continue
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set cell [get_name [get_lib_cells -of_objects $inst]]
