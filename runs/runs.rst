@@ -683,3 +683,36 @@ not reach the stage that gives the figure.
      - --
      - 54.4% (floorplan)
      - Release 3.0: the 1.1264 GHz speed grade
+   * - r31
+     - ed78dc1 (APB handshake mend, plain APB reset synchronizer), empty build folder, 12 threads
+     - stopped in detailed route once the APB reset test showed the RTL wrong
+     - --
+     - +16.8 (placement)
+     - 0
+     - --
+     - --
+     - --
+     - 53.7% (placement)
+     - APB reset handshake and release 3.0's layout
+   * - r32
+     - 11692e6 (reset synchronizer with asynchronous clear), empty build folder, 12 threads
+     - sign-off at both grades; SIGNOFF FAIL on ``electrical`` alone (3 pins over the slew limit behind the timing ECO's split buffers); own checks miss the skew (32.2 ps at SS)
+     - 68,230 placed
+     - +17.6 at 887.784 ps (timing ECO, extracted)
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 violations
+     - 54.6% (routed)
+     - APB reset handshake and release 3.0's layout
+   * - r33
+     - a691cb5 (the ECO upsizes a split net's driver) on a copy of run r32's build folder, from the timing ECO on
+     - sign-off at both grades; SIGNOFF PASS at both; own checks miss the skew only
+     - 69,824 routed
+     - +17.3 at 887.784 ps, +80.2 at 976.5625 ps (sign-off)
+     - 0
+     - +5.9 (FF; shift +3.2)
+     - 0
+     - 0 violations
+     - 54.6% (routed)
+     - APB reset handshake and release 3.0's layout

@@ -12,29 +12,23 @@ specification's grade) and at 1.1264 GHz (887.784 ps, the fast grade), each
 signed off by its own configuration (`signoff/manaus_ec.toml`,
 `signoff/manaus_ec_fast.toml`) on the same final database.
 
-<img src="runs/img/route-r30b.png" alt="Routed layout of run r30b, release 3.0 in progress" width="600">
+<img src="runs/img/route-r33.png" alt="Routed layout of run r33, release 3.0's RTL with the APB reset mend" width="600">
 
-*Run r30b (release 3.0 in progress): the routed layout written by the flow's final stage.*
+*Run r33 (main's RTL and flow): the routed layout written by the flow's final stage.*
 
 ## Releases
 
 **Release 2.0 (commit 5eaeab5) is the signed-off release.** Release 3.0 is
-in progress on main and no release 3.0 commit is signed off. Its latest
-complete build, run r30b, meets setup and hold at both grades and every
-other sign-off check, and fails the die area goal at both (the floorplan
-sized the core from the larger netlist), and the own checks miss the clock
-skew, the four-state Icarus start and the node's acceptance of the views
-(its LEF outline). Main now freezes the outline, moves far clock leaves
-before the clock ECO and has RTL that Icarus elaborates. On r30b's routed
-database the clock fix (run r30d) met the skew target (25.6 / 21.4 ps) with
-+18.0 ps of setup at 887.784 ps, its sign-off again failing the die area
-alone, and no run of main's whole flow has yet reached sign-off. The figures below name their run and
-commit; the run record "Release 3.0: the 1.1264 GHz speed grade" has them
-all.
+on main and is not signed off. Its latest build, run r33 (RTL with the APB
+reset handshake mend, flow at a691cb5), gives SIGNOFF PASS at both grades
+and passes every own check but one: the clock skew over all `clk` flops
+misses its 30 ps target at the slow corner by 2.4 ps (32.4 ps) (cause in the run
+record "APB reset handshake and release 3.0's layout"). No `--release` run
+has been made. The figures below name their run and commit.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 3.0 | -- (main) | r30b (3ab71ee, resumed at 3f26b10) | not signed off: SIGNOFF FAIL at both grades on `die_area_um2` alone |
+| 3.0 | -- (main) | r33 (a691cb5 on run r32's build of 11692e6, from the timing ECO on) | not signed off: SIGNOFF PASS at both grades; the own skew target misses |
 | 2.0 | 5eaeab5 | r22b (release run), r23 (clean rebuild) | SIGNOFF PASS at 976.5625 ps; not judged at 887.784 ps, where its layout misses setup by 72.4 ps |
 | 1.2 | 2a241e2 | clean13 | SIGNOFF OPEN: `rtl` stood as a tool row; not signed off |
 | 1.1 | 8cdcb38 | clean11 | SIGNOFF PASS at 976.5625 ps |
@@ -56,48 +50,51 @@ own check, and fails if any fails.
 ## Targets and results
 
 Release 2.0's column is run r23 (`make signoff` on a clean clone of 87f612a,
-SIGNOFF PASS). Release 3.0's columns are run r30b, one build judged at both
-grades: `make signoff` from an empty build folder at 3ab71ee, which stopped
-at the hand-off's comparison of the two functional SDCs, then resumed at
-3f26b10 on the same folder, which rebuilt no stage and ran the hand-off,
-both sign-off runs and the own checks. Its sign-off verdict is SIGNOFF FAIL
-at both grades; each figure is measured, and a miss is marked **miss**.
+SIGNOFF PASS). Release 3.0's columns are run r33, one build judged at both
+grades: run r32 built 11692e6 from an empty build folder, and run r33 redid
+the timing ECO and every later stage on a copy of that folder at a691cb5
+(run r32's sign-off failed on three pins over the slew limit, which the ECO
+now mends). Each figure is measured, and a miss is marked **miss**.
 
-| Target | Specification | Release 2.0 (run r23, 87f612a) | Release 3.0 at 976.5625 ps (run r30b) | Release 3.0 at 887.784 ps (run r30b) |
+| Target | Specification | Release 2.0 (run r23, 87f612a) | Release 3.0 at 976.5625 ps (run r33) | Release 3.0 at 887.784 ps (run r33) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF FAIL: 27 checks pass, `goals` fails on `die_area_um2` | SIGNOFF FAIL: 27 checks pass, `goals` fails on `die_area_um2` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | at least 0 (release 2.0 goal: +12.2 ps at 976.5625 ps) | +16.4 ps; +219.2 ps at TT, +278.9 ps at FF | +66.9 ps; +184.1 ps at TT, +251.2 ps at FF | +12.5 ps; +170.8 ps at TT, +208.8 ps at FF |
-| Hold at FF, 8 ps uncertainty | at least 0 | +5.5 ps (+12.1 TT, +21.2 SS) | +5.4 ps (+9.3 TT, +16.3 SS); shift +5.5 ps | the same (hold does not depend on the period) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | at least 0 (release 2.0 goal: +12.2 ps at 976.5625 ps) | +16.4 ps; +219.2 ps at TT, +278.9 ps at FF | +80.2 ps; +195.2 ps at TT, +260.5 ps at FF | +17.3 ps; +178.1 ps at TT, +211.5 ps at FF |
+| Hold at FF, 8 ps uncertainty | at least 0 | +5.5 ps (+12.1 TT, +21.2 SS) | +5.9 ps (+11.6 TT, +14.5 SS); shift +3.2 ps | the same (hold does not depend on the period) |
 | Throughput, workload, latency, switch (locked bench) | 2 samples a clock; under 50,000 cycles; 8 and 6 cycles at most | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 (bench at 0.887784 ns) |
 | Function against the RTL | `equiv`, `rtl`, 16 of 16 bench tests | pass | pass | pass |
-| Lockstep test against the model | passes, and fails on the late step size | -- | passes on 8 seeds; fails on all 8 with the late step size (CI) | the same RTL |
-| Cells | about 52,000 (estimate) | 69,278 after synthesis; 67,824 placed | 71,489 after synthesis; 69,813 placed | the same build |
-| SLVT share | 35% at most | 8.0% | 6.5% (4,549 of 69,813) | the same build |
-| Standard cell area | at most 9,588 um2 (release 3.0 goal) | 9,131.8 um2 | 9,307.8 um2 | the same build |
-| Outline | frozen: die 207.792 x 131.760 um (27,379 um2) | 207.792 x 131.760 um | **miss**: 209.088 x 131.760 um (27,549 um2), the core sized from the netlist | the same build |
-| Starting utilization | 54% | 53.7% at floorplan | 54.1% at floorplan; 54.4% routed | the same build |
+| Lockstep test and APB reset test (CI) | pass, and fail on their bad cases | -- | pass (8 seeds; 30 cases); each bad case fails | the same RTL |
+| Cells | about 52,000 (estimate) | 69,278 after synthesis; 67,824 placed | 71,469 after synthesis; 68,230 placed; 69,824 routed | the same build |
+| SLVT share | 35% at most | 8.0% | 8.0% (5,588 of 69,824) | the same build |
+| Standard cell area | at most 9,588 um2 (release 3.0 goal) | 9,131.8 um2 | 9,277.7 um2 | the same build |
+| Outline | frozen: die 207.792 x 131.760 um (27,379 um2) | 207.792 x 131.760 um | 207.792 x 131.760 um (27,379 um2) | the same build |
+| Starting utilization | 54% | 53.7% at floorplan | 54.3% at floorplan; 54.6% routed | the same build |
 | Signal layers, router | M1 to M7; 0 violations | M2 to M7, 0 | M2 to M7, 0 | the same build |
-| Power on the locked workload | at most 59.2 mW at 1.024 GHz (goal); reported at 1.1264 GHz | 55.04 mW | 54.85 mW (macros 25.34, clock network 5.35) | 60.24 mW (macros 27.81, clock network 5.88) |
-| Static IR drop | 3% per rail | 1.98% (13.9 mV) | 2.00% (14.0 mV) | 2.19% (15.3 mV) |
-| DRC and LVS | no class beyond a stock block's; LVS clean | pass | pass (0 violations, 38,217 stock markers) | pass |
-| Clock skew over all flops (own targets script) | 30 ps at SS and FF | 28.7 / 26.0 ps | **miss**: 63.2 / 54.1 ps, two far leaf buffers (cause and fix in the run record) | the same build |
-| Clock insertion at the port registers | about 300 ps | 296.4 ps | 295.5 ps (port registers' skew 17.0 / 13.0 ps) | the same build |
-| Clock-pin slew at TT | 60 ps (sign-off) | 51.1 ps | 44.6 ps | 44.6 ps |
-| Hold buffers in the final netlist | at most 1,500 (own targets script) | 487 | 418 | the same build |
-| Four-state Icarus start (own check) | passes | pass | **miss**: Icarus did not elaborate the RTL; fixed in 7aa2e10, where it passes | the same build |
-| Hand-off, node acceptance | GDS, abstract, netlist, SDC, pin order; four copies accepted | 39 of 39 (40 of 40 at each grade on r23's build) | **miss**: the LEF's SIZE is the wider die, so the node floorplan rejects it | **miss**, the same cause |
+| Power on the locked workload | at most 59.2 mW at 1.024 GHz (goal); reported at 1.1264 GHz | 55.04 mW | 54.86 mW | 60.25 mW |
+| Static IR drop | 3% per rail | 1.98% (13.9 mV) | 1.95% (13.7 mV) | 2.14% (15.0 mV) |
+| DRC and LVS | no class beyond a stock block's; LVS clean | pass | pass (0 violations, 37,883 stock markers) | pass |
+| Clock skew over all flops (own targets script) | 30 ps at SS and FF | 28.7 / 26.0 ps | **miss**: 32.4 ps at SS (285.8 to 318.2 ps); 25.9 ps at FF | the same build |
+| Clock insertion at the port registers | about 300 ps | 296.4 ps | 296.5 ps (port registers' skew 17.7 / 15.2 ps) | the same build |
+| Clock-pin slew at TT | 60 ps (sign-off) | 51.1 ps | 54.3 ps | 54.3 ps |
+| Hold buffers in the final netlist | at most 1,500 (own targets script) | 487 | 506 | the same build |
+| Four-state Icarus start, scan shift, flat timing (own checks) | pass | pass | pass | the same build |
+| Hand-off, node acceptance | GDS, abstract, netlist, SDC, pin order; four copies accepted | 39 of 39 (40 of 40 at each grade on r23's build) | 40 of 40 (check-abstract at 976.5625 ps) | 40 of 40 (check-abstract at 887.784 ps) |
 
 ## Open items
 
-`signoff/pending` is absent: the command allows one pending list, and the
-locked `tb/pending` holds the rows, four mutants that survive on release
-2.0's RTL, each with its reason. On main's RTL (7aa2e10, CI on a clean
-clone) the draw's survivors are 0 and 4, release 2.0's rows of the same
-numbers, and 106, which is new and is caught by the lockstep test (run
-record "Release 3.0: the 1.1264 GHz speed grade"). Release 3.0's open
-targets are the outline, the clock skew, the Icarus start and the node
-acceptance above, each with its fix on main and no run of main's whole
-flow yet.
+- The clock skew over all `clk` flops misses its own 30 ps target at the
+  slow corner in run r33 (32.4 ps; 25.9 ps at the fast corner meets it): the echo replica's gated state
+  registers arrive last, behind `ICGx5` gates on one leaf buffer, and the
+  clock ECO could not bring them into its window. The run record "APB
+  reset handshake and release 3.0's layout" gives the cause and the next
+  fix.
+- No `--release` run of release 3.0 has been made.
+- `signoff/pending` is absent: the command allows one pending list, and the
+  locked `tb/pending` holds the rows, four mutants that survive on release
+  2.0's RTL, each with its reason. On main's RTL the draw's survivors are 0
+  and 4, release 2.0's rows of the same numbers, and 107, which the lockstep
+  test catches (run record "Release 3.0: the 1.1264 GHz speed grade", where
+  it has the number 106).
 
 ## Test command
 
@@ -108,7 +105,8 @@ make ci
 This is what `.ci/run` calls: the sign-off command on the RTL, the bench,
 its coverage and its mutants at both grades, the flow through global
 placement with its constraint, floorplan and scan checks, the early
-sign-off of both levels, and the lockstep test with its failing case.
+sign-off of both levels, the lockstep test and the APB reset test, each
+with its failing cases.
 `make signoff` is the whole sign-off: every stage to GDS, the views and
 hand-off views, both sign-off configurations with `--record`, and the own
 checks. The stages, the checks, the hand-off views and their make targets
@@ -140,4 +138,5 @@ The project needs these installed tools:
 | `signoff/` | sign-off configuration with its locked limits and the project's own goals |
 | `runs/` | table of runs, their records, layout pictures and report excerpts |
 | `tests/lockstep/` | lockstep test of the RTL against the reference model |
+| `tests/apb_reset/` | directed test of the APB reset handshake |
 | `tests/cases/` | bad cases of the project's own checks |
