@@ -127,7 +127,7 @@ eco_attempts = rm -f $(WORK)/$(1)_nets.txt; \
 
 # Clock trunk rehang on the extracted routed wires: tree cells with a long input wire move to a nearer trunk net
 $(WORK)/clock_rehang.stamp: $(OUT)/route.odb FORCE
-	@$(STAMP) $@ $(OUT)/route.odb flow/clock_rehang.tcl flow/eco_route.tcl flow/extract.tcl $(FUNC_SDC) $(SETUP)
+	@$(STAMP) $@ $(OUT)/route.odb flow/clock_rehang.tcl flow/eco_route.tcl flow/clock_gates.tcl flow/extract.tcl $(FUNC_SDC) $(SETUP)
 
 $(OUT)/clock_rehang.odb: $(WORK)/clock_rehang.stamp
 	EXTRACT_STAGE=route EXTRACT_SPEF=$(WORK)/route.spef $(OPENROAD) -log $(OUT)/logs/clock_rehang_extract.log flow/extract.tcl

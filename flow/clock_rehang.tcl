@@ -8,11 +8,22 @@
 # a notch gate behind them put the clk registers' skew at 63 ps at SS). Each tree cell whose input wire takes
 # more than clock_rehang_wire_ps is moved onto the nearest tree net of clk, ungated and clocking no SRAM, whose loads arrive
 # within clock_rehang_early_ps before to clock_rehang_late_ps after its siblings, and that is not driven from
-# its own fanout. Only the two nets whose pins change are routed again; the clock ECO then balances the
-# leaves on this stage's extracted wires.
+# its own fanout.
+#
+# A leaf clock gate that is already the largest and fastest gate that the clock ECO may give it, and whose
+# registers arrive later than the top of the clock ECO's window, moves one tree level up: onto the net that
+# drives its parent buffer, if that is an ungated tree net of clk that clocks no SRAM. Its registers then come
+# early, and the clock ECO pads the gate into the window with buffers ahead of it. (Run r33: the echo
+# replica's gates, ICGx5 in SLVT on a leaf buffer in SLVT, had their registers at 313 to 317 ps before the
+# clock ECO and 314 to 318 ps after it, against a window of 283 to 305 ps, and set the skew of the clk
+# registers at 32.4 ps at SS.)
+#
+# Only the nets whose pins change are routed again; the clock ECO then balances the leaves on this stage's
+# extracted wires.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/eco_route.tcl
+source [file dirname [info script]]/clock_gates.tcl
 
 # A tree cell of clk whose extracted input wire takes longer than this moves (its siblings' wires took 4 to
 # 10 ps in run r30b, the two far leaves 41 and 43 ps)
@@ -22,6 +33,9 @@ set clock_rehang_reach_um 30.0
 # whose pins arrive from this much before to this much after the median of its siblings
 set clock_rehang_early_ps 3.0
 set clock_rehang_late_ps 8.0
+# A leaf gate of the largest size in SLVT moves up when its latest register arrives after this: the top of the
+# clock ECO's window (its aim, 294 ps, plus its half width, 11 ps, in flow/clock_balance.tcl)
+set clock_rehang_gate_late_ps 305.0
 
 load_stage route
 set ::clock_tree_built 1
@@ -168,6 +182,36 @@ foreach net $tree_nets {
   }
 }
 puts "clock_rehang: [llength $moves] tree cells moved to another tree net"
+
+# Late leaf gates that the clock ECO cannot bring in: one tree level up
+set fastest_gate [regsub {_ASAP7_75t_(L|SL)$} [lindex $clock_leaf_gates end] "_ASAP7_75t_SL"]
+set lifted 0
+foreach {inst sinks} [clock_leaves $block *pclk*] {
+  if {[[$inst getMaster] getName] ne $fastest_gate} continue
+  set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+  if {$latest <= $clock_rehang_gate_late_ps} continue
+  set input [input_of $inst]
+  if {[lsearch -exact -index 0 $moves $input] >= 0} continue
+  set net [$input getNet]
+  set parent [[$net getFirstOutput] getInst]
+  set name [$inst getName]
+  if {![is_buffer $parent]} {
+    puts [format "clock_rehang: gate %s: registers up to %.1f ps, left: its parent %s is no buffer" $name $latest [$parent getName]]
+    continue
+  }
+  set up [[input_of $parent] getNet]
+  if {$up eq "NULL" || [lsearch -exact $candidates $up] < 0} {
+    puts [format "clock_rehang: gate %s: registers up to %.1f ps, left: the net ahead of its parent %s is gated, clocks an SRAM or is no tree net" \
+            $name $latest [$parent getName]]
+    continue
+  }
+  set gain [expr {[late_arrival $input] - [late_arrival [input_of $parent]]}]
+  puts [format "clock_rehang: gate %s on %s: registers up to %.1f ps; to %s, ahead of its parent %s, %.1f ps earlier at its input (registers near %.1f ps before the clock ECO)" \
+          $name [$net getName] $latest [$up getName] [$parent getName] $gain [expr {$latest - $gain}]]
+  lappend moves [list $input $net $up]
+  incr lifted
+}
+puts "clock_rehang: $lifted leaf gates moved one tree level up"
 
 if {[llength $moves]} {
   eco_snapshot $block
