@@ -10,13 +10,17 @@
 # within clock_rehang_early_ps before to clock_rehang_late_ps after its siblings, and that is not driven from
 # its own fanout.
 #
-# A leaf clock gate that is already the largest and fastest gate that the clock ECO may give it, and whose
-# registers arrive later than the top of the clock ECO's window, moves one tree level up: onto the net that
-# drives its parent buffer, if that is an ungated tree net of clk that clocks no SRAM. Its registers then come
-# early, and the clock ECO pads the gate into the window with buffers ahead of it. (Run r33: the echo
-# replica's gates, ICGx5 in SLVT on a leaf buffer in SLVT, had their registers at 313 to 317 ps before the
-# clock ECO and 314 to 318 ps after it, against a window of 283 to 305 ps, and set the skew of the clk
-# registers at 32.4 ps at SS.)
+# The clock ECO brings a late leaf in by swapping it and its parent buffer to SLVT and by sizing the leaf up.
+# Where a leaf clock gate is already the largest gate in SLVT, its parent buffer is already in SLVT, and the
+# gate's registers still arrive after the top of the ECO's window, the cause lies ahead of the parent: its
+# input wire is long and its input slew poor. Such a parent moves to the nearest candidate net with a pin
+# that arrives early enough to bring the gates' latest register to the ECO's aim (at most 10 ps earlier than
+# that), and the ECO balances its leaves again. (Run r33: clkbuf_leaf_1_clk, a BUFx10 in SLVT 80 um from its
+# driver, took its input at 242.9 ps with 51 ps of slew where its siblings took 233.5 ps and 38 ps; the echo
+# replica's three ICGx5 gates behind it had their registers at 313 to 317 ps before the clock ECO and 314 to
+# 318 ps after it, against a window of 283 to 305 ps, and set the skew of the clk registers at 32.4 ps at SS.
+# Hanging such gates on their parent's input net instead (run r34, stopped after the clock ECO) loaded that trunk
+# net and put its other leaves 8 ps later.)
 #
 # Only the nets whose pins change are routed again; the clock ECO then balances the leaves on this stage's
 # extracted wires.
@@ -33,9 +37,15 @@ set clock_rehang_reach_um 30.0
 # whose pins arrive from this much before to this much after the median of its siblings
 set clock_rehang_early_ps 3.0
 set clock_rehang_late_ps 8.0
-# A leaf gate of the largest size in SLVT moves up when its latest register arrives after this: the top of the
-# clock ECO's window (its aim, 294 ps, plus its half width, 11 ps, in flow/clock_balance.tcl)
+# A leaf gate of the largest size in SLVT, on a parent in SLVT, is late when its latest register arrives after
+# the top of the clock ECO's window, clock_rehang_gate_late_ps; its parent then moves to a net that brings
+# that register to the ECO's aim, clock_rehang_gate_aim_ps, or at most clock_rehang_gate_spare_ps earlier,
+# and at least clock_rehang_gate_min_gain_ps earlier than now (the window: aim 294 ps, half width 11 ps, in
+# flow/clock_balance.tcl)
 set clock_rehang_gate_late_ps 305.0
+set clock_rehang_gate_aim_ps 294.0
+set clock_rehang_gate_spare_ps 10.0
+set clock_rehang_gate_min_gain_ps 5.0
 
 load_stage route
 set ::clock_tree_built 1
@@ -117,6 +127,32 @@ foreach net $tree_nets {
 }
 puts "clock_rehang: [llength $tree_nets] tree nets of clk, [llength $candidates] of them ungated"
 
+# The nearest candidate net, other than net and the nets driven from the cells in own, with a pin within
+# clock_rehang_reach_um of iterm that arrives from low to high ps: {net distance arrival}, or nothing
+proc nearest_tree_net {iterm net own low high} {
+  lassign [iterm_xy $iterm] x y
+  set best {}
+  foreach other $::candidates {
+    if {$other eq $net || [dict exists $own [[[$other getFirstOutput] getInst] getName]]} continue
+    set nearest {}
+    foreach pin [$other getITerms] {
+      if {[$pin isOutputSignal]} continue
+      lassign [iterm_xy $pin] px py
+      set distance [expr {(abs($px - $x) + abs($py - $y)) / double($::dbu)}]
+      if {$distance > $::clock_rehang_reach_um} continue
+      set pin_ps [late_arrival $pin]
+      if {$pin_ps < $low || $pin_ps > $high} continue
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $pin_ps]
+      }
+    }
+    if {[llength $nearest] && (![llength $best] || [lindex $nearest 0] < [lindex $best 1])} {
+      set best [list $other {*}$nearest]
+    }
+  }
+  return $best
+}
+
 # Tree cells with a long input wire
 set moves {}
 foreach net $tree_nets {
@@ -152,24 +188,7 @@ foreach net $tree_nets {
       puts [format "clock_rehang: %s on %s: wire %.1f ps, left: it clocks an SRAM" [pin_name $iterm] [$net getName] $wire_ps]
       continue
     }
-    set best {}
-    foreach other $candidates {
-      if {$other eq $net || [dict exists $own [[[$other getFirstOutput] getInst] getName]]} continue
-      set nearest {}
-      foreach pin [$other getITerms] {
-        lassign [iterm_xy $pin] px py
-        set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
-        if {$distance > $clock_rehang_reach_um} continue
-        set pin_ps [late_arrival $pin]
-        if {$pin_ps < $target - $clock_rehang_early_ps || $pin_ps > $target + $clock_rehang_late_ps} continue
-        if {![llength $nearest] || $distance < [lindex $nearest 0]} {
-          set nearest [list $distance $pin_ps]
-        }
-      }
-      if {[llength $nearest] && (![llength $best] || [lindex $nearest 0] < [lindex $best 1])} {
-        set best [list $other {*}$nearest]
-      }
-    }
+    set best [nearest_tree_net $iterm $net $own [expr {$target - $clock_rehang_early_ps}] [expr {$target + $clock_rehang_late_ps}]]
     if {![llength $best]} {
       puts [format "clock_rehang: %s on %s: wire %.1f ps, siblings at %.1f ps, no tree net within %.0f um" \
               [pin_name $iterm] [$net getName] $wire_ps $target $clock_rehang_reach_um]
@@ -183,35 +202,55 @@ foreach net $tree_nets {
 }
 puts "clock_rehang: [llength $moves] tree cells moved to another tree net"
 
-# Late leaf gates that the clock ECO cannot bring in: one tree level up
+# Parents of late leaf gates that the clock ECO cannot bring in: the gate is already the largest in SLVT and
+# its parent buffer is in SLVT, so that the ECO has nothing left to give either. The parent moves to the
+# nearest candidate net whose pin arrives early enough to bring the gates' latest register to the ECO's aim,
+# and at most clock_rehang_gate_spare_ps earlier; the ECO then balances the parent's leaves again.
 set fastest_gate [regsub {_ASAP7_75t_(L|SL)$} [lindex $clock_leaf_gates end] "_ASAP7_75t_SL"]
-set lifted 0
+set late_parents [dict create]
 foreach {inst sinks} [clock_leaves $block *pclk*] {
   if {[[$inst getMaster] getName] ne $fastest_gate} continue
   set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
   if {$latest <= $clock_rehang_gate_late_ps} continue
-  set input [input_of $inst]
+  set parent [[[[input_of $inst] getNet] getFirstOutput] getInst]
+  if {![is_buffer $parent] || ![string match *_SL [[$parent getMaster] getName]]} {
+    puts [format "clock_rehang: gate %s: registers up to %.1f ps, left: its parent %s is no buffer in SLVT" \
+            [$inst getName] $latest [$parent getName]]
+    continue
+  }
+  if {![dict exists $late_parents [$parent getName]] || [dict get $late_parents [$parent getName]] < $latest} {
+    dict set late_parents [$parent getName] $latest
+  }
+}
+set parent_moves 0
+dict for {name latest} $late_parents {
+  set parent [$block findInst $name]
+  set input [input_of $parent]
   if {[lsearch -exact -index 0 $moves $input] >= 0} continue
   set net [$input getNet]
-  set parent [[$net getFirstOutput] getInst]
-  set name [$inst getName]
-  if {![is_buffer $parent]} {
-    puts [format "clock_rehang: gate %s: registers up to %.1f ps, left: its parent %s is no buffer" $name $latest [$parent getName]]
+  set arrival [late_arrival $input]
+  set ::fanout_macro 0
+  set own [fanout_cells $parent]
+  if {$::fanout_macro} {
+    puts [format "clock_rehang: parent %s of late gates (registers up to %.1f ps), left: it clocks an SRAM" $name $latest]
     continue
   }
-  set up [[input_of $parent] getNet]
-  if {$up eq "NULL" || [lsearch -exact $candidates $up] < 0} {
-    puts [format "clock_rehang: gate %s: registers up to %.1f ps, left: the net ahead of its parent %s is gated, clocks an SRAM or is no tree net" \
-            $name $latest [$parent getName]]
+  set gain [expr {$latest - $clock_rehang_gate_aim_ps}]
+  set low [expr {$arrival - $gain - $clock_rehang_gate_spare_ps}]
+  set high [expr {$arrival - $clock_rehang_gate_min_gain_ps}]
+  set best [nearest_tree_net $input $net $own $low $high]
+  if {![llength $best]} {
+    puts [format "clock_rehang: parent %s of late gates (registers up to %.1f ps, input at %.1f ps): no tree net within %.0f um with a pin at %.1f to %.1f ps" \
+            $name $latest $arrival $clock_rehang_reach_um $low $high]
     continue
   }
-  set gain [expr {[late_arrival $input] - [late_arrival [input_of $parent]]}]
-  puts [format "clock_rehang: gate %s on %s: registers up to %.1f ps; to %s, ahead of its parent %s, %.1f ps earlier at its input (registers near %.1f ps before the clock ECO)" \
-          $name [$net getName] $latest [$up getName] [$parent getName] $gain [expr {$latest - $gain}]]
-  lappend moves [list $input $net $up]
-  incr lifted
+  lassign $best other distance pin_ps
+  puts [format "clock_rehang: parent %s of late gates (registers up to %.1f ps) on %s, input at %.1f ps; to %s, %.1f um from a pin at %.1f ps" \
+          $name $latest [$net getName] $arrival [$other getName] $distance $pin_ps]
+  lappend moves [list $input $net $other]
+  incr parent_moves
 }
-puts "clock_rehang: $lifted leaf gates moved one tree level up"
+puts "clock_rehang: $parent_moves parents of late leaf gates moved to another tree net"
 
 if {[llength $moves]} {
   eco_snapshot $block
