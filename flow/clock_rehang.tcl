@@ -22,6 +22,8 @@
 # Hanging such gates on their parent's input net instead (run r34, stopped after the clock ECO) loaded that trunk
 # net and put its other leaves 8 ps later.)
 #
+# Likewise, a late leaf in SLVT behind pads in SLVT that the tree stage put ahead of it loses those pads.
+#
 # Only the nets whose pins change are routed again; the clock ECO then balances the leaves on this stage's
 # extracted wires.
 
@@ -252,13 +254,65 @@ dict for {name latest} $late_parents {
 }
 puts "clock_rehang: $parent_moves parents of late leaf gates moved to another tree net"
 
-if {[llength $moves]} {
+# Tree-stage pads ahead of a late leaf that the clock ECO cannot bring in: the tree stage put buffers ahead of
+# a leaf that its estimate found early. Where the routed leaf is late instead, the leaf is in SLVT and every
+# pad is in SLVT, the ECO has no flavour left to swap, and a larger leaf only loads the small pad more. The
+# pads come out, the leaf hangs on the net ahead of them, and the ECO pads it again where it needs to.
+# (Run r35: the notch gate u_rls.g_tag[0].u_tag.g_notch[0].u_notch_gate_clone_17, an ICGx4 in SLVT behind
+# a BUFx2 pad in SLVT that took 22 ps, had its registers at 315.5 ps before the clock ECO and 316.5 ps after it,
+# and set the skew of the clk registers at 30.6 ps at SS.)
+set pad_removals {}
+foreach {inst sinks} [clock_leaves $block *pclk*] {
+  if {![string match *_SL [[$inst getMaster] getName]]} continue
+  set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
+  if {$latest <= $clock_rehang_gate_late_ps} continue
+  set input [input_of $inst]
+  if {[lsearch -exact -index 0 $moves $input] >= 0} continue
+  set prefix "[$inst getName]_cts_clkpad_"
+  set chain {}
+  set net [$input getNet]
+  set single 1
+  while 1 {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string first $prefix [$driver getName]] != 0} break
+    if {[llength [$net getITerms]] != 2} {
+      set single 0
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  if {![llength $chain]} continue
+  set masters [lmap pad $chain {[$pad getMaster] getName}]
+  if {!$single || [llength [lsearch -all -inline -not $masters *_SL]]} {
+    puts [format "clock_rehang: leaf %s: registers up to %.1f ps, pads {%s} left: a pad is not in SLVT or drives more than the chain" \
+            [$inst getName] $latest [join $masters " "]]
+    continue
+  }
+  puts [format "clock_rehang: leaf %s: registers up to %.1f ps; its pads {%s} (%.1f ps from %s to the leaf's input) come out" \
+          [$inst getName] $latest [join $masters " "] [expr {[late_arrival $input] - [late_arrival [[lindex $chain end] findITerm A]]}] [$net getName]]
+  lappend pad_removals [list $input $chain $net]
+}
+puts "clock_rehang: [llength $pad_removals] leaves lose their tree-stage pads"
+
+if {[llength $moves] || [llength $pad_removals]} {
   eco_snapshot $block
   global_route -start_incremental
   foreach move $moves {
     lassign $move iterm from to
     $iterm disconnect
     $iterm connect $to
+  }
+  foreach removal $pad_removals {
+    lassign $removal input chain ahead
+    set pad_nets [lmap pad $chain {[[$pad findITerm Y] getNet]}]
+    $input disconnect
+    foreach pad $chain {
+      odb::dbInst_destroy $pad
+    }
+    foreach pad_net $pad_nets {
+      odb::dbNet_destroy $pad_net
+    }
+    $input connect $ahead
   }
   eco_route $block $::env(ECO_NETS) clock_rehang
 }
