@@ -304,7 +304,7 @@ if {[llength $moves] || [llength $pad_removals]} {
   }
   foreach removal $pad_removals {
     lassign $removal input chain ahead
-    set pad_nets [lmap pad $chain {[[$pad findITerm Y] getNet]}]
+    set pad_nets [lmap pad $chain {[$pad findITerm Y] getNet}]
     $input disconnect
     foreach pad $chain {
       odb::dbInst_destroy $pad
