@@ -116,10 +116,14 @@ leaf balance on the estimated wires, the scan order, then setup and hold
 repair), global route, detailed route, the clock trunk rehang (``make
 clock_rehang``: a leaf buffer or clock gate of ``clk`` whose extracted input
 wire takes over 20 ps moves to the nearest ungated tree net within 30 um
-whose pins arrive with its siblings, and only the changed nets are routed
-again), the clock ECO (``make clock_eco``: registers left on a trunk buffer
-given a leaf buffer of their own, then the leaves balanced again on the
-rehang's extracted wires), the timing ECO (``make eco``:
+whose pins arrive with its siblings; the SLVT parent buffer of a leaf
+clock gate already ICGx5 in SLVT whose registers arrive after 305 ps at SS
+moves to the nearest ungated tree net with a pin early enough to bring them
+to 294 ps; a late leaf in SLVT behind tree-stage pads in SLVT loses the
+pads; only the changed nets are routed again), the clock ECO (``make
+clock_eco``: registers left on a trunk buffer given a leaf buffer of their
+own, then the leaves balanced again on the rehang's extracted wires), the
+timing ECO (``make eco``:
 two passes on extracted wires, the second on the first pass's own routing,
 repairing what fails there and setup below the target of +5 ps at
 887.784 ps, then a flavour swap of LVT cells for their SLVT twins on the

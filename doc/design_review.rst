@@ -257,13 +257,19 @@ sign-off run (run record "ECO 1: residual saturation count").
      - high
      - The clock ECO's pads and sizes stay where it puts them. The tree stage
        balances the leaves by the clock ECO's own procedure on estimated
-       wires, so that fewer pads are needed, and nothing removes a pad.
+       wires, so that fewer pads are needed. The only pads taken out are the
+       tree stage's, by the clock trunk rehang (release 3.0), ahead of the
+       clock ECO and of the timing ECO's hold repair, and only on a late
+       SLVT leaf behind SLVT pads; nothing removes a pad after that.
      - Skew over all ``clk`` flops at SS and FF (own targets script, 30 ps)
-       and hold at FF in both modes after the timing ECO, in release 2.0's
-       sign-off run; the clock ECO's report of its pads in that run. Run
-       r22b: 28.7 ps at SS and 26.0 ps at FF, hold +5.5 ps at FF in both
-       modes (run record "Release 2.0: respin with ECO 1 in the RTL, hold
-       and power recovery", section "Runs r22a and r22b")
+       and hold at FF in both modes after the timing ECO, in the sign-off
+       run; the clock ECO's report of its pads in that run. Run r22b: 28.7
+       ps at SS and 26.0 ps at FF, hold +5.5 ps at FF in both modes (run
+       record "Release 2.0: respin with ECO 1 in the RTL, hold and power
+       recovery", section "Runs r22a and r22b"). Run r36, where the rehang
+       took out six leaves' tree-stage pads: 27.7 ps at SS and 25.0 ps at
+       FF, hold +5.3 ps at FF in both modes (run record "Clock skew of
+       release 3.0's layout")
    * - P2
      - A routing margin taken from release 1.1's change in hold slack from
        the tree stage to the final database mixes in the clock ECO's moves

@@ -267,7 +267,7 @@ clip flags as well, so it is 867 flops long; the other chains are as above.
 In release 3.0 the chains keep release 2.0's ports, clocks and rule, and
 their lengths follow release 3.0's netlist: chains 0 to 6 hold 832 flops
 each and chain 7 80 (5,824 ``clk`` and 80 ``pclk`` flops, traced from run
-r33's final database by ``make handoff``), and every ``scan_out`` is
+r36's final database by ``make handoff``), and every ``scan_out`` is
 inverted. A node that read release 2.0's scan description must take
 release 3.0's ``scan_chains.txt``.
 

@@ -877,9 +877,21 @@ may give it. A tree cell of ``clk`` whose extracted input wire takes more
 than 20 ps (its siblings' take 4 to 10 ps) moves to the nearest ungated
 tree net within 30 um whose pins arrive from 3 ps before to 8 ps after its
 siblings' median, never to a net in its own fanout, and a cell that clocks
-an SRAM stays, since the SRAM taps are aimed ahead of the registers. Only
-the nets whose pins change are routed again, and the clock ECO balances on
-the wires extracted after the rehang.
+an SRAM stays, since the SRAM taps are aimed ahead of the registers. The
+rehang also takes a leaf clock gate that the clock ECO cannot bring in: one
+that is already the largest and fastest gate that the ECO may give it
+(ICGx5 in SLVT), on a parent buffer that is already in SLVT, and whose
+registers arrive after the top of the ECO's window (305 ps at SS). The
+cause then lies ahead of the parent, in a long input wire with a poor
+slew, so the parent moves to the nearest ungated tree net within 30 um
+that clocks no SRAM and has a pin early enough to bring the gate's latest
+register to the ECO's aim (294 ps), and at most 10 ps earlier than that;
+the clock ECO then balances the parent's leaves again. In the same way, a
+late leaf in SLVT behind buffers that the tree stage put ahead of it (its
+estimate found the leaf early), all in SLVT, loses those buffers, since a
+larger leaf only loads the small buffer more; the clock ECO pads it afresh
+where it needs to. Only the nets whose pins change are routed again, and the clock ECO balances on the wires
+extracted after the rehang.
 
 The timing ECO then works on the wires extracted after the clock ECO. It
 keeps the extracted wires of every net that it does not change and estimates

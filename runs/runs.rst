@@ -716,3 +716,47 @@ not reach the stage that gives the figure.
      - 0 violations
      - 54.6% (routed)
      - APB reset handshake and release 3.0's layout
+   * - r34
+     - 163d33e (rehang hangs late gates on their parent's input net) on a copy of run r33's build folder, from the clock trunk rehang on
+     - clock ECO; stopped: the trunk net's new load put other leaves 7 to 9 ps later, ECO prediction 285.2 to 319.2 ps
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - Clock skew of release 3.0's layout
+   * - r35
+     - af2c7a3 (rehang moves the late gates' parent) on the same folder, from the rehang on
+     - timing ECO; stopped: 285.9 to 316.5 ps after the clock ECO (30.6 ps), a notch gate behind its tree-stage pad the latest
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - Clock skew of release 3.0's layout
+   * - r37
+     - 67a8536, then d2eb00e (rehang takes out tree-stage pads) on the same folder, from the rehang on
+     - rehang stopped on a Tcl error at 67a8536; at d2eb00e stopped in the clock ECO, which run r36 had reached with the same database
+     - --
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - Clock skew of release 3.0's layout
+   * - r36
+     - d2eb00e, empty build folder, 12 threads (tree-stage and routed databases equal run r32's)
+     - sign-off at both grades; SIGNOFF PASS at both; every own check passes (skew 27.7 ps at SS)
+     - 69,823 routed
+     - +19.1 at 887.784 ps, +80.0 at 976.5625 ps (sign-off)
+     - 0
+     - +5.3 (FF; shift +5.3)
+     - 0
+     - 0 violations
+     - 54.6% (routed)
+     - Clock skew of release 3.0's layout

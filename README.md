@@ -12,23 +12,22 @@ specification's grade) and at 1.1264 GHz (887.784 ps, the fast grade), each
 signed off by its own configuration (`signoff/manaus_ec.toml`,
 `signoff/manaus_ec_fast.toml`) on the same final database.
 
-<img src="runs/img/route-r33.png" alt="Routed layout of run r33, release 3.0's RTL with the APB reset mend" width="600">
+<img src="runs/img/route-r36.png" alt="Routed layout of run r36, release 3.0's RTL and flow built from an empty build folder" width="600">
 
-*Run r33 (main's RTL and flow): the routed layout written by the flow's final stage.*
+*Run r36 (main's RTL and flow, `make signoff` from an empty build folder): the routed layout written by the flow's final stage.*
 
 ## Releases
 
 **Release 2.0 (commit 5eaeab5) is the signed-off release.** Release 3.0 is
-on main and is not signed off. Its latest build, run r33 (RTL with the APB
-reset handshake mend, flow at a691cb5), gives SIGNOFF PASS at both grades
-and passes every own check but one: the clock skew over all `clk` flops
-misses its 30 ps target at the slow corner by 2.4 ps (32.4 ps) (cause in the run
-record "APB reset handshake and release 3.0's layout"). No `--release` run
-has been made. The figures below name their run and commit.
+on main. Its build, run r36 (`make signoff` on a clean clone of d2eb00e
+with an empty build folder), gives SIGNOFF PASS at both grades and passes
+every own check (run record "Clock skew of release 3.0's layout"). No
+`--release` run of release 3.0 has been made yet. The figures below name
+their run and commit.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 3.0 | -- (main) | r33 (a691cb5 on run r32's build of 11692e6, from the timing ECO on) | not signed off: SIGNOFF PASS at both grades; the own skew target misses |
+| 3.0 | -- (main) | r36 (d2eb00e, empty build folder) | SIGNOFF PASS at both grades and every own check; no `--release` run yet |
 | 2.0 | 5eaeab5 | r22b (release run), r23 (clean rebuild) | SIGNOFF PASS at 976.5625 ps; not judged at 887.784 ps, where its layout misses setup by 72.4 ps |
 | 1.2 | 2a241e2 | clean13 | SIGNOFF OPEN: `rtl` stood as a tool row; not signed off |
 | 1.1 | 8cdcb38 | clean11 | SIGNOFF PASS at 976.5625 ps |
@@ -50,44 +49,36 @@ own check, and fails if any fails.
 ## Targets and results
 
 Release 2.0's column is run r23 (`make signoff` on a clean clone of 87f612a,
-SIGNOFF PASS). Release 3.0's columns are run r33, one build judged at both
-grades: run r32 built 11692e6 from an empty build folder, and run r33 redid
-the timing ECO and every later stage on a copy of that folder at a691cb5
-(run r32's sign-off failed on three pins over the slew limit, which the ECO
-now mends). Each figure is measured, and a miss is marked **miss**.
+SIGNOFF PASS). Release 3.0's columns are run r36, one build judged at both
+grades: `make signoff THREADS=12` on a clean clone of d2eb00e with an empty
+build folder. Each figure is measured, and a miss is marked **miss**.
 
-| Target | Specification | Release 2.0 (run r23, 87f612a) | Release 3.0 at 976.5625 ps (run r33) | Release 3.0 at 887.784 ps (run r33) |
+| Target | Specification | Release 2.0 (run r23, 87f612a) | Release 3.0 at 976.5625 ps (run r36) | Release 3.0 at 887.784 ps (run r36) |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | at least 0 (release 2.0 goal: +12.2 ps at 976.5625 ps) | +16.4 ps; +219.2 ps at TT, +278.9 ps at FF | +80.2 ps; +195.2 ps at TT, +260.5 ps at FF | +17.3 ps; +178.1 ps at TT, +211.5 ps at FF |
-| Hold at FF, 8 ps uncertainty | at least 0 | +5.5 ps (+12.1 TT, +21.2 SS) | +5.9 ps (+11.6 TT, +14.5 SS); shift +3.2 ps | the same (hold does not depend on the period) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | at least 0 (release 2.0 goal: +12.2 ps at 976.5625 ps) | +16.4 ps; +219.2 ps at TT, +278.9 ps at FF | +80.0 ps; +196.2 ps at TT, +260.4 ps at FF | +19.1 ps; +179.1 ps at TT, +211.5 ps at FF |
+| Hold at FF, 8 ps uncertainty | at least 0 | +5.5 ps (+12.1 TT, +21.2 SS) | +5.3 ps (+12.0 TT, +15.4 SS); shift +5.3 ps | the same (hold does not depend on the period) |
 | Throughput, workload, latency, switch (locked bench) | 2 samples a clock; under 50,000 cycles; 8 and 6 cycles at most | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 (bench at 0.887784 ns) |
 | Function against the RTL | `equiv`, `rtl`, 16 of 16 bench tests | pass | pass | pass |
 | Lockstep test and APB reset test (CI) | pass, and fail on their bad cases | -- | pass (8 seeds; 30 cases); each bad case fails | the same RTL |
-| Cells | about 52,000 (estimate) | 69,278 after synthesis; 67,824 placed | 71,469 after synthesis; 68,230 placed; 69,824 routed | the same build |
-| SLVT share | 35% at most | 8.0% | 8.0% (5,588 of 69,824) | the same build |
-| Standard cell area | at most 9,588 um2 (release 3.0 goal) | 9,131.8 um2 | 9,277.7 um2 | the same build |
+| Cells | about 52,000 (estimate) | 69,278 after synthesis; 67,824 placed | 71,469 after synthesis; 68,230 placed; 69,823 routed | the same build |
+| SLVT share | 35% at most | 8.0% | 8.0% (5,581 of 69,823) | the same build |
+| Standard cell area | at most 9,588 um2 (release 3.0 goal) | 9,131.8 um2 | 9,277.8 um2 | the same build |
 | Outline | frozen: die 207.792 x 131.760 um (27,379 um2) | 207.792 x 131.760 um | 207.792 x 131.760 um (27,379 um2) | the same build |
 | Starting utilization | 54% | 53.7% at floorplan | 54.3% at floorplan; 54.6% routed | the same build |
 | Signal layers, router | M1 to M7; 0 violations | M2 to M7, 0 | M2 to M7, 0 | the same build |
-| Power on the locked workload | at most 59.2 mW at 1.024 GHz (goal); reported at 1.1264 GHz | 55.04 mW | 54.86 mW | 60.25 mW |
+| Power on the locked workload | at most 59.2 mW at 1.024 GHz (goal); reported at 1.1264 GHz | 55.04 mW | 54.84 mW | 60.23 mW |
 | Static IR drop | 3% per rail | 1.98% (13.9 mV) | 1.95% (13.7 mV) | 2.14% (15.0 mV) |
-| DRC and LVS | no class beyond a stock block's; LVS clean | pass | pass (0 violations, 37,883 stock markers) | pass |
-| Clock skew over all flops (own targets script) | 30 ps at SS and FF | 28.7 / 26.0 ps | **miss**: 32.4 ps at SS (285.8 to 318.2 ps); 25.9 ps at FF | the same build |
-| Clock insertion at the port registers | about 300 ps | 296.4 ps | 296.5 ps (port registers' skew 17.7 / 15.2 ps) | the same build |
+| DRC and LVS | no class beyond a stock block's; LVS clean | pass | pass (0 violations, 37,943 stock markers) | pass |
+| Clock skew over all flops (own targets script) | 30 ps at SS and FF | 28.7 / 26.0 ps | 27.7 ps at SS (286.0 to 313.7 ps); 25.0 ps at FF | the same build |
+| Clock insertion at the port registers | about 300 ps | 296.4 ps | 296.7 ps (port registers' skew 18.4 / 15.9 ps) | the same build |
 | Clock-pin slew at TT | 60 ps (sign-off) | 51.1 ps | 54.3 ps | 54.3 ps |
-| Hold buffers in the final netlist | at most 1,500 (own targets script) | 487 | 506 | the same build |
+| Hold buffers in the final netlist | at most 1,500 (own targets script) | 487 | 509 | the same build |
 | Four-state Icarus start, scan shift, flat timing (own checks) | pass | pass | pass | the same build |
 | Hand-off, node acceptance | GDS, abstract, netlist, SDC, pin order; four copies accepted | 39 of 39 (40 of 40 at each grade on r23's build) | 40 of 40 (check-abstract at 976.5625 ps) | 40 of 40 (check-abstract at 887.784 ps) |
 
 ## Open items
 
-- The clock skew over all `clk` flops misses its own 30 ps target at the
-  slow corner in run r33 (32.4 ps; 25.9 ps at the fast corner meets it): the echo replica's gated state
-  registers arrive last, behind `ICGx5` gates on one leaf buffer, and the
-  clock ECO could not bring them into its window. The run record "APB
-  reset handshake and release 3.0's layout" gives the cause and the next
-  fix.
 - No `--release` run of release 3.0 has been made.
 - `signoff/pending` is absent: the command allows one pending list, and the
   locked `tb/pending` holds the rows, four mutants that survive on release
