@@ -173,3 +173,26 @@ The worst setup and hold paths at each grade are in
 ``runs/2026-12-24-r36-paths.txt``, and the routed picture is
 ``runs/img/route-r36.png``. ``--record`` wrote r36's figures into
 ``runs/signoff.csv`` (both levels).
+
+Release run
+-----------
+
+At c8db5d2 (d2eb00e with the records of runs r34 to r37 and the documents' new text), on run r36's
+build folder, side by side at six jobs each:
+
+``signoff run signoff/manaus_ec.toml --release -j 6 --out
+build/signoff/release``::
+
+  PASS  goals        9 of 9 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS manaus_ec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/manaus_ec_fast.toml --release -j 6 --out
+build/signoff/release_fast``::
+
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS manaus_ec_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passed in both, as in the ``--record`` runs above. c8db5d2
+is named release 3.0.

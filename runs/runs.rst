@@ -751,7 +751,7 @@ not reach the stage that gives the figure.
      - Clock skew of release 3.0's layout
    * - r36
      - d2eb00e, empty build folder, 12 threads (tree-stage and routed databases equal run r32's)
-     - sign-off at both grades; SIGNOFF PASS at both; every own check passes (skew 27.7 ps at SS)
+     - sign-off at both grades; SIGNOFF PASS at both; every own check passes (skew 27.7 ps at SS); release runs at c8db5d2: SIGNOFF PASS at both (29 checks each)
      - 69,823 routed
      - +19.1 at 887.784 ps, +80.0 at 976.5625 ps (sign-off)
      - 0

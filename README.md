@@ -18,16 +18,17 @@ signed off by its own configuration (`signoff/manaus_ec.toml`,
 
 ## Releases
 
-**Release 2.0 (commit 5eaeab5) is the signed-off release.** Release 3.0 is
-on main. Its build, run r36 (`make signoff` on a clean clone of d2eb00e
-with an empty build folder), gives SIGNOFF PASS at both grades and passes
-every own check (run record "Clock skew of release 3.0's layout"). No
-`--release` run of release 3.0 has been made yet. The figures below name
-their run and commit.
+**Release 3.0 (commit c8db5d2) is the signed-off release**, at both speed
+grades. Its build, run r36 (`make signoff` on a clean clone of d2eb00e,
+whose flow and sources equal c8db5d2's, with an empty build folder), gives
+SIGNOFF PASS at both grades and passes every own check, and `signoff run
+CONFIG --release` at c8db5d2 on that build gives SIGNOFF PASS for both
+configurations (run record "Clock skew of release 3.0's layout"). The
+figures below name their run and commit.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
-| 3.0 | -- (main) | r36 (d2eb00e, empty build folder) | SIGNOFF PASS at both grades and every own check; no `--release` run yet |
+| 3.0 | c8db5d2 | r36 (d2eb00e, empty build folder), release runs at c8db5d2 | SIGNOFF PASS at 976.5625 ps and at 887.784 ps |
 | 2.0 | 5eaeab5 | r22b (release run), r23 (clean rebuild) | SIGNOFF PASS at 976.5625 ps; not judged at 887.784 ps, where its layout misses setup by 72.4 ps |
 | 1.2 | 2a241e2 | clean13 | SIGNOFF OPEN: `rtl` stood as a tool row; not signed off |
 | 1.1 | 8cdcb38 | clean11 | SIGNOFF PASS at 976.5625 ps |
@@ -39,6 +40,7 @@ CONFIG --release` on the built folder then makes the release run:
 
 | Release | Clone this commit | `make signoff` builds and judges |
 |---|---|---|
+| 3.0 | c8db5d2 (run r36 at d2eb00e, whose flow and sources are the same) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record` and `signoff run signoff/manaus_ec_fast.toml --record`, the own checks |
 | 2.0 | 87f612a (records only differ from 5eaeab5; run r23) | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
 | 1.2 | 6f7f62b | release 1.1's base, then the ECO level into `build/eco1` (`signoff/manaus_ec_eco1.toml`, the ECO's own checks) |
 | 1.1 | 5248144 | every stage to GDS, the views and hand-off views, `signoff run signoff/manaus_ec.toml --record`, the own checks |
@@ -79,7 +81,6 @@ build folder. Each figure is measured, and a miss is marked **miss**.
 
 ## Open items
 
-- No `--release` run of release 3.0 has been made.
 - `signoff/pending` is absent: the command allows one pending list, and the
   locked `tb/pending` holds the rows, four mutants that survive on release
   2.0's RTL, each with its reason. On main's RTL the draw's survivors are 0
