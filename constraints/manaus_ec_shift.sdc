@@ -67,7 +67,9 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
 
 # APB reset
 set_input_delay {*}$apb 0 [get_ports presetn]
-# Bound presetn to its synchronizer's first stage: it is asynchronous to pclk, so no hold check applies
+# Bound presetn to the APB unit's flops, which it reaches through the reset synchronizer and, to enter reset at
+# once, through the reset logic: it is asynchronous to pclk, so no hold check applies (the APB reset test drives it
+# at random times against pclk)
 set_max_delay -ignore_clock_latency 2000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 # Give presetn's gate on the APB outputs the budget of a pclk input: the outputs must be low while presetn is low

@@ -262,11 +262,6 @@ if {$stage ne "floorplan"} {
   set enable_nets [scan_enable_nets $block]
 
   # Every flop a scan flop, enabled by scan_en and clocked from clk or pclk
-  # The APB reset synchronizer is left out: its flops clear as presetn falls, and the kit has no scan flop
-  # with an asynchronous clear. presetn is a port, so a tester sets their state directly.
-  set unscanned_names {u_apb_reset_sync.first_stage* apb_running*}
-  set unscanned_masters {DFFASRHQNx1_ASAP7_75t_*}
-  set unscanned {}
   set scan_flops {}
   set plain {}
   set unenabled {}
@@ -275,9 +270,7 @@ if {$stage ne "floorplan"} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $scan_masters} {
-      if {[matches [$inst getName] $unscanned_names] && [matches $master $unscanned_masters]} {
-        lappend unscanned [$inst getName]
-      } elseif {[matches $master $sequential_masters]} {
+      if {[matches $master $sequential_masters]} {
         lappend plain "[$inst getName] ($master)"
       }
       continue
@@ -293,8 +286,8 @@ if {$stage ne "floorplan"} {
       lappend strays "[$inst getName] from $root"
     }
   }
-  check scan.flops [expr {[llength $scan_flops] && ![llength $plain] && [llength $unscanned] == 2}] \
-    [expr {[llength $plain] ? "[llength $plain] of [expr {[llength $plain] + [llength $scan_flops]}] flops and latches without scan, e.g. [lrange $plain 0 2]" : "[llength $scan_flops] scan flops, and [llength $unscanned] in the APB reset synchronizer (2 expected), no other flop or latch"}]
+  check scan.flops [expr {[llength $scan_flops] && ![llength $plain]}] \
+    [expr {[llength $plain] ? "[llength $plain] of [expr {[llength $plain] + [llength $scan_flops]}] flops and latches without scan: [lrange [lsort $plain] 0 9][expr {[llength $plain] > 10 ? " ..." : ""}]" : "[llength $scan_flops] scan flops, no other flop or latch"}]
   check scan.enable [expr {[dict size $enable_nets] && ![llength $unenabled]}] \
     [expr {[llength $unenabled] ? "[llength $unenabled] of [llength $scan_flops] scan flops with SE off scan_en, e.g. [lrange $unenabled 0 2]" : "SE of every scan flop on scan_en"}]
   check scan.clocks [expr {![llength $strays]}] \

@@ -1162,12 +1162,6 @@ module manaus_ec_model
     core_in_reset = 1'b1;
   end
 
-  // Enter the APB reset as soon as presetn falls
-  always @(negedge presetn) begin
-    preset_meta_apb <= 1'b0;
-    preset_sync_apb <= 1'b0;
-  end
-
   always @(posedge pclk) begin
     bit access;
     bit apb_reset;
@@ -1185,7 +1179,8 @@ module manaus_ec_model
     ack_meta <= acknowledge_toggle;
     ack_sync <= ack_meta;
     access = psel && penable;
-    apb_reset = !preset_sync_apb;
+    // The APB unit is in reset at any edge that samples presetn low, and for two edges after it is first sampled high
+    apb_reset = !preset_sync_apb || presetn !== 1'b1;
     core_reset_seen = !core_sync_apb;
     outstanding = request_toggle != ack_sync;
     idle = !waiting && !answered;

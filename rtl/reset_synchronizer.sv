@@ -7,16 +7,16 @@ module reset_synchronizer (
 );
 
   logic first_stage;
+  logic second_stage;
 
-  // Enter reset at once and leave it on the second clock edge that samples reset_n high
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      first_stage <= 1'b0;
-      q <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      q <= first_stage;
-    end
+  // Both stages are plain flops, so that scan reaches them. reset_n enters at once through logic: q is low while
+  // reset_n is low, and a clock edge that samples reset_n low also clears the second stage, so q stays low until
+  // the second edge that samples reset_n high, however short the low pulse was.
+  always_ff @(posedge clk) begin
+    first_stage <= reset_n;
+    second_stage <= first_stage & reset_n;
   end
+
+  assign q = second_stage & reset_n;
 
 endmodule

@@ -15,8 +15,6 @@ from netlist import Netlist, output_pins  # noqa: E402
 CHAINS = 8
 CHAIN_CLOCKS = ["clk"] * 7 + ["pclk"]
 SCAN_MASTER = re.compile(r"SDF[HL]x\d_ASAP7_75t_(L|SL|R)$")
-UNSCANNED_MASTER = re.compile(r"DFFASRHQNx1_ASAP7_75t_(L|SL|R)$")
-UNSCANNED_NAMES = ("u_apb_reset_sync.first_stage", "apb_running")
 BUFFER_MASTER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_(L|SL|R)$")
 INVERTER_MASTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_(L|SL|R)$")
 AND_MASTER = re.compile(r"AND2x\d+_ASAP7_75t_(L|SL|R)$")
@@ -252,13 +250,8 @@ def main():
         inverts.append(inversions % 2)
         chained.update(flops)
     scan_flops = {name for name, master in chains.masters.items() if SCAN_MASTER.match(master)}
-    # Leave out the APB reset synchronizer, whose flops clear asynchronously and have no scan twin in the kit
-    unscanned = sorted(name for name, master in chains.masters.items()
-                       if name.startswith(UNSCANNED_NAMES) and UNSCANNED_MASTER.match(master))
-    if len(unscanned) != 2:
-        fail(f"the APB reset synchronizer should hold 2 flops without scan, found {unscanned}")
     other_flops = sorted(name for name, master in chains.masters.items()
-                         if re.match(r"(DFF|DHL|DLL)\w*_ASAP7", master) and name not in unscanned)
+                         if re.match(r"(DFF|DHL|DLL)\w*_ASAP7", master))
     say(f"{len(chained)} of {len(scan_flops)} scan flops on the chains")
     if scan_flops - chained:
         fail(f"{len(scan_flops - chained)} scan flops are on no chain, e.g. {sorted(scan_flops - chained)[:3]}")
