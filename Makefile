@@ -306,7 +306,12 @@ test-check-scan: $(OUT)/global_place.odb
 	if [ "$$failed" != "$$expected" ]; then \
 	  echo "error: the scan case failed on" $$failed "instead of" $$expected; exit 1; \
 	fi; \
-	echo "check_floorplan failed on the scan case's" $$(echo $$failed | wc -w) "items, as it must"
+	line=$$(awk '$$1 == "FAIL" && $$2 == "scan.flops"' $(WORK)/check_floorplan_$(subst /,_,$(SCAN_CASE)).log); \
+	for flop in $$(grep -v '^#' tests/cases/scan_bad/unscanned.txt); do \
+	  if ! echo "$$line" | grep -qF -- "$$flop"; then echo "error: the scan.flops failure does not name $$flop"; exit 1; fi; \
+	done; \
+	echo "check_floorplan failed on the scan case's" $$(echo $$failed | wc -w) "items and named its" \
+	  $$(grep -vc '^#' tests/cases/scan_bad/unscanned.txt) "flops without scan, as it must"
 
 clean:
 	rm -rf $(OUT) $(WORK)/*.stamp
@@ -408,6 +413,7 @@ targets: $(LIB_DIR)/.unpacked $(TARGETS_BENCH) $(filter $(HOLD_CASE),$(TARGETS_D
 # Show each check failing on its bad case, then run all four on the design
 OWN_CHECK_CASES := \
   "scan-sim SCAN_NETLIST=tests/cases/scan_sim/netlist.v SCAN_OUT=$(SCRIPTS_OUT)/cases/scan_sim" \
+  "scan-sim SCAN_NETLIST=tests/cases/scan_sim_async/netlist.v SCAN_OUT=$(SCRIPTS_OUT)/cases/scan_sim_async" \
   "xsim XSIM_FILES=tests/cases/xsim/manaus_ec_unreset.sv XSIM_ELABORATE= XSIM_OUT=$(SCRIPTS_OUT)/cases/xsim" \
   "flat-timing FLAT_SDC=tests/cases/flat_timing/exceptions.sdc FLAT_OUT=$(SCRIPTS_OUT)/cases/flat_timing" \
   "targets TARGETS_ONLY=workload TARGETS_WORKLOAD_LOG=tests/cases/targets/run_workload.log TARGETS_OUT=$(SCRIPTS_OUT)/cases/targets" \

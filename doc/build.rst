@@ -81,8 +81,10 @@ to have its planned length. The stitch cuts the ``clk`` flops into seven
 chains by position, so their planned lengths differ by one flop at most; the
 order after the clock tree keeps each chain's flops. ``make
 test-check-floorplan`` shows the check failing on a bad floorplan, and
-``make test-check-scan`` on a copy of the placed database with broken chains
-(the script and the items that must fail are in ``tests/cases/scan_bad/``).
+``make test-check-scan`` on a copy of the placed database with broken chains,
+a plain flop and two flops with an asynchronous clear off the chains. The
+script, the items that must fail and the flops that the ``scan.flops``
+failure must name are in ``tests/cases/scan_bad/``.
 
 Sign-off
 --------

@@ -50,4 +50,10 @@ puts "scan case: [$core_flop getName] on pclk, [$apb_flop getName] on clk"
 odb::dbInst_create $block [$db findMaster DFFHQNx1_ASAP7_75t_L] scan_case_plain_flop
 puts "scan case: scan_case_plain_flop added without scan"
 
+# Add two flops with an asynchronous clear, named as a reset synchronizer's flops
+foreach name {u_apb_reset_sync.first_stage_scan_case apb_running_scan_case} {
+  odb::dbInst_create $block [$db findMaster DFFASRHQNx1_ASAP7_75t_L] $name
+  puts "scan case: $name added with an asynchronous clear, without scan"
+}
+
 write_db $::env(CASE_OUT)

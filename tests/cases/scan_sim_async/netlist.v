@@ -1,0 +1,76 @@
+// Scan netlist with two flops off the chains
+
+module manaus_ec (clk, frame_strobe, pclk, penable, pready, presetn, psel, pslverr, pwrite, res_valid, rst_n,
+    rx_valid, scan_en, test_mode, frame_group, paddr, prdata, pwdata, ref_data, res_data, rx_data, scan_in, scan_out);
+ input clk;
+ input frame_strobe;
+ input pclk;
+ input penable;
+ output pready;
+ input presetn;
+ input psel;
+ output pslverr;
+ input pwrite;
+ output res_valid;
+ input rst_n;
+ input rx_valid;
+ input scan_en;
+ input test_mode;
+ input [5:0] frame_group;
+ input [11:0] paddr;
+ output [31:0] prdata;
+ input [31:0] pwdata;
+ input [23:0] ref_data;
+ output [27:0] res_data;
+ input [23:0] rx_data;
+ input [7:0] scan_in;
+ output [7:0] scan_out;
+
+ wire tie_high;
+ wire first_stage;
+ wire running;
+
+ TIEHIx1_ASAP7_75t_L tie (.H(tie_high));
+ DFFASRHQNx1_ASAP7_75t_R \u_apb_reset_sync.first_stage  (.CLK(pclk), .D(tie_high), .RESETN(presetn), .SETN(tie_high), .QN(first_stage));
+ DFFASRHQNx1_ASAP7_75t_R apb_running_reg (.CLK(pclk), .D(first_stage), .RESETN(presetn), .SETN(tie_high), .QN(running));
+ wire chain0_first;
+ wire chain0_second;
+ SDFHx1_ASAP7_75t_L chain0_flop0 (.CLK(clk), .QN(chain0_first), .D(rx_data[0]), .SE(scan_en), .SI(scan_in[0]));
+ SDFHx1_ASAP7_75t_L chain0_flop1 (.CLK(clk), .QN(chain0_second), .D(ref_data[0]), .SE(scan_en), .SI(chain0_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_0 (.A(chain0_second), .B(scan_en), .Y(scan_out[0]));
+ wire chain1_first;
+ wire chain1_second;
+ SDFHx1_ASAP7_75t_L chain1_flop0 (.CLK(clk), .QN(chain1_first), .D(rx_data[1]), .SE(scan_en), .SI(scan_in[1]));
+ SDFHx1_ASAP7_75t_L chain1_flop1 (.CLK(clk), .QN(chain1_second), .D(ref_data[1]), .SE(scan_en), .SI(chain1_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_1 (.A(chain1_second), .B(scan_en), .Y(scan_out[1]));
+ wire chain2_first;
+ wire chain2_second;
+ SDFHx1_ASAP7_75t_L chain2_flop0 (.CLK(clk), .QN(chain2_first), .D(rx_data[2]), .SE(scan_en), .SI(scan_in[2]));
+ SDFHx1_ASAP7_75t_L chain2_flop1 (.CLK(clk), .QN(chain2_second), .D(ref_data[2]), .SE(scan_en), .SI(chain2_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_2 (.A(chain2_second), .B(scan_en), .Y(scan_out[2]));
+ wire chain3_first;
+ wire chain3_second;
+ SDFHx1_ASAP7_75t_L chain3_flop0 (.CLK(clk), .QN(chain3_first), .D(rx_data[3]), .SE(scan_en), .SI(scan_in[3]));
+ SDFHx1_ASAP7_75t_L chain3_flop1 (.CLK(clk), .QN(chain3_second), .D(ref_data[3]), .SE(scan_en), .SI(chain3_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_3 (.A(chain3_second), .B(scan_en), .Y(scan_out[3]));
+ wire chain4_first;
+ wire chain4_second;
+ SDFHx1_ASAP7_75t_L chain4_flop0 (.CLK(clk), .QN(chain4_first), .D(rx_data[4]), .SE(scan_en), .SI(scan_in[4]));
+ SDFHx1_ASAP7_75t_L chain4_flop1 (.CLK(clk), .QN(chain4_second), .D(ref_data[4]), .SE(scan_en), .SI(chain4_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_4 (.A(chain4_second), .B(scan_en), .Y(scan_out[4]));
+ wire chain5_first;
+ wire chain5_second;
+ SDFHx1_ASAP7_75t_L chain5_flop0 (.CLK(clk), .QN(chain5_first), .D(rx_data[5]), .SE(scan_en), .SI(scan_in[5]));
+ SDFHx1_ASAP7_75t_L chain5_flop1 (.CLK(clk), .QN(chain5_second), .D(ref_data[5]), .SE(scan_en), .SI(chain5_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_5 (.A(chain5_second), .B(scan_en), .Y(scan_out[5]));
+ wire chain6_first;
+ wire chain6_second;
+ SDFHx1_ASAP7_75t_L chain6_flop0 (.CLK(clk), .QN(chain6_first), .D(rx_data[6]), .SE(scan_en), .SI(scan_in[6]));
+ SDFHx1_ASAP7_75t_L chain6_flop1 (.CLK(clk), .QN(chain6_second), .D(ref_data[6]), .SE(scan_en), .SI(chain6_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_6 (.A(chain6_second), .B(scan_en), .Y(scan_out[6]));
+ wire chain7_first;
+ wire chain7_second;
+ SDFHx1_ASAP7_75t_L chain7_flop0 (.CLK(pclk), .QN(chain7_first), .D(rx_data[7]), .SE(scan_en), .SI(scan_in[7]));
+ SDFHx1_ASAP7_75t_L chain7_flop1 (.CLK(pclk), .QN(chain7_second), .D(ref_data[7]), .SE(scan_en), .SI(chain7_first));
+ AND2x2_ASAP7_75t_L scan_out_gate_7 (.A(chain7_second), .B(scan_en), .Y(scan_out[7]));
+endmodule
