@@ -539,7 +539,7 @@ apb-reset: $(APB_RESET_OUT)/obj/apb_reset
 
 # Bad cases of the APB reset test: each patch breaks one part of the mend in a copy of the RTL, and the
 # cases in its failures.txt must all fail on it
-APB_RESET_BAD := apb_reset_lone apb_reset_plain
+APB_RESET_BAD := apb_reset_lone apb_reset_plain apb_reset_glitch
 .PHONY: test-apb-reset
 test-apb-reset:
 	@for bad in $(APB_RESET_BAD); do \

@@ -72,9 +72,10 @@ sign-off run (run record "ECO 1: residual saturation count").
      - A lone reset of either side leaves both toggles alone. The
        acknowledge copies the request, and the core absorbs a request in its
        reset with an error mark. The toggle is cleared only in a reset of both
-       sides, after ``apb_init`` has reached the core. ``presetn`` clears the
-       APB reset synchronizer at once and gates ``pready``, ``pslverr`` and
-       ``prdata``.
+       sides, after ``apb_init`` has reached the core. ``presetn`` gates the
+       output of the APB reset synchronizer, whose two flops are scan flops,
+       and ``pready``, ``pslverr`` and ``prdata``, so the unit is in reset at
+       once.
      - ``test=resets``; the APB reset test (``make apb-reset``): cases 1a to
        1f (pulses over one and two ``pclk`` edges after odd and even counts,
        the idle bus holding a write), 3a to 3f (a 2 ns glitch that no ``pclk``

@@ -165,8 +165,9 @@ in the block and may be applied alone, in mid-traffic.
   that first samples ``presetn`` high and the next one are still in reset.
   In reset it holds ``pready``, ``pslverr`` and ``prdata`` low and does not
   answer ``psel``. A transfer whose access phase is first sampled at the
-  third edge or later is served normally. The core keeps running on its last
-  configuration.
+  third edge or later is served normally. A pulse that no ``pclk`` edge
+  samples resets nothing; it only holds those outputs low while it lasts.
+  The core keeps running on its last configuration.
 
 Port budgets
 ------------
@@ -226,8 +227,7 @@ OpenSTA does, or the arc reads about 13 ps short at ``res_data[27]``
 Scan
 ----
 
-Scan is full except for the two flops of the APB reset synchronizer, which
-``presetn`` clears directly, with eight chains. Shift with ``test_mode`` and ``scan_en``
+Scan is full, with eight chains. Shift with ``test_mode`` and ``scan_en``
 high and ``clk`` and ``pclk`` at 10 ns. Chains 0 to 6 are clocked by ``clk``
 and chain 7 by ``pclk``. The scan flop has only an inverting output, so a
 chain inverts where it holds an odd number of inverting stages. Release

@@ -151,6 +151,9 @@ reset the unit holds ``pready``, ``pslverr`` and ``prdata`` low and does not
 answer ``psel``. A transfer whose access phase is first sampled at the third
 edge or later is served normally. A transfer that the bus holds through the
 reset is served as one whose access phase starts in the first cycle after it.
+A ``presetn`` pulse that no ``pclk`` edge samples holds ``pready``,
+``pslverr`` and ``prdata`` low while it lasts and leaves no reset behind: the
+next edge finds the unit as if there had been no pulse.
 
 The core command of a transfer that ``presetn`` cuts off runs once or not at
 all. After a lone ``presetn``, if that command is still outstanding, the next

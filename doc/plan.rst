@@ -546,13 +546,14 @@ each change of ``apb_init`` within one ``pclk`` period, which holds for any
 ``pclk`` period of at least four ``clk`` periods (10 ns against 0.98 or 0.89
 ns here).
 
-``presetn`` clears the APB unit's reset synchronizer (``u_apb_reset_sync``)
-at once, so the unit is in reset from the moment ``presetn`` falls and no
-core access starts while it is low. The unit leaves reset on the second
-``pclk`` edge that samples ``presetn`` high. The synchronizer's two flops
-clear asynchronously, and the kit has no scan flop with such a clear, so
-they are the only flops off the scan chains. The core ignores ``rx``, ``ref`` and
-``frame`` inputs while in reset.
+The APB unit's reset synchronizer (``u_apb_reset_sync``) has two plain flops
+on the scan chains. ``presetn`` enters reset through logic: the
+synchronizer's output is gated by ``presetn``, so the unit is in reset from
+the moment ``presetn`` falls and no core access starts at an edge that
+samples it low, and an edge that samples it low also clears the second
+stage. The unit leaves reset on the second ``pclk`` edge that samples
+``presetn`` high. A pulse that no ``pclk`` edge samples changes no flop.
+The core ignores ``rx``, ``ref`` and ``frame`` inputs while in reset.
 
 Receive gaps
 ------------
@@ -583,9 +584,8 @@ Clocks and modes
      - 10 ns
      - 10 ns
 
-``clk`` and ``pclk`` are asynchronous. Scan is full except for the two flops
-of the APB reset synchronizer, with eight chains: chains 0 to 6 hold ``clk``
-flops and chain 7 ``pclk`` flops. Clock gates use
+``clk`` and ``pclk`` are asynchronous. Scan is full, with eight chains:
+chains 0 to 6 hold ``clk`` flops and chain 7 ``pclk`` flops. Clock gates use
 the kit's ICG cell behind ``clock_gate``, with ``scan_en`` on the test
 enable of every gate in front of flops. With ``test_mode`` high every
 macro's chip enable is held low.

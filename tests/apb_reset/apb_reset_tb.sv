@@ -28,6 +28,7 @@ module apb_reset_tb;
   localparam string RULE_CORE_RESET = "specification, \"Reset and sample counting\": a reset of clk alone clears every core register";
   localparam string RULE_HANDSHAKE = "specification, \"The handshake and lone resets\": no side sees a false request or acknowledge when the other leaves reset";
   localparam string RULE_QUIET = "interface guide, \"APB transfers\": pready, pslverr and prdata low while presetn is low and for two pclk edges after it is first sampled high";
+  localparam string RULE_UNSAMPLED = "interface guide, \"APB transfers\": a presetn pulse that no pclk edge samples leaves no reset behind, the next edge finds the unit as if there had been no pulse";
   localparam string RULE_HELD = "interface guide, \"APB transfers\": a transfer held through the APB reset is served as one whose access phase starts in the first cycle after it";
   localparam string RULE_CUT = "interface guide, \"APB transfers\": the core command of a transfer that presetn cuts off runs once or not at all";
   localparam string RULE_WAIT = "interface guide, \"APB transfers\": a core transfer holds pready low until the core has executed its own command";
@@ -295,7 +296,6 @@ module apb_reset_tb;
   longint apb_fall [$];
   longint apb_width [$];
   int apb_pulses = 0;
-  int presetn_falls = 0;
   longint core_fall [$];
   longint core_width [$];
   int core_pulses = 0;
@@ -347,24 +347,26 @@ module apb_reset_tb;
              real'(width) / 1000.0);
   endtask
 
-  // APB reset window: presetn low, then the edge that first samples it high and the next one
+  // APB reset window, from each pclk edge that samples presetn low to the second edge that samples
+  // it high. A pulse that no edge samples opens no window.
 
   bit apb_in_reset = 0;
   int high_edges = 0;
+  int low_edges = 0;
+  longint low_edge = -1;
   longint release_edge = -1;
+  longint last_fall_ps = -1;
 
-  always @(negedge presetn) begin
-    presetn_falls++;
-    apb_in_reset = 1;
-    high_edges = 0;
-    core_transfers = 0;
-  end
+  always @(negedge presetn) last_fall_ps = now_ps();
 
   always @(posedge pclk) begin
     pclk_rises++;
     if (presetn !== 1'b1) begin
       apb_in_reset = 1;
       high_edges = 0;
+      low_edges++;
+      low_edge = pclk_rises;
+      core_transfers = 0;
     end else if (apb_in_reset) begin
       high_edges++;
       if (high_edges == 1) release_edge = pclk_rises;
@@ -379,12 +381,13 @@ module apb_reset_tb;
   endfunction
 
   always @(pclk_sample) begin
-    if (monitor_armed && apb_in_reset) check_quiet($sformatf("before pclk edge %0d, inside the APB reset", pclk_rises + 1));
+    if (monitor_armed && presetn !== 1'b1) check_quiet($sformatf("before pclk edge %0d, with presetn low", pclk_rises + 1));
+    else if (monitor_armed && apb_in_reset) check_quiet($sformatf("before pclk edge %0d, inside the APB reset", pclk_rises + 1));
   end
 
-  // Check again every 50 ps for the first 300 ps of a presetn low
+  // Check again every 50 ps while presetn is low
   always @(negedge presetn) begin
-    for (int step = 1; step <= 6; step++) begin
+    for (int step = 1; presetn === 1'b0; step++) begin
       #50ps;
       if (presetn !== 1'b0) break;
       if (monitor_armed) check_quiet($sformatf("%0d ps after presetn fell", 50 * step));
@@ -409,6 +412,7 @@ module apb_reset_tb;
   logic reply_error = 0;
   int reply_outcome = DONE;
   longint reply_edge = 0;
+  longint reply_low_edge = -1;
 
   function automatic bit is_core(input logic [11:0] address);
     return address[1:0] == 2'b00 && address >= ADDR_DELAY && address <= ADDR_SATURATED
@@ -425,14 +429,14 @@ module apb_reset_tb;
 
   initial begin : apb_master
     int waits;
-    int falls_seen;
+    int lows_seen;
     forever begin
       wait (requests_given != requests_done);
       if (presetn !== 1'b1) wait (presetn === 1'b1);
       @(negedge pclk);
 
       // setup phase
-      falls_seen = presetn_falls;
+      lows_seen = low_edges;
       psel = 1;
       penable = 0;
       pwrite = request_write;
@@ -453,9 +457,12 @@ module apb_reset_tb;
           reply_data = prdata;
           reply_error = pslverr;
           reply_edge = pclk_rises + 1;
+          reply_low_edge = low_edge;
           break;
         end
-        if (request_mode == ABANDON && (presetn_falls != falls_seen || presetn !== 1'b1)) begin
+
+        // Abandon only after an edge that samples presetn low, because a pulse between edges resets nothing
+        if (request_mode == ABANDON && (low_edges != lows_seen || presetn !== 1'b1)) begin
           reply_outcome = CUT;
           break;
         end
@@ -779,36 +786,67 @@ module apb_reset_tb;
   // case 3, presetn pulse that no pclk edge samples in the access phase of a ROW_SEL write, at
   // every phase of the first access edge against clk
 
-  task automatic case_unsampled_pulse(input longint offset, input bit odd);
-    logic [31:0] selected;
+  // ROW_SEL write at one phase, with a pulse at the offset or none
+  task automatic row_select_at(input int phase, input logic [31:0] selected, input bit odd, input longint offset,
+                               output longint latency);
     logic [31:0] data;
     int seen;
-    int phases;
     longint q_ps;
+
+    if ((core_transfers + 1) % 2 != (odd ? 1 : 0)) reg_read(ADDR_LIVE, RULE_LONE, data);
+    align_first_access(phase);
+    seen = setups;
+    bus_start(1, ADDR_ROW_SEL, selected, HOLD, CORE_LIMIT);
+    wait_setup(seen);
+    q_ps = pclk_rise_ps(setup_edge + 1);
+    if (offset >= 0) presetn_pulse(q_ps + offset, 2000);
+    bus_finish();
+    latency = reply_edge - setup_edge - 1;
+    if (reply_outcome != DONE) begin
+      fail($sformatf("ROW_SEL write hung: no pready within %0d pclk cycles%s, first access edge %0.1f ps after a clk edge",
+                     CORE_LIMIT, offset >= 0 ? $sformatf(" of a 2 ns presetn pulse %0d ps after it", offset) : "",
+                     clk_offset_ps(q_ps)), offset >= 0 ? RULE_RESETS : RULE_TIMEOUT);
+      latency = -1;
+    end else if (reply_error !== 1'b0) begin
+      fail($sformatf("ROW_SEL write ended in pslverr%s", offset >= 0 ? " after a presetn pulse" : ""),
+           offset >= 0 ? RULE_UNSAMPLED : RULE_WAIT);
+      latency = -1;
+    end
+  endtask
+
+  task automatic case_unsampled_pulse(input longint offset, input bit odd);
+    logic [31:0] reference;
+    logic [31:0] selected;
+    longint plain_latency;
+    longint pulse_latency;
+    int phases;
 
     reg_write(ADDR_DELAY, 32'h14, RULE_LONE);
     phases = 0;
     for (int phase = 0; phase < CLK_PHASES && failures == 0; phase++) begin
-      if ((core_transfers + 1) % 2 != (odd ? 1 : 0)) reg_read(ADDR_LIVE, RULE_LONE, data);
+
+      // reference write without a pulse
+      reference = {18'd0, 6'(phase + 32), 4'd0, 4'(15 - phase % 16)};
+      row_select_at(phase, reference, odd, -1, plain_latency);
+      if (plain_latency < 0) break;
+
+      // same write with the pulse
       selected = {18'd0, 6'(phase), 4'd0, 4'(phase % 16)};
-      align_first_access(phase);
-      seen = setups;
-      bus_start(1, ADDR_ROW_SEL, selected, HOLD, CORE_LIMIT);
-      wait_setup(seen);
-      q_ps = pclk_rise_ps(setup_edge + 1);
-      presetn_pulse(q_ps + offset, 2000);
-      bus_finish();
-      if (reply_outcome != DONE) begin
-        fail($sformatf("ROW_SEL write hung: no pready within %0d pclk cycles of a 2 ns presetn pulse %0d ps after its first access edge, %0.1f ps after a clk edge",
-                       CORE_LIMIT, offset, clk_offset_ps(q_ps)), RULE_RESETS);
-      end else if (reply_error !== 1'b0) begin
-        fail("ROW_SEL write ended in pslverr after a presetn pulse", RULE_HELD);
-      end else begin
-        reg_expect(ADDR_ROW_SEL, selected, "ROW_SEL after its write completed", RULE_HELD);
+      row_select_at(phase, selected, odd, offset, pulse_latency);
+      if (pulse_latency < 0) break;
+      if (trace) begin
+        $display("trace: %s, phase %0d, ROW_SEL write completed %0d edges after its first access edge, %0d without the pulse",
+                 stamp(), phase, pulse_latency, plain_latency);
       end
+      if (pulse_latency != plain_latency) begin
+        fail($sformatf("ROW_SEL write completed %0d pclk edges after its first access edge with a 2 ns presetn pulse %0d ps after that edge, %0d edges without the pulse",
+                       pulse_latency, offset, plain_latency), RULE_UNSAMPLED);
+      end
+      reg_expect(ADDR_ROW_SEL, selected, "ROW_SEL after its write completed", RULE_UNSAMPLED);
       phases++;
     end
-    $display("apb-reset: case %s, ROW_SEL writes cut at %0d phases of the first access edge against clk", case_name, phases);
+    $display("apb-reset: case %s, ROW_SEL writes crossed by a pulse at %0d phases of the first access edge against clk, each as fast as without it",
+             case_name, phases);
     reg_expect(ADDR_ID, BLOCK_ID, "ID after the pulses", RULE_ANSWER);
     delay_pairs(32'h33, RULE_HANDSHAKE);
   endtask
@@ -973,6 +1011,7 @@ module apb_reset_tb;
   int allowed_count [SLOTS];
   int cut_transfers = 0;
   int checked_reads = 0;
+  int timed_answers = 0;
 
   function automatic int row_slot(input logic [31:0] selected);
     for (int w = 0; w < ROW_WORDS; w++) begin
@@ -1028,6 +1067,23 @@ module apb_reset_tb;
     return row_slot(allowed[SLOT_ROW_SEL][0]);
   endfunction
 
+  // A transfer that completes in its first access cycle answers at its first access edge, or at the
+  // third edge after the last one that sampled presetn low if that comes later
+  function automatic void check_answer_edge(input bit write, input logic [11:0] address, input logic [31:0] data);
+    longint expected;
+    string rule;
+    timed_answers++;
+    expected = setup_edge + 1;
+    if (reply_low_edge >= 0 && reply_low_edge + 3 > expected) expected = reply_low_edge + 3;
+    if (reply_edge == expected) return;
+    if (reply_edge < expected) rule = RULE_QUIET;
+    else if (expected > setup_edge + 1) rule = RULE_HELD;
+    else if (last_fall_ps > pclk_rise_ps(reply_low_edge) && last_fall_ps > pclk_rise_ps(setup_edge - 3)) rule = RULE_UNSAMPLED;
+    else rule = RULE_ANSWER;
+    fail($sformatf("%s answered at pclk edge %0d, expected edge %0d (setup edge %0d, last edge that sampled presetn low %0d)",
+                   transfer_text(write, address, data), reply_edge, expected, setup_edge, reply_low_edge), rule);
+  endfunction
+
   // One transfer of the stream, checked against the slots
   task automatic stress_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input int slot);
     bus_start(write, address, data, ABANDON, CORE_LIMIT);
@@ -1040,6 +1096,7 @@ module apb_reset_tb;
       if (write && slot >= 0) allow(slot, data, 0);
       return;
     end
+    if (!is_core(address)) check_answer_edge(write, address, data);
     if (address == ADDR_ID || address == ADDR_APB_STATUS) begin
       if (reply_error !== 1'b0 || (!write && reply_data !== (address == ADDR_ID ? BLOCK_ID : 32'd0))) begin
         fail($sformatf("%s gave pslverr %b, prdata %h", transfer_text(write, address, data), reply_error, reply_data),
@@ -1169,8 +1226,8 @@ module apb_reset_tb;
     end
     for (int i = 0; i < 8; i++) stress_step();
     wait_pclk(20);
-    $display("apb-reset: case %s, %0d transfers, %0d cut by presetn, %0d reads checked, final check next", case_name, steps,
-             cut_transfers, checked_reads);
+    $display("apb-reset: case %s, %0d transfers, %0d cut by presetn, %0d reads checked, %0d answer edges checked, final check next",
+             case_name, steps, cut_transfers, checked_reads, timed_answers);
 
     // every writable core register, first as the stream left it, then with a new value
     for (int s = 0; s < SLOTS; s++) begin

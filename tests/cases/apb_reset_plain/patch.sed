@@ -1,4 +1,7 @@
-# APB reset entered through a plain two-flop synchronizer, applied to a copy of rtl/reset_synchronizer.sv
+# APB reset through a plain two-flop synchronizer, applied to a copy of rtl/reset_synchronizer.sv
 
-# take the clear away from the synchronizer's flops
-s/always_ff @(posedge clk or negedge reset_n) begin/always_ff @(posedge clk) begin/
+# second stage takes the first stage alone
+s/second_stage <= first_stage & reset_n;/second_stage <= first_stage;/
+
+# output straight from the second stage
+s/assign q = second_stage & reset_n;/assign q = second_stage;/
