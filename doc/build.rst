@@ -48,16 +48,35 @@ APB reset test
 --------------
 
 ``make apb-reset`` drives the RTL of ``design.json`` directly, without the
-model, through 30 directed cases of ``presetn`` and ``rst_n`` pulses of every
+model, through 35 directed cases of ``presetn`` and ``rst_n`` pulses of every
 width and phase against core and local transfers, and checks each outcome
 against the interface guide and the specification's section on the handshake
 and lone resets. Each case runs on its own from power-up, and
 ``APB_RESET_CASES`` picks cases (``tests/apb_reset/README.txt`` lists them).
-``make test-apb-reset`` shows the test failing on two broken copies of the
-RTL: a request toggle that a lone APB reset clears
-(``tests/cases/apb_reset_lone/``), and an APB reset that enters through a
-plain synchronizer (``tests/cases/apb_reset_plain/``). Both run in
-``make ci``.
+``make test-apb-reset`` shows the test failing on four broken copies of the
+RTL, each in its own folder under ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+     - Cases that must fail
+   * - ``apb_reset_lone``
+     - a lone APB reset clears the request toggle
+     - 1a, 1b, 1d, 1e, 1f
+   * - ``apb_reset_plain``
+     - ``presetn`` enters through a plain two-flop synchronizer
+     - 4j, 6, 7a to 7e
+   * - ``apb_reset_glitch``
+     - an edge that samples ``presetn`` low does not clear the synchronizer's
+       second stage
+     - 6, 7a to 7e
+   * - ``apb_reset_ungated``
+     - the synchronizer's output is not gated by ``presetn``
+     - 4j
+
+Both targets run in ``make ci``.
 
 Placement gate
 --------------

@@ -82,7 +82,8 @@ sign-off run (run record "ECO 1: residual saturation count").
        edge samples, during a core access, at every phase against ``clk``),
        4a to 4j (a transfer held in its access phase while ``presetn``
        falls), 5a to 5f (short and long ``rst_n`` pulses), 6 (200 random
-       pulses); ``make test-apb-reset``; the lockstep test; the sign-off
+       pulses), 7a to 7e (a pulse that only the setup edge of a held
+       transfer samples); ``make test-apb-reset``; the lockstep test; the sign-off
        crossings check
    * - R5
      - A write-back ready near a switch of its own group lands after the

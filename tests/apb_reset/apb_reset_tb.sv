@@ -31,6 +31,7 @@ module apb_reset_tb;
   localparam string RULE_UNSAMPLED = "interface guide, \"APB transfers\": a presetn pulse that no pclk edge samples leaves no reset behind, the next edge finds the unit as if there had been no pulse";
   localparam string RULE_HELD = "interface guide, \"APB transfers\": a transfer held through the APB reset is served as one whose access phase starts in the first cycle after it";
   localparam string RULE_CUT = "interface guide, \"APB transfers\": the core command of a transfer that presetn cuts off runs once or not at all";
+  localparam string RULE_NO_START = "specification, \"The handshake and lone resets\": the APB unit is in reset from the moment presetn falls, and no core access starts at a pclk edge that samples presetn low";
   localparam string RULE_WAIT = "interface guide, \"APB transfers\": a core transfer holds pready low until the core has executed its own command";
   localparam string RULE_ANSWER = "interface guide, \"APB transfers\": an APB register completes in its first access cycle, pslverr for an unmapped or misaligned address";
   localparam string RULE_TIMEOUT = "interface guide, \"APB transfers\": a testbench allows a core transfer 40 pclk cycles";
@@ -885,9 +886,12 @@ module apb_reset_tb;
       $display("apb-reset: case %s, %s abandoned, presetn rose before pclk edge %0d", case_name,
                transfer_text(write, address, data), release_edge);
       wait_pclk(4);
+
+      // Accept only the old value, because the write's only access edge samples presetn low
       reg_read(ADDR_DELAY, RULE_CUT, value);
-      if (value !== 32'h14 && value !== data) begin
-        fail($sformatf("DELAY reads %h after a cut write of %h over %h", value, data, 32'h14), RULE_CUT);
+      if (value !== 32'h14) begin
+        fail($sformatf("DELAY reads %h after a write of %h over %h whose only access edge sampled presetn low, expected %h",
+                       value, data, 32'h14, 32'h14), RULE_NO_START);
       end
     end else if (reply_outcome != DONE) begin
       fail($sformatf("%s held through the APB reset: no pready by pclk edge %0d", transfer_text(write, address, data),
@@ -1269,6 +1273,104 @@ module apb_reset_tb;
     if (hung_transfers != 0) fail($sformatf("%0d transfers hung", hung_transfers), RULE_TIMEOUT);
   endtask
 
+  // case 7, presetn pulse that only the setup edge of a held transfer samples, at every phase of the
+  // edge that serves the transfer against clk
+
+  // Stop at the pclk sample from which a request's setup edge is followed three edges later by an edge
+  // at the phase given
+  task automatic align_after_setup(input int phase);
+    @(pclk_sample);
+    while (clk_phase(pclk_rise_ps(pclk_rises + 5)) != phase) @(pclk_sample);
+  endtask
+
+  task automatic case_setup_pulse(input bit write, input logic [11:0] address, input logic [31:0] data);
+    int seen;
+    int lows;
+    longint answer_edge;
+    longint plain_latency;
+    longint latency;
+    logic [31:0] value;
+    bit core;
+    int phases;
+
+    core = is_core(address);
+    reg_write(ADDR_DELAY, 32'h14, RULE_LONE);
+    phases = 0;
+    for (int phase = 0; phase < CLK_PHASES && failures == 0; phase++) begin
+      value = write ? (data + 32'(phase)) & 32'h7F : data;
+
+      // reference core write without a pulse, first access edge at this phase
+      plain_latency = 0;
+      if (core) begin
+        align_first_access(phase);
+        bus_start(1, address, 32'(phase + 32), HOLD, CORE_LIMIT);
+        bus_finish();
+        if (reply_outcome != DONE || reply_error !== 1'b0) begin
+          fail($sformatf("%s without a pulse: %s", transfer_text(1, address, 32'(phase + 32)),
+                         reply_outcome != DONE ? $sformatf("no pready within %0d pclk cycles", CORE_LIMIT) : "pslverr"),
+               RULE_WAIT);
+          break;
+        end
+        plain_latency = reply_edge - setup_edge - 1;
+      end
+
+      // presetn low from 2 ns before the setup edge to 3 ns after it
+      align_after_setup(phase);
+      seen = setups;
+      lows = low_edges;
+      bus_start(write, address, value, HOLD, CORE_LIMIT + 10);
+      wait_setup(seen);
+      presetn_pulse(pclk_rise_ps(setup_edge) - 2000, 5000);
+      bus_finish();
+      answer_edge = setup_edge + 3;
+      if (low_edges != lows + 1 || low_edge != setup_edge) begin
+        fail($sformatf("presetn pulse sampled by %0d pclk edges up to edge %0d, the case needs the setup edge %0d alone",
+                       low_edges - lows, low_edge, setup_edge), RULE_QUIET);
+        break;
+      end
+
+      // answer edge
+      if (reply_outcome != DONE) begin
+        fail($sformatf("%s held through the APB reset: no pready within %0d pclk cycles", transfer_text(write, address, value),
+                       CORE_LIMIT + 10), RULE_HELD);
+        break;
+      end
+      $display("apb-reset: case %s, phase %0d, %s set up at pclk edge %0d, answered at edge %0d, pslverr %b, prdata %h",
+               case_name, phase, transfer_text(write, address, value), setup_edge, reply_edge, reply_error, reply_data);
+      latency = reply_edge - answer_edge;
+      if (latency < 0) begin
+        fail($sformatf("%s answered at pclk edge %0d, inside the APB reset that its setup edge %0d opened",
+                       transfer_text(write, address, value), reply_edge, setup_edge), RULE_QUIET);
+      end else if (!core && latency != 0) begin
+        fail($sformatf("%s answered at pclk edge %0d, expected edge %0d, the third after its setup edge %0d sampled presetn low",
+                       transfer_text(write, address, value), reply_edge, answer_edge, setup_edge), RULE_HELD);
+      end else if (core && latency != plain_latency) begin
+        fail($sformatf("%s completed %0d pclk edges after edge %0d, the first after the APB reset, and a write without a pulse completes %0d edges after its first access edge at the same phase",
+                       transfer_text(write, address, value), latency, answer_edge, plain_latency), RULE_HELD);
+      end
+
+      // answer
+      case (address)
+        ADDR_ID: if (reply_error !== 1'b0 || reply_data !== BLOCK_ID)
+          fail($sformatf("held ID read gave pslverr %b, prdata %h", reply_error, reply_data), RULE_ANSWER);
+        ADDR_APB_STATUS: if (reply_error !== 1'b0 || reply_data !== 32'd0)
+          fail($sformatf("held APB_STATUS read gave pslverr %b, prdata %h", reply_error, reply_data), RULE_ANSWER);
+        ADDR_UNMAPPED, ADDR_MISALIGNED: if (reply_error !== 1'b1 || reply_data !== 32'd0)
+          fail($sformatf("held %s gave pslverr %b, prdata %h", transfer_text(write, address, value), reply_error, reply_data),
+               RULE_ANSWER);
+        default: begin
+          if (reply_error !== 1'b0) fail($sformatf("held %s ended in pslverr", transfer_text(write, address, value)), RULE_HELD);
+          reg_expect(ADDR_DELAY, value, "DELAY after the held write completed", RULE_HELD);
+        end
+      endcase
+      phases++;
+    end
+    $display("apb-reset: case %s, %s held through a pulse at its setup edge at %0d phases against clk", case_name,
+             transfer_text(write, address, data), phases);
+    reg_expect(ADDR_ID, BLOCK_ID, "ID after the pulses", RULE_ANSWER);
+    delay_pairs(32'h59, RULE_HANDSHAKE);
+  endtask
+
   // run one case
 
   task automatic describe(input string text);
@@ -1289,6 +1391,7 @@ module apb_reset_tb;
   localparam int KIND_HELD = 3;
   localparam int KIND_CORE = 4;
   localparam int KIND_STRESS = 5;
+  localparam int KIND_SETUP = 6;
 
   initial begin : run
     int kind;
@@ -1553,6 +1656,41 @@ module apb_reset_tb;
         describe("200 random presetn pulses of 0.1 to 40 ns against random transfers, then every writable core register");
         kind = KIND_STRESS;
       end
+      "7a": begin
+        describe("ID read held, presetn over its setup edge alone, at each phase against clk");
+        kind = KIND_SETUP;
+        write = 0;
+        address = ADDR_ID;
+        data = 0;
+      end
+      "7b": begin
+        describe("APB_STATUS read held, presetn over its setup edge alone, at each phase against clk");
+        kind = KIND_SETUP;
+        write = 0;
+        address = ADDR_APB_STATUS;
+        data = 0;
+      end
+      "7c": begin
+        describe("read of the unmapped 0x100 held, presetn over its setup edge alone, at each phase against clk");
+        kind = KIND_SETUP;
+        write = 0;
+        address = ADDR_UNMAPPED;
+        data = 0;
+      end
+      "7d": begin
+        describe("read of the misaligned 0x011 held, presetn over its setup edge alone, at each phase against clk");
+        kind = KIND_SETUP;
+        write = 0;
+        address = ADDR_MISALIGNED;
+        data = 0;
+      end
+      "7e": begin
+        describe("DELAY write held, presetn over its setup edge alone, at each phase against clk");
+        kind = KIND_SETUP;
+        write = 1;
+        address = ADDR_DELAY;
+        data = 32'h60;
+      end
       default: begin
         $display("APB_RESET FAIL case %s: no such case", case_name);
         $fatal(1, "apb-reset: unknown case");
@@ -1565,6 +1703,7 @@ module apb_reset_tb;
       KIND_UNSAMPLED: case_unsampled_pulse(width, odd);
       KIND_HELD: case_held_transfer(write, address, data, flag, mode);
       KIND_CORE: case_core_pulse(core_kind, flag);
+      KIND_SETUP: case_setup_pulse(write, address, data);
       default: case_stress();
     endcase
 
