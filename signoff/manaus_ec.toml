@@ -48,12 +48,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into eight chains after global placement"
 
-# resets: each port reaches only two-flop synchronizers, one in each clock domain
+# resets: rst_n reaches only two-flop synchronizers, one in each clock domain
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n enters u_core_reset_sync on clk and u_apb.u_core_reset_sync on pclk; presetn clears the reset synchronizer u_apb_reset_sync on pclk at once, which leaves reset on the second pclk edge that samples presetn high, and gates pready, pslverr and prdata without a register so that they are low while it is low"
+reason = "rst_n enters u_core_reset_sync on clk and u_apb.u_core_reset_sync on pclk"
+
+# presetn: the APB unit's reset synchronizer, and its entry into reset through logic
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage"]
+modes = ["func"]
+reason = "presetn enters the two-flop synchronizer u_apb_reset_sync on pclk, so the APB unit leaves reset on the second pclk edge that samples presetn high"
+
+[[crossing]]
+scheme = "other"
+from = ["presetn"]
+modes = ["func"]
+reason = "presetn gates the output of u_apb_reset_sync and the input of its second stage, so the APB unit's flops take their reset values at the first pclk edge that samples presetn low; its rise reaches them only through the synchronizer. It also gates pready, pslverr and prdata without a register, so that they are low while it is low. The APB reset test drives presetn at every phase against pclk and checks the window"
 
 # APB handshake: request and acknowledge toggles
 [[crossing]]
