@@ -155,5 +155,33 @@ proc eco_route {block nets_file tag {keep_clock 0}} {
   if {[file exists $::report_dir/${tag}_drc.rpt]} {
     set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $::report_dir/${tag}_drc.rpt]]]
   }
+
+  # Route a net that the incremental global route gave no guides, which the router then leaves without a
+  # wire and without a marker (run r38: eco_split_net_14, a far-load buffer's output net of the timing ECO).
+  # A whole global route gives it guides, and the router keeps every wire already there.
+  set unrouted [eco_unrouted_nets $block]
+  if {[llength $unrouted]} {
+    puts "$tag: [llength $unrouted] nets without a wire after the router: [lrange $unrouted 0 9]"
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -congestion_iterations 100 -congestion_report_file $::report_dir/${tag}_unrouted_congestion.rpt
+    detailed_route -output_drc $::report_dir/${tag}_unrouted_drc.rpt -verbose 1
+    set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $::report_dir/${tag}_unrouted_drc.rpt]]]
+    set unrouted [eco_unrouted_nets $block]
+    if {[llength $unrouted]} {
+      error "$tag: [llength $unrouted] nets still without a wire: [lrange $unrouted 0 9]"
+    }
+  }
   puts "$tag: $markers violations left by the router"
+}
+
+# Signal nets with two or more pins and no wire
+proc eco_unrouted_nets {block} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
 }
