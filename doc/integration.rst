@@ -271,6 +271,12 @@ r36's final database by ``make handoff``), and every ``scan_out`` is
 inverted. A node that read release 2.0's scan description must take
 release 3.0's ``scan_chains.txt``.
 
+Release 3.0 leaves the two flops of the APB reset synchronizer off the
+chains. On main they are scan flops in chain 7, which holds 82 flops in run
+r38's final database (chains 0 to 6 hold 832 each). Main's layout is not
+signed off, so take the chain table from the views of the release that you
+integrate.
+
 In release 2.0 each chain keeps its ports and its clock, and its length
 follows the new netlist's flop count: chains 0 to 6 each hold a seventh of
 the ``clk`` flops, and chain 7 the ``pclk`` flops. The order of the flops

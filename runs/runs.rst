@@ -738,6 +738,28 @@ not reach the stage that gives the figure.
      - --
      - --
      - Clock skew of release 3.0's layout
+   * - r38b
+     - 8ce6291 (ECO routing routes a net left without a wire) on r38's folder, from the clock rehang on
+     - running when the record was written
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - Full scan of the APB reset synchronizer
+   * - r38
+     - def2099 (main's RTL with full scan), empty build folder, 12 threads
+     - sign-off at both grades; SIGNOFF FAIL at both (crossings on the former configuration; routing, lvs and parasitics on one net without a wire); own checks pass but the targets script (skew 30.7 ps at SS)
+     - 70,323 routed
+     - +6.5 at 887.784 ps, +85.4 at 976.5625 ps (sign-off)
+     - 0
+     - +5.5 (FF; shift +1.6)
+     - 0
+     - 0 violations, 1 net without a wire
+     - 54.9% (ECO pass 2)
+     - Full scan of the APB reset synchronizer
    * - r37
      - 67a8536, then d2eb00e (rehang takes out tree-stage pads) on the same folder, from the rehang on
      - rehang stopped on a Tcl error at 67a8536; at d2eb00e stopped in the clock ECO, which run r36 had reached with the same database

@@ -26,6 +26,31 @@ CONFIG --release` at c8db5d2 on that build gives SIGNOFF PASS for both
 configurations (run record "Clock skew of release 3.0's layout"). The
 figures below name their run and commit.
 
+Release 3.0 misses full scan: the two flops of the APB reset synchronizer
+clear asynchronously from `presetn` and stay off the scan chains, and its
+floorplan and scan check and scan shift simulation passed them by name.
+Main scans every flop, with `presetn` entering the APB reset through logic,
+and its checks fail on any flop off the chains. **Main's RTL is not signed
+off yet.** Its first layout, run r38 (`make signoff` on a clean clone of
+def2099, empty build folder), gave SIGNOFF FAIL at both grades and missed
+one own target. The causes and what changed since are in the run record
+"Full scan of the APB reset synchronizer":
+
+- `crossings`: the configuration still called `presetn` a reset that
+  reaches only synchronizers. The configuration on main passes the check on
+  r38's final database (10 of 10 items, the APB unit's reset entry listed
+  under scheme `other` and not verified by the command).
+- `routing`, `lvs`, `parasitics`: one net of the timing ECO
+  (`eco_split_net_14`) had no wire. The ECO routing on main routes such a
+  net again; this has been run on a copy of r38's database, not yet through
+  a whole run.
+- Clock skew over all `clk` registers at SS: 30.7 ps against 30 ps (288.0
+  to 318.7 ps), set by five registers behind one notch gate. No flow fix yet.
+
+Run r38 otherwise met setup (+85.4 ps at 976.5625 ps, +6.5 ps at 887.784
+ps) and hold (+1.6 ps) and passed every other own check, the scan shift
+through all 5,906 flops among them.
+
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 3.0 | c8db5d2 | r36 (d2eb00e, empty build folder), release runs at c8db5d2 | SIGNOFF PASS at 976.5625 ps and at 887.784 ps |
@@ -76,15 +101,28 @@ build folder. Each figure is measured, and a miss is marked **miss**.
 | Clock insertion at the port registers | about 300 ps | 296.4 ps | 296.7 ps (port registers' skew 18.4 / 15.9 ps) | the same build |
 | Clock-pin slew at TT | 60 ps (sign-off) | 51.1 ps | 54.3 ps | 54.3 ps |
 | Hold buffers in the final netlist | at most 1,500 (own targets script) | 487 | 509 | the same build |
-| Four-state Icarus start, scan shift, flat timing (own checks) | pass | pass | pass | the same build |
+| Full scan | every flop on a chain | yes | **miss**: the 2 flops of the APB reset synchronizer are off the chains | the same build |
+| Four-state Icarus start, scan shift, flat timing (own checks) | pass | pass | pass (the scan check and simulation passed the 2 flops by name) | the same build |
 | Hand-off, node acceptance | GDS, abstract, netlist, SDC, pin order; four copies accepted | 39 of 39 (40 of 40 at each grade on r23's build) | 40 of 40 (check-abstract at 976.5625 ps) | 40 of 40 (check-abstract at 887.784 ps) |
 
 ## Open items
 
+- Main's RTL is not signed off (see "Releases"): run r38 missed the skew
+  target at SS by 0.7 ps, and the ECO routing fix for a net without a wire
+  has not yet been through a whole run. Run r38b, from the clock rehang on
+  at 8ce6291, was still running when this was written.
+- The sign-off command takes the crossing of `presetn` into the APB unit's
+  flops on its reason (scheme `other`). The APB reset test checks it.
+- On main's RTL, mutant 21 (the synchronizer's second stage not cleared by
+  an edge that samples `presetn` low) survives the locked testbench. The
+  APB reset test catches it in cases 6 and 7a to 7e. Run r38's fast
+  configuration also left mutant 10 (`rtl/rls_product_sum.sv`) alive, which
+  the configuration at 976.5625 ps killed; it has not been studied.
 - `signoff/pending` is absent: the command allows one pending list, and the
   locked `tb/pending` holds the rows, four mutants that survive on release
-  2.0's RTL, each with its reason. On main's RTL the draw's survivors are 0
-  and 4, release 2.0's rows of the same numbers, and 107, which the lockstep
+  2.0's RTL, each with its reason. The misses of main's run r38 are listed
+  here instead. On main's RTL the draw's survivors are 0 and 4, release
+  2.0's rows of the same numbers, 21 (above), and 107, which the lockstep
   test catches (run record "Release 3.0: the 1.1264 GHz speed grade", where
   it has the number 106).
 
