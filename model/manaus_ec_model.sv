@@ -1211,8 +1211,11 @@ module manaus_ec_model
         respond(answered_error, answered_data);
       answered = 1'b0;
 
-      // End the core access in progress; a core reset seen wins over its acknowledge
-      if (waiting && core_reset_seen) begin
+      // End the core access in progress; a transfer that the master dropped ends it without an answer, and a core
+      // reset seen wins over its acknowledge
+      if (waiting && !access) begin
+        waiting = 1'b0;
+      end else if (waiting && core_reset_seen) begin
         waiting = 1'b0;
         answered = 1'b1;
         answered_error = 1'b1;

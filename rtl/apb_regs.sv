@@ -180,6 +180,10 @@ module apb_regs
   end
 
   // Wait for the acknowledge of the access in progress
+  // The wait ends with its transfer: an access phase that ends without pready (a master reset drops it, also in a
+  // presetn pulse that no pclk edge samples) ends the wait without an answer, so the next transfer completes at
+  // once or on its own command. The request stays outstanding, so the next core access waits for the dropped
+  // command's acknowledge before it hands its own command over.
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       apb_wait <= 1'b0;
@@ -190,7 +194,9 @@ module apb_regs
       if (core_start) begin
         apb_wait <= 1'b1;
       end
-      if (apb_wait && core_reset_seen) begin
+      if (apb_wait && !access) begin
+        apb_wait <= 1'b0;
+      end else if (apb_wait && core_reset_seen) begin
         apb_wait <= 1'b0;
         apb_done <= 1'b1;
         apb_error <= 1'b1;
