@@ -22,7 +22,7 @@
 # Hanging such gates on their parent's input net instead (run r34, stopped after the clock ECO) loaded that trunk
 # net and put its other leaves 8 ps later.)
 #
-# Likewise, a late leaf in SLVT behind pads in SLVT that the tree stage put ahead of it loses those pads.
+# Likewise, a late leaf behind pads in SLVT that the tree stage put ahead of it loses those pads.
 #
 # Only the nets whose pins change are routed again; the clock ECO then balances the leaves on this stage's
 # extracted wires.
@@ -48,6 +48,9 @@ set clock_rehang_gate_late_ps 305.0
 set clock_rehang_gate_aim_ps 294.0
 set clock_rehang_gate_spare_ps 10.0
 set clock_rehang_gate_min_gain_ps 5.0
+# A leaf in LVT counts as late for its pads only beyond the top of the window by more than its swap to SLVT
+# gains (run r38: the clock ECO's swap of an ICGx4 notch gate predicted 4.2 ps)
+set clock_rehang_swap_gain_ps 10.0
 
 load_stage route
 set ::clock_tree_built 1
@@ -255,17 +258,20 @@ dict for {name latest} $late_parents {
 puts "clock_rehang: $parent_moves parents of late leaf gates moved to another tree net"
 
 # Tree-stage pads ahead of a late leaf that the clock ECO cannot bring in: the tree stage put buffers ahead of
-# a leaf that its estimate found early. Where the routed leaf is late instead, the leaf is in SLVT and every
-# pad is in SLVT, the ECO has no flavour left to swap, and a larger leaf only loads the small pad more. The
+# a leaf that its estimate found early. Where the routed leaf is late instead, the leaf is in SLVT or too late
+# for its swap to SLVT to bring it in, and every pad is in SLVT, the ECO has too little flavour left to swap,
+# and a larger leaf only loads the small pad more. The
 # pads come out, the leaf hangs on the net ahead of them, and the ECO pads it again where it needs to.
 # (Run r35: the notch gate u_rls.g_tag[0].u_tag.g_notch[0].u_notch_gate_clone_17, an ICGx4 in SLVT behind
 # a BUFx2 pad in SLVT that took 22 ps, had its registers at 315.5 ps before the clock ECO and 316.5 ps after it,
-# and set the skew of the clk registers at 30.6 ps at SS.)
+# and set the skew of the clk registers at 30.6 ps at SS. Run r38: u_rls.g_tag[1].u_tag.g_notch[1].
+# u_notch_gate_clone_15, an ICGx4 in LVT behind a BUFx4 pad in SLVT of 22.9 ps, had its registers at 319.7 ps
+# after the rehang and 318.7 ps in the final database after the ECO's swap to SLVT, and set the skew at 30.7 ps.)
 set pad_removals {}
 foreach {inst sinks} [clock_leaves $block *pclk*] {
-  if {![string match *_SL [[$inst getMaster] getName]]} continue
   set latest [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin arrival_max_rise}]]
   if {$latest <= $clock_rehang_gate_late_ps} continue
+  if {![string match *_SL [[$inst getMaster] getName]] && $latest <= $clock_rehang_gate_late_ps + $clock_rehang_swap_gain_ps} continue
   set input [input_of $inst]
   if {[lsearch -exact -index 0 $moves $input] >= 0} continue
   set prefix "[$inst getName]_cts_clkpad_"
