@@ -501,7 +501,8 @@ test-lockstep: $(LOCKSTEP_LAG_OUT)/obj/lockstep
 
 # APB reset handshake test, each case run on its own from power-up on the RTL in RTL_FILES
 .PHONY: apb-reset
-APB_RESET_CASES ?= 1a 1b 1c 1d 1e 1f 2 3a 3b 3c 3d 3e 3f 4a 4b 4c 4d 4e 4f 4g 4h 4i 4j 5a 5b 5c 5d 5e 5f 6 7a 7b 7c 7d 7e
+APB_RESET_CASES ?= 1a 1b 1c 1d 1e 1f 2 3a 3b 3c 3d 3e 3f 4a 4b 4c 4d 4e 4f 4g 4h 4i 4j 5a 5b 5c 5d 5e 5f 6 7a 7b 7c 7d 7e \
+  8a 8b 8c 8d 8e 8f 8g
 APB_RESET_OUT ?= build/apb_reset
 APB_RESET_BENCH := model/sram/fakeregfile_128x64.sv model/sram/fakeram_256x64.sv model/sram/fakeram7_64x256.sv \
   tests/apb_reset/apb_reset_tb.sv
@@ -539,7 +540,7 @@ apb-reset: $(APB_RESET_OUT)/obj/apb_reset
 
 # Bad cases of the APB reset test: each patch breaks one part of the mend in a copy of the RTL, and the
 # cases in its failures.txt must all fail on it
-APB_RESET_BAD := apb_reset_lone apb_reset_plain apb_reset_glitch apb_reset_ungated
+APB_RESET_BAD := apb_reset_lone apb_reset_plain apb_reset_glitch apb_reset_ungated apb_reset_dropped
 .PHONY: test-apb-reset
 test-apb-reset:
 	@for bad in $(APB_RESET_BAD); do \

@@ -48,12 +48,12 @@ APB reset test
 --------------
 
 ``make apb-reset`` drives the RTL of ``design.json`` directly, without the
-model, through 35 directed cases of ``presetn`` and ``rst_n`` pulses of every
+model, through 42 directed cases of ``presetn`` and ``rst_n`` pulses of every
 width and phase against core and local transfers, and checks each outcome
 against the interface guide and the specification's section on the handshake
 and lone resets. Each case runs on its own from power-up, and
 ``APB_RESET_CASES`` picks cases (``tests/apb_reset/README.txt`` lists them).
-``make test-apb-reset`` shows the test failing on four broken copies of the
+``make test-apb-reset`` shows the test failing on five broken copies of the
 RTL, each in its own folder under ``tests/cases/``:
 
 .. list-table::
@@ -75,6 +75,10 @@ RTL, each in its own folder under ``tests/cases/``:
    * - ``apb_reset_ungated``
      - the synchronizer's output is not gated by ``presetn``
      - 4j
+   * - ``apb_reset_dropped``
+     - a core access's wait outlives a transfer that the master drops in a
+       ``presetn`` pulse that no ``pclk`` edge samples
+     - 8a to 8g
 
 Both targets run in ``make ci``.
 

@@ -75,7 +75,9 @@ sign-off run (run record "ECO 1: residual saturation count").
        sides, after ``apb_init`` has reached the core. ``presetn`` gates the
        output of the APB reset synchronizer, whose two flops are scan flops,
        and ``pready``, ``pslverr`` and ``prdata``, so the unit is in reset at
-       once.
+       once. A core access's wait ends when its access phase ends without
+       ``pready``, so a transfer that the master drops in a pulse that no
+       ``pclk`` edge samples is cut off as in a lone ``presetn``.
      - ``test=resets``; the APB reset test (``make apb-reset``): cases 1a to
        1f (pulses over one and two ``pclk`` edges after odd and even counts,
        the idle bus holding a write), 3a to 3f (a 2 ns glitch that no ``pclk``
@@ -83,8 +85,10 @@ sign-off run (run record "ECO 1: residual saturation count").
        4a to 4j (a transfer held in its access phase while ``presetn``
        falls), 5a to 5f (short and long ``rst_n`` pulses), 6 (200 random
        pulses), 7a to 7e (a pulse that only the setup edge of a held
-       transfer samples); ``make test-apb-reset``; the lockstep test; the sign-off
-       crossings check
+       transfer samples), 8a to 8g (a pulse that no edge samples resets the
+       master during a core access, and its next transfers start at once);
+       ``make test-apb-reset``; the lockstep test; the sign-off crossings
+       check
    * - R5
      - A write-back ready near a switch of its own group lands after the
        switch has read the stale row, or meets the load of the same flops.

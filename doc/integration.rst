@@ -167,7 +167,9 @@ in the block and may be applied alone, in mid-traffic.
   answer ``psel``. A transfer whose access phase is first sampled at the
   third edge or later is served normally. A pulse that no ``pclk`` edge
   samples resets nothing; it only holds those outputs low while it lasts.
-  The core keeps running on its last configuration.
+  A transfer that the master drops in such a pulse is cut off as in a lone
+  ``presetn`` (interface guide, section "APB transfers"). The core keeps
+  running on its last configuration.
 
 Port budgets
 ------------

@@ -153,7 +153,9 @@ edge or later is served normally. A transfer that the bus holds through the
 reset is served as one whose access phase starts in the first cycle after it.
 A ``presetn`` pulse that no ``pclk`` edge samples holds ``pready``,
 ``pslverr`` and ``prdata`` low while it lasts and leaves no reset behind: the
-next edge finds the unit as if there had been no pulse.
+next edge finds the unit as if there had been no pulse. A transfer that the
+master drops in such a pulse is cut off as in a lone ``presetn``, with the
+rule below.
 
 The core command of a transfer that ``presetn`` cuts off runs once or not at
 all. After a lone ``presetn``, if that command is still outstanding, the next

@@ -536,6 +536,11 @@ false request or acknowledge when the other leaves reset:
   waits until that command has been acknowledged, so that every core access
   completes on its own acknowledge. ``pready``, ``pslverr`` and ``prdata`` are
   gated by ``presetn`` itself and are low as soon as it is low.
+* A core access waits only while the master holds its transfer. An access
+  phase that ends without ``pready`` ends the wait without an answer, because
+  only a reset of the master drops a transfer, also in a ``presetn`` pulse
+  that no ``pclk`` edge samples. The toggle stays outstanding, so the cut-off
+  command is handled as after a lone ``presetn``.
 
 The toggle is cleared only while both sides are in reset, to give it a known
 value at power-up. The APB side first raises ``apb_init``, which reaches the

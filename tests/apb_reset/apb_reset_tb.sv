@@ -32,6 +32,8 @@ module apb_reset_tb;
   localparam string RULE_HELD = "interface guide, \"APB transfers\": a transfer held through the APB reset is served as one whose access phase starts in the first cycle after it";
   localparam string RULE_CUT = "interface guide, \"APB transfers\": the core command of a transfer that presetn cuts off runs once or not at all";
   localparam string RULE_NO_START = "specification, \"The handshake and lone resets\": the APB unit is in reset from the moment presetn falls, and no core access starts at a pclk edge that samples presetn low";
+  localparam string RULE_CUT_WAIT = "interface guide, \"APB transfers\": after a lone presetn the next transfer to a core register waits until the command of the transfer that it cut off has executed";
+  localparam string RULE_OWN = "specification, \"The handshake and lone resets\": the next core access waits until the cut-off command has been acknowledged, so that every core access completes on its own acknowledge";
   localparam string RULE_WAIT = "interface guide, \"APB transfers\": a core transfer holds pready low until the core has executed its own command";
   localparam string RULE_ANSWER = "interface guide, \"APB transfers\": an APB register completes in its first access cycle, pslverr for an unmapped or misaligned address";
   localparam string RULE_TIMEOUT = "interface guide, \"APB transfers\": a testbench allows a core transfer 40 pclk cycles";
@@ -1371,6 +1373,355 @@ module apb_reset_tb;
     delay_pairs(32'h59, RULE_HANDSHAKE);
   endtask
 
+  // case 8, presetn pulse that no pclk edge samples but that resets the master in the access phase
+  // of a waiting core transfer, at every phase of its first access edge against clk
+
+  localparam int FOLLOWS = 2;
+  localparam longint DROP_OFFSET [4] = '{100, 1600, 4000, 7000};
+
+  // Trains of 32 strobes, an even count, so that each ends with group 2 live and the reference read and
+  // the dropped one meet the same sequencer.
+  localparam int DROP_TRAIN = 96;
+
+  // The dropped transfer and the two that the master starts right after the pulse
+  longint dropped_access = 0;
+  longint dropped_edge = -1;
+  logic [31:0] dropped_data = 0;
+  bit follow_write [FOLLOWS];
+  logic [11:0] follow_address [FOLLOWS];
+  logic [31:0] follow_data [FOLLOWS];
+  longint follow_access [FOLLOWS];
+  longint follow_edge [FOLLOWS];
+  logic [31:0] follow_read [FOLLOWS];
+  logic follow_error [FOLLOWS];
+
+  // pclk edges from the first access edge of a core register transfer to its pready, by phase of that edge
+  localparam int LATENCY_KINDS = 4;
+  int latency [LATENCY_KINDS][CLK_PHASES];
+  bit latency_known [LATENCY_KINDS];
+
+  function automatic int latency_kind(input bit write, input logic [11:0] address);
+    return (address == ADDR_ROW_SEL ? 2 : 0) + (write ? 1 : 0);
+  endfunction
+
+  task automatic drive_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = address;
+    pwdata = write ? data : 32'd0;
+  endtask
+
+  // Run one transfer from a setup driven now, so that the next pclk edge samples it
+  task automatic drive_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                output longint access_edge, output longint done_edge, output logic [31:0] read_data,
+                                output logic error);
+    drive_setup(write, address, data);
+    access_edge = pclk_rises + 2;
+    done_edge = -1;
+    read_data = 0;
+    error = 0;
+    @(negedge pclk);
+    penable = 1;
+    for (int waits = 0; waits < CORE_LIMIT && done_edge < 0; waits++) begin
+      @(pclk_sample);
+      if (pready === 1'b1) begin
+        done_edge = pclk_rises + 1;
+        read_data = prdata;
+        error = pslverr;
+      end
+    end
+    @(negedge pclk);
+    bus_idle();
+    transfers++;
+    if (trace) begin
+      $display("trace: %s, %s: first access edge %0d, %s, pslverr %b, prdata %h", stamp(),
+               transfer_text(write, address, data), access_edge,
+               done_edge < 0 ? "hung" : $sformatf("done at pclk edge %0d", done_edge), error, read_data);
+    end
+  endtask
+
+  // Start a core transfer at the next falling pclk edge and hold it, or drop it with a master reset in a
+  // pulse offset ps after access edge dropped_access + held, then run the follow transfers at once
+  task automatic drop_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input int held,
+                               input longint offset, input bit pulse);
+    logic error;
+    int lows;
+    longint fall;
+
+    @(negedge pclk);
+    if (!pulse) begin
+      drive_transfer(write, address, data, dropped_access, dropped_edge, dropped_data, error);
+      if (error !== 1'b0) fail($sformatf("%s without a pulse ended in pslverr", transfer_text(write, address, data)), RULE_WAIT);
+      return;
+    end
+    drive_setup(write, address, data);
+    dropped_access = pclk_rises + 2;
+    dropped_edge = -1;
+    @(negedge pclk);
+    penable = 1;
+
+    // hold it until the access edge before the pulse
+    do begin
+      @(pclk_sample);
+      if (pready === 1'b1) begin
+        fail($sformatf("%s completed at pclk edge %0d, before the pulse that was to drop it", transfer_text(write, address, data),
+                       pclk_rises + 1), RULE_WAIT);
+        return;
+      end
+    end while (pclk_rises + 1 < dropped_access + held);
+
+    // The master is reset with the unit, so the bus drops the transfer as presetn falls.
+    lows = low_edges;
+    fall = clear_of_pclk(pclk_rise_ps(dropped_access + held) + offset);
+    apb_fall.push_back(fall);
+    apb_width.push_back(2000);
+    wait (presetn === 1'b0);
+    bus_idle();
+    wait (presetn === 1'b1);
+    if (low_edges != lows) begin
+      fail($sformatf("presetn pulse from %0.3f ns sampled by a pclk edge, the case needs a pulse that no edge samples",
+                     real'(fall) / 1000.0), RULE_UNSAMPLED);
+      return;
+    end
+
+    // next setup on the falling edge, or at once if presetn rose after it
+    if (now_ps() < pclk_rise_ps(dropped_access + held) + PCLK_HALF_PS) @(negedge pclk);
+    for (int i = 0; i < FOLLOWS; i++) follow_edge[i] = -1;
+    for (int i = 0; i < FOLLOWS; i++) begin
+      drive_transfer(follow_write[i], follow_address[i], follow_data[i], follow_access[i], follow_edge[i], follow_read[i],
+                     follow_error[i]);
+      if (follow_edge[i] < 0) break;
+    end
+  endtask
+
+  // Fill the latency table for one kind of core transfer
+  task automatic measure_latency(input bit write, input logic [11:0] address);
+    int kind;
+    int lowest;
+    int highest;
+    kind = latency_kind(write, address);
+    if (latency_known[kind]) return;
+    for (int phase = 0; phase < CLK_PHASES; phase++) begin
+      align_first_access(phase);
+      drop_transfer(write, address, write ? 32'(phase + 16) : 32'd0, 0, 0, 0);
+      if (dropped_edge < 0) begin
+        fail($sformatf("%s without a pulse: no pready within %0d pclk cycles", transfer_text(write, address, 0), CORE_LIMIT),
+             RULE_TIMEOUT);
+        return;
+      end
+      latency[kind][phase] = int'(dropped_edge - dropped_access);
+    end
+    latency_known[kind] = 1;
+    lowest = latency[kind][0];
+    highest = latency[kind][0];
+    for (int phase = 1; phase < CLK_PHASES; phase++) begin
+      if (latency[kind][phase] < lowest) lowest = latency[kind][phase];
+      if (latency[kind][phase] > highest) highest = latency[kind][phase];
+    end
+    $display("apb-reset: case %s, %s of %h without a pulse completes %0d to %0d pclk edges after its first access edge over %0d phases",
+             case_name, write ? "write" : "read", address, lowest, highest, CLK_PHASES);
+  endtask
+
+  // Edge at which follow transfer index must complete, if the dropped command is acknowledged to the unit at
+  // pclk edge clear, or never given if clear is negative
+  function automatic longint follow_expected(input int index, input longint clear);
+    longint start;
+    bit first_core;
+    if (!is_core(follow_address[index])) return follow_access[index];
+    first_core = 1;
+    for (int i = 0; i < index; i++) if (is_core(follow_address[i])) first_core = 0;
+    start = follow_access[index];
+    if (first_core && clear > start) start = clear;
+    return start + latency[latency_kind(follow_write[index], follow_address[index])][clk_phase(pclk_rise_ps(start))];
+  endfunction
+
+  task automatic case_dropped(input bit cut_write, input logic [11:0] cut_address, input bit first_write,
+                              input logic [11:0] first_address, input bit second_write, input logic [11:0] second_address);
+    logic [31:0] row_value;
+    logic [31:0] old_select;
+    logic [31:0] old_delay;
+    logic [31:0] cut_data;
+    logic [31:0] model_delay;
+    logic [31:0] model_select;
+    logic [31:0] expected;
+    longint cut_latency;
+    longint clear;
+    longint offset;
+    longint on_run;
+    longint on_skip;
+    int ran;
+    int held;
+    bit busy;
+    bit settled;
+    bit first_core;
+    string outcome;
+    string late;
+    string wanted;
+    bit hung;
+    int phases;
+
+    busy = cut_address == ADDR_ROW_DATA;
+    held = busy ? 3 : 0;
+    follow_write[0] = first_write;
+    follow_address[0] = first_address;
+    follow_write[1] = second_write;
+    follow_address[1] = second_address;
+
+    // reference latencies of the register transfers
+    if (!busy) measure_latency(cut_write, cut_address);
+    for (int i = 0; i < FOLLOWS; i++) if (is_core(follow_address[i])) measure_latency(follow_write[i], follow_address[i]);
+    if (failures != 0) return;
+
+    // row word behind the strobe train, and one train to settle the live group
+    row_value = 32'hC0FF_EE11;
+    if (busy) begin
+      row_select(5, 10, RULE_WAIT);
+      reg_write(ADDR_ROW_DATA, row_value, RULE_WAIT);
+      train_first = cycle + 2;
+      train_last = train_first + DROP_TRAIN - 1;
+      wait (cycle > train_last + 4);
+    end
+
+    phases = 0;
+    for (int phase = 0; phase < CLK_PHASES && failures == 0; phase++) begin
+      offset = DROP_OFFSET[phase % 4];
+      old_select = busy ? {18'd0, 6'd5, 4'd0, 4'd10} : {18'd0, 6'(phase + 32), 4'd0, 4'(15 - phase % 16)};
+      old_delay = 32'h20 + 32'(phase);
+      cut_data = cut_address == ADDR_ROW_SEL ? {18'd0, 6'(phase), 4'd0, 4'(phase % 16)}
+               : cut_address == ADDR_DELAY ? 32'h40 + 32'(phase) : 32'd0;
+      for (int i = 0; i < FOLLOWS; i++) follow_data[i] = follow_write[i] ? 32'h60 + 32'(phase) : 32'd0;
+
+      // known values before the drop
+      if (!busy) reg_write(ADDR_ROW_SEL, old_select, RULE_WAIT);
+      reg_write(ADDR_DELAY, old_delay, RULE_WAIT);
+
+      // reference ROW_DATA read behind the same train, without a pulse
+      if (busy) begin
+        align_first_access(phase);
+        train_first = cycle + 2;
+        train_last = train_first + DROP_TRAIN - 1;
+        drop_transfer(0, ADDR_ROW_DATA, 0, held, 0, 0);
+        wait (cycle > train_last + 4);
+        if (dropped_edge < 0) begin
+          fail($sformatf("ROW_DATA read behind the strobes without a pulse: no pready within %0d pclk cycles", CORE_LIMIT),
+               RULE_TIMEOUT);
+          break;
+        end
+        if (dropped_data !== row_value) begin
+          fail($sformatf("ROW_DATA read behind the strobes without a pulse returned %h, expected %h", dropped_data, row_value),
+               RULE_WAIT);
+        end
+        if (pclk_rise_ps(dropped_edge) <= last_strobe_ps) begin
+          fail($sformatf("ROW_DATA read completed at pclk edge %0d while the strobes kept the sequencer busy", dropped_edge),
+               RULE_ROW);
+        end
+        cut_latency = dropped_edge - dropped_access;
+      end else begin
+        cut_latency = latency[latency_kind(cut_write, cut_address)][phase];
+      end
+
+      // dropped transfer and the master's next two
+      align_first_access(phase);
+      if (busy) begin
+        train_first = cycle + 2;
+        train_last = train_first + DROP_TRAIN - 1;
+      end
+      drop_transfer(cut_write, cut_address, cut_data, held, offset, 1);
+      if (busy) wait (cycle > train_last + 4);
+      train_first = -1;
+      if (failures != 0) break;
+      // A follow transfer that completes at its first access edge puts the next one's two edges later.
+      clear = dropped_access + cut_latency - 1;
+      if (busy && clear <= dropped_access + held + (is_core(follow_address[0]) ? 2 : 4)) begin
+        fail($sformatf("ROW_DATA read behind the strobes completes %0d edges after its first access edge, too soon for the transfers after the pulse to wait for it",
+                       cut_latency), RULE_ROW);
+        break;
+      end
+
+      // data, with the dropped write taken as run when its register shows the new value
+      hung = 0;
+      ran = -1;
+      settled = 0;
+      model_delay = old_delay;
+      model_select = old_select;
+      for (int i = 0; i < FOLLOWS; i++) begin
+        if (follow_edge[i] < 0) begin
+          hung = 1;
+          fail($sformatf("%s after the dropped %s: no pready within %0d pclk cycles",
+                         transfer_text(follow_write[i], follow_address[i], follow_data[i]),
+                         transfer_text(cut_write, cut_address, cut_data), CORE_LIMIT), RULE_TIMEOUT);
+          break;
+        end
+        if (follow_error[i] !== 1'b0) begin
+          fail($sformatf("%s after the dropped %s ended in pslverr", transfer_text(follow_write[i], follow_address[i], follow_data[i]),
+                         transfer_text(cut_write, cut_address, cut_data)), is_core(follow_address[i]) ? RULE_OWN : RULE_ANSWER);
+          continue;
+        end
+        if (follow_write[i]) begin
+          if (follow_address[i] == ADDR_DELAY) model_delay = follow_data[i];
+          if (follow_address[i] == cut_address) settled = 1;
+          continue;
+        end
+        case (follow_address[i])
+          ADDR_ID: expected = BLOCK_ID;
+          ADDR_APB_STATUS: expected = 32'd0;
+          ADDR_DELAY: expected = model_delay;
+          default: expected = model_select;
+        endcase
+        if (follow_address[i] == cut_address && !settled && cut_write) begin
+          if (ran < 0 && follow_read[i] === cut_data) ran = 1;
+          else if (ran < 0 && follow_read[i] === expected) ran = 0;
+          if (ran == 1) expected = cut_data;
+        end
+        if (follow_read[i] !== expected) begin
+          late = follow_address[i] == cut_address && ran == 0 && follow_read[i] === cut_data ? ", the dropped write ran after an earlier read" : "";
+          fail($sformatf("%s after the dropped %s returned %h, expected %h%s", transfer_text(0, follow_address[i], 0),
+                         transfer_text(cut_write, cut_address, cut_data), follow_read[i], expected, late),
+               !is_core(follow_address[i]) ? RULE_ANSWER : follow_address[i] == cut_address ? RULE_CUT : RULE_OWN);
+        end
+      end
+
+      // completion edges, with the dropped command run or never given
+      first_core = 1;
+      for (int i = 0; i < FOLLOWS && !hung; i++) begin
+        on_run = follow_expected(i, clear);
+        on_skip = follow_expected(i, -1);
+        if (!is_core(follow_address[i])) begin
+          if (follow_edge[i] != on_run) begin
+            fail($sformatf("%s after the dropped %s completed at pclk edge %0d, its first access edge is %0d",
+                           transfer_text(0, follow_address[i], 0), transfer_text(cut_write, cut_address, cut_data),
+                           follow_edge[i], on_run), RULE_ANSWER);
+          end
+          continue;
+        end
+        if (first_core && ran != 0 && follow_edge[i] <= clear + 1 && (ran == 1 || follow_edge[i] != on_skip)) begin
+          fail($sformatf("%s after the dropped %s completed at pclk edge %0d, no later than edge %0d, at which the dropped command's acknowledge completes a held transfer",
+                         transfer_text(follow_write[i], follow_address[i], follow_data[i]),
+                         transfer_text(cut_write, cut_address, cut_data), follow_edge[i], clear + 1), RULE_CUT_WAIT);
+        end else if ((ran == 1 && follow_edge[i] != on_run) || (ran == 0 && follow_edge[i] != on_skip)
+                     || (ran < 0 && follow_edge[i] != on_run && follow_edge[i] != on_skip)) begin
+          if (ran == 1) wanted = $sformatf("edge %0d", on_run);
+          else if (ran == 0) wanted = $sformatf("edge %0d", on_skip);
+          else wanted = $sformatf("edge %0d, or %0d if the dropped command never ran", on_run, on_skip);
+          fail($sformatf("%s after the dropped %s completed at pclk edge %0d, expected %s",
+                         transfer_text(follow_write[i], follow_address[i], follow_data[i]),
+                         transfer_text(cut_write, cut_address, cut_data), follow_edge[i], wanted), RULE_OWN);
+        end
+        first_core = 0;
+      end
+      outcome = ran == 1 ? "ran" : ran == 0 ? "did not run" : "may have run";
+      $display("apb-reset: case %s, phase %0d, %s dropped %0d ps after access edge %0d, next two answered at edges %0d and %0d, dropped command %s, its acknowledge seen at edge %0d",
+               case_name, phase, transfer_text(cut_write, cut_address, cut_data), offset, dropped_access + held,
+               follow_edge[0], follow_edge[1], outcome, clear);
+      phases++;
+    end
+    $display("apb-reset: case %s, %s dropped by a master reset at %0d phases against clk", case_name,
+             transfer_text(cut_write, cut_address, 0), phases);
+    reg_expect(ADDR_ID, BLOCK_ID, "ID after the pulses", RULE_ANSWER);
+    delay_pairs(32'h6D, RULE_HANDSHAKE);
+  endtask
+
   // run one case
 
   task automatic describe(input string text);
@@ -1392,6 +1743,7 @@ module apb_reset_tb;
   localparam int KIND_CORE = 4;
   localparam int KIND_STRESS = 5;
   localparam int KIND_SETUP = 6;
+  localparam int KIND_DROPPED = 7;
 
   initial begin : run
     int kind;
@@ -1403,6 +1755,9 @@ module apb_reset_tb;
     logic [31:0] data;
     int mode;
     int core_kind;
+    bit first_write;
+    logic [11:0] first_address;
+    logic [11:0] second_address;
     kind = KIND_STRESS;
     odd = 0;
     write = 0;
@@ -1412,6 +1767,9 @@ module apb_reset_tb;
     data = 0;
     mode = HOLD;
     core_kind = 0;
+    first_write = 0;
+    first_address = 0;
+    second_address = 0;
     rst_n = 0;
     presetn = 0;
     rx_valid = 0;
@@ -1691,6 +2049,69 @@ module apb_reset_tb;
         address = ADDR_DELAY;
         data = 32'h60;
       end
+      "8a": begin
+        describe("ROW_SEL write dropped by a master reset in a pulse that no edge samples, then reads of ID and ROW_SEL, at each phase against clk");
+        kind = KIND_DROPPED;
+        write = 1;
+        address = ADDR_ROW_SEL;
+        first_write = 0;
+        first_address = ADDR_ID;
+        second_address = ADDR_ROW_SEL;
+      end
+      "8b": begin
+        describe("ROW_SEL write dropped by a master reset in a pulse that no edge samples, then reads of APB_STATUS and ROW_SEL, at each phase against clk");
+        kind = KIND_DROPPED;
+        write = 1;
+        address = ADDR_ROW_SEL;
+        first_write = 0;
+        first_address = ADDR_APB_STATUS;
+        second_address = ADDR_ROW_SEL;
+      end
+      "8c": begin
+        describe("ROW_SEL write dropped by a master reset in a pulse that no edge samples, then reads of DELAY and ROW_SEL, at each phase against clk");
+        kind = KIND_DROPPED;
+        write = 1;
+        address = ADDR_ROW_SEL;
+        first_write = 0;
+        first_address = ADDR_DELAY;
+        second_address = ADDR_ROW_SEL;
+      end
+      "8d": begin
+        describe("DELAY write dropped by a master reset in a pulse that no edge samples, then two DELAY reads, at each phase against clk");
+        kind = KIND_DROPPED;
+        write = 1;
+        address = ADDR_DELAY;
+        first_write = 0;
+        first_address = ADDR_DELAY;
+        second_address = ADDR_DELAY;
+      end
+      "8e": begin
+        describe("DELAY write dropped by a master reset in a pulse that no edge samples, then a DELAY write and read, at each phase against clk");
+        kind = KIND_DROPPED;
+        write = 1;
+        address = ADDR_DELAY;
+        first_write = 1;
+        first_address = ADDR_DELAY;
+        second_address = ADDR_DELAY;
+      end
+      "8f": begin
+        describe("ROW_DATA read behind a strobe train dropped by a master reset in a pulse that no edge samples, then reads of DELAY and ROW_SEL, at each phase against clk");
+        kind = KIND_DROPPED;
+        write = 0;
+        address = ADDR_ROW_DATA;
+        first_write = 0;
+        first_address = ADDR_DELAY;
+        second_address = ADDR_ROW_SEL;
+      end
+      "8g": begin
+        describe("ROW_DATA read behind a strobe train dropped by a master reset in a pulse that no edge samples, then reads of ID and DELAY, at each phase against clk");
+        kind = KIND_DROPPED;
+        write = 0;
+        address = ADDR_ROW_DATA;
+        first_write = 0;
+        first_address = ADDR_ID;
+        second_address = ADDR_DELAY;
+      end
       default: begin
         $display("APB_RESET FAIL case %s: no such case", case_name);
         $fatal(1, "apb-reset: unknown case");
@@ -1704,6 +2125,7 @@ module apb_reset_tb;
       KIND_HELD: case_held_transfer(write, address, data, flag, mode);
       KIND_CORE: case_core_pulse(core_kind, flag);
       KIND_SETUP: case_setup_pulse(write, address, data);
+      KIND_DROPPED: case_dropped(write, address, first_write, first_address, 0, second_address);
       default: case_stress();
     endcase
 
