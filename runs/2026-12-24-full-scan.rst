@@ -174,13 +174,22 @@ rehang did not list this leaf (its registers were not later than 305 ps
 there), and the clock ECO predicted an excess of 12.4 ps over its aim for
 the pad and left it. No fix of this is in the flow yet.
 
+Run r38b
+--------
+
+``make signoff THREADS=12 SIGNOFF_JOBS=12`` at 8ce6291 on r38's build
+folder, which redid the stages from the clock rehang on. The ECO routing
+routed every net, and both configurations gave SIGNOFF PASS with 28 checks
+each: setup +85.3 ps at 976.5625 ps and +8.0 ps at 887.784 ps, hold at FF
++5.5 ps (functional) and +1.2 ps (shift).
+The own checks passed except the targets script, which missed the skew at
+SS again at 30.7 ps, set by the same notch gate behind its pad. The layout
+that carries the skew fix is recorded in "Dropped APB transfers and main's
+layout".
+
 Left open
 ---------
 
-* Main's RTL is not signed off. Run r38b, the same build folder from the
-  clock rehang on at 8ce6291, was started to show the routing fix end to
-  end. It leaves the skew rule as it is, so it is expected to miss the skew
-  target again.
 * The crossing of ``presetn`` into the APB unit's flops is taken on its
   reason by the sign-off command. The APB reset test is what shows it.
 * The APB reset test still accepts the old or the new value after a write

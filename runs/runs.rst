@@ -740,13 +740,13 @@ not reach the stage that gives the figure.
      - Clock skew of release 3.0's layout
    * - r38b
      - 8ce6291 (ECO routing routes a net left without a wire) on r38's folder, from the clock rehang on
-     - running when the record was written
+     - sign-off at both grades; SIGNOFF PASS at both (28 checks each); own checks pass but the targets script (skew 30.7 ps at SS)
      - --
-     - --
-     - --
-     - --
-     - --
-     - --
+     - +8.0 at 887.784 ps, +85.3 at 976.5625 ps (sign-off)
+     - 0
+     - +5.5 (FF; shift +1.2)
+     - 0
+     - 0 violations
      - --
      - Full scan of the APB reset synchronizer
    * - r38
