@@ -87,6 +87,42 @@ set clock_balance_stage route
 set clock_balance_tag clock_eco
 source [file dirname [info script]]/clock_balance.tcl
 
+# Raise the window's low end under late leaves that no edit brings in
+# The latest registers then set the skew with the earliest, so the early leaves are slowed until the predicted
+# spread leaves 3 ps of the 30 ps for the drift from this prediction to the final database (runs r32, r36 and
+# r38: +1.4, 0.0 and +1.3 ps). An attempt that reads the earlier choices repeats these rounds from the same
+# state. (Run r39: 286.0 to 316.1 ps predicted after round 3, the top set by leaves that no flavour, size or
+# parent brought in.)
+set clock_leaf_spread_ps 27.0
+set spread_start {}
+set all {}
+for {set i 0} {$i < [llength $leaves]} {incr i} {
+  lappend spread_start [current_config $i]
+  lappend all {*}[predict $i]
+}
+lassign [stats $all] low mean high
+if {$high - $low > $clock_leaf_spread_ps} {
+  set window_low [expr {$high - $clock_leaf_spread_ps - $clock_leaf_guard_ps}]
+  puts [format "clock_eco: predicted spread %.1f ps over %.1f: window now %.1f to %.1f ps" [expr {$high - $low}] \
+          $clock_leaf_spread_ps $window_low $window_high]
+  for {set round 4} {$round <= 5} {incr round} {
+    if {![balance_round $round]} break
+    report_predicted "predicted after leaf round $round"
+  }
+}
+
+# List what these rounds changed
+set report [open $report_dir/clock_eco_spread.txt w]
+puts $report "# Clock ECO spread rounds: leaf, configuration before and after, predicted arrivals after (ps, slow corner)"
+for {set i 0} {$i < [llength $leaves]} {incr i} {
+  set config [current_config $i]
+  if {$config eq [lindex $spread_start $i]} continue
+  lassign [stats [predict $i]] new_low new_mean new_high
+  puts $report [format "%s {%s} {%s} predicted %.1f %.1f %.1f" [[dict get [lindex $leaves $i] inst] getName] \
+                  [lindex $spread_start $i] $config $new_low $new_mean $new_high]
+}
+close $report
+
 
 if {[info exists ::env(CLOCK_ECO_DRY)]} {
   exit 0
