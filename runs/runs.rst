@@ -738,6 +738,17 @@ not reach the stage that gives the figure.
      - --
      - --
      - Clock skew of release 3.0's layout
+   * - r39
+     - 2f71548 (dropped-transfer mend, rehang rule for LVT leaves), empty build folder, 12 threads, stopped in the timing ECO; then ab4be80 (clock ECO spread rounds) on the same folder from the clock ECO on
+     - sign-off at both grades; SIGNOFF PASS at both (28 checks each); own checks pass but the targets script (mean clk insertion at the port registers 302.5 ps at SS against 300; skew 26.7 ps)
+     - 70,241 routed
+     - +8.4 at 887.784 ps, +97.2 at 976.5625 ps (sign-off)
+     - 0
+     - +5.2 (FF; shift +5.8)
+     - 0
+     - 0 violations
+     - 54.6% (floorplan)
+     - Dropped APB transfers and main's layout
    * - r38b
      - 8ce6291 (ECO routing routes a net left without a wire) on r38's folder, from the clock rehang on
      - sign-off at both grades; SIGNOFF PASS at both (28 checks each); own checks pass but the targets script (skew 30.7 ps at SS)

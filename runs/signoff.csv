@@ -4,20 +4,20 @@ manaus_ec,bench_residual_cycles,48233
 manaus_ec,bench_residual_samples,96466
 manaus_ec,bench_switch_cycles,6
 manaus_ec,bench_workload_cycles,48240
-manaus_ec,cell_area_um2,9277.78
+manaus_ec,cell_area_um2,9321.84
 manaus_ec,core_area_um2,25930.5
 manaus_ec,die_area_um2,27378.7
-manaus_ec,excepted_endpoints,524
+manaus_ec,excepted_endpoints,544
 manaus_ec,exceptions,23
-manaus_ec,hold_slack_ns,0.005291
+manaus_ec,hold_slack_ns,0.005188
 manaus_ec,max_delays_ns,9.47656
 manaus_ec,period_ns,0.976562
-manaus_ec,power_mw,54.8421
-manaus_ec,setup_slack_ns,0.079999
-manaus_ec,synth_cells,71469
+manaus_ec,power_mw,54.9534
+manaus_ec,setup_slack_ns,0.097219
+manaus_ec,synth_cells,72222
 manaus_ec,throughput_samples_per_clock,2
-manaus_ec,timed_endpoints,24823
-manaus_ec,wire_length_um,425869
+manaus_ec,timed_endpoints,24819
+manaus_ec,wire_length_um,422010
 manaus_ec_eco1,bench_latency_cycles,7
 manaus_ec_eco1,bench_residual_cycles,48233
 manaus_ec_eco1,bench_residual_samples,96466
@@ -42,17 +42,17 @@ manaus_ec_fast,bench_residual_cycles,48233
 manaus_ec_fast,bench_residual_samples,96466
 manaus_ec_fast,bench_switch_cycles,6
 manaus_ec_fast,bench_workload_cycles,48240
-manaus_ec_fast,cell_area_um2,9277.78
+manaus_ec_fast,cell_area_um2,9321.84
 manaus_ec_fast,core_area_um2,25930.5
 manaus_ec_fast,die_area_um2,27378.7
-manaus_ec_fast,excepted_endpoints,524
+manaus_ec_fast,excepted_endpoints,544
 manaus_ec_fast,exceptions,23
-manaus_ec_fast,hold_slack_ns,0.005291
+manaus_ec_fast,hold_slack_ns,0.005188
 manaus_ec_fast,max_delays_ns,10.3643
 manaus_ec_fast,period_ns,0.887784
-manaus_ec_fast,power_mw,60.2332
-manaus_ec_fast,setup_slack_ns,0.019057
-manaus_ec_fast,synth_cells,71469
+manaus_ec_fast,power_mw,60.3552
+manaus_ec_fast,setup_slack_ns,0.00844
+manaus_ec_fast,synth_cells,72222
 manaus_ec_fast,throughput_samples_per_clock,2
-manaus_ec_fast,timed_endpoints,24823
-manaus_ec_fast,wire_length_um,425869
+manaus_ec_fast,timed_endpoints,24819
+manaus_ec_fast,wire_length_um,422010

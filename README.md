@@ -12,9 +12,9 @@ specification's grade) and at 1.1264 GHz (887.784 ps, the fast grade), each
 signed off by its own configuration (`signoff/manaus_ec.toml`,
 `signoff/manaus_ec_fast.toml`) on the same final database.
 
-<img src="runs/img/route-r36.png" alt="Routed layout of run r36, release 3.0's RTL and flow built from an empty build folder" width="600">
+<img src="runs/img/route-r39.png" alt="Routed layout of run r39, main's RTL and flow" width="600">
 
-*Run r36 (main's RTL and flow, `make signoff` from an empty build folder): the routed layout written by the flow's final stage.*
+*Run r39 (main's RTL and flow at ab4be80, `make signoff THREADS=12`): the routed layout written by the flow's final stage.*
 
 ## Releases
 
@@ -30,26 +30,20 @@ Release 3.0 misses full scan: the two flops of the APB reset synchronizer
 clear asynchronously from `presetn` and stay off the scan chains, and its
 floorplan and scan check and scan shift simulation passed them by name.
 Main scans every flop, with `presetn` entering the APB reset through logic,
-and its checks fail on any flop off the chains. **Main's RTL is not signed
-off yet.** Its first layout, run r38 (`make signoff` on a clean clone of
-def2099, empty build folder), gave SIGNOFF FAIL at both grades and missed
-one own target. The causes and what changed since are in the run record
-"Full scan of the APB reset synchronizer":
+and its checks fail on any flop off the chains. Main also ends a core
+access's wait when the master drops its transfer, so a transfer dropped in
+a `presetn` pulse that no `pclk` edge samples is cut off as in a lone
+`presetn`.
 
-- `crossings`: the configuration still called `presetn` a reset that
-  reaches only synchronizers. The configuration on main passes the check on
-  r38's final database (10 of 10 items, the APB unit's reset entry listed
-  under scheme `other` and not verified by the command).
-- `routing`, `lvs`, `parasitics`: one net of the timing ECO
-  (`eco_split_net_14`) had no wire. The ECO routing on main routes such a
-  net again; this has been run on a copy of r38's database, not yet through
-  a whole run.
-- Clock skew over all `clk` registers at SS: 30.7 ps against 30 ps (288.0
-  to 318.7 ps), set by five registers behind one notch gate. No flow fix yet.
-
-Run r38 otherwise met setup (+85.4 ps at 976.5625 ps, +6.5 ps at 887.784
-ps) and hold (+1.6 ps) and passed every other own check, the scan shift
-through all 5,906 flops among them.
+**Main's RTL is not signed off yet.** Its layout, run r39 (`make signoff
+THREADS=12` on a clean clone of 2f71548 with an empty build folder, then at
+ab4be80 on the same folder from the clock ECO on), gives SIGNOFF PASS at
+both grades (28 checks each), setup +97.2 ps at 976.5625 ps and +8.4 ps at
+887.784 ps, hold +5.2 ps, and passes every own check but one target: the
+mean `clk` insertion at the port registers at SS is 302.5 ps against 300
+ps. The run record "Dropped APB transfers and main's layout" gives the
+figures and the cause. The earlier run r38 (def2099) missed the skew of the
+`clk` registers (30.7 ps) instead; run r39 has 26.7 ps.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -78,39 +72,44 @@ own check, and fails if any fails.
 Release 2.0's column is run r23 (`make signoff` on a clean clone of 87f612a,
 SIGNOFF PASS). Release 3.0's columns are run r36, one build judged at both
 grades: `make signoff THREADS=12` on a clean clone of d2eb00e with an empty
-build folder. Each figure is measured, and a miss is marked **miss**.
+build folder. Main's column is run r39, one build judged at both grades,
+with the figure at 887.784 ps after the slash where it differs. Each figure
+is measured, and a miss is marked **miss**.
 
-| Target | Specification | Release 2.0 (run r23, 87f612a) | Release 3.0 at 976.5625 ps (run r36) | Release 3.0 at 887.784 ps (run r36) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | at least 0 (release 2.0 goal: +12.2 ps at 976.5625 ps) | +16.4 ps; +219.2 ps at TT, +278.9 ps at FF | +80.0 ps; +196.2 ps at TT, +260.4 ps at FF | +19.1 ps; +179.1 ps at TT, +211.5 ps at FF |
-| Hold at FF, 8 ps uncertainty | at least 0 | +5.5 ps (+12.1 TT, +21.2 SS) | +5.3 ps (+12.0 TT, +15.4 SS); shift +5.3 ps | the same (hold does not depend on the period) |
-| Throughput, workload, latency, switch (locked bench) | 2 samples a clock; under 50,000 cycles; 8 and 6 cycles at most | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 (bench at 0.887784 ns) |
-| Function against the RTL | `equiv`, `rtl`, 16 of 16 bench tests | pass | pass | pass |
-| Lockstep test and APB reset test (CI) | pass, and fail on their bad cases | -- | pass (8 seeds; 30 cases); each bad case fails | the same RTL |
-| Cells | about 52,000 (estimate) | 69,278 after synthesis; 67,824 placed | 71,469 after synthesis; 68,230 placed; 69,823 routed | the same build |
-| SLVT share | 35% at most | 8.0% | 8.0% (5,581 of 69,823) | the same build |
-| Standard cell area | at most 9,588 um2 (release 3.0 goal) | 9,131.8 um2 | 9,277.8 um2 | the same build |
-| Outline | frozen: die 207.792 x 131.760 um (27,379 um2) | 207.792 x 131.760 um | 207.792 x 131.760 um (27,379 um2) | the same build |
-| Starting utilization | 54% | 53.7% at floorplan | 54.3% at floorplan; 54.6% routed | the same build |
-| Signal layers, router | M1 to M7; 0 violations | M2 to M7, 0 | M2 to M7, 0 | the same build |
-| Power on the locked workload | at most 59.2 mW at 1.024 GHz (goal); reported at 1.1264 GHz | 55.04 mW | 54.84 mW | 60.23 mW |
-| Static IR drop | 3% per rail | 1.98% (13.9 mV) | 1.95% (13.7 mV) | 2.14% (15.0 mV) |
-| DRC and LVS | no class beyond a stock block's; LVS clean | pass | pass (0 violations, 37,943 stock markers) | pass |
-| Clock skew over all flops (own targets script) | 30 ps at SS and FF | 28.7 / 26.0 ps | 27.7 ps at SS (286.0 to 313.7 ps); 25.0 ps at FF | the same build |
-| Clock insertion at the port registers | about 300 ps | 296.4 ps | 296.7 ps (port registers' skew 18.4 / 15.9 ps) | the same build |
-| Clock-pin slew at TT | 60 ps (sign-off) | 51.1 ps | 54.3 ps | 54.3 ps |
-| Hold buffers in the final netlist | at most 1,500 (own targets script) | 487 | 509 | the same build |
-| Full scan | every flop on a chain | yes | **miss**: the 2 flops of the APB reset synchronizer are off the chains | the same build |
-| Four-state Icarus start, scan shift, flat timing (own checks) | pass | pass | pass (the scan check and simulation passed the 2 flops by name) | the same build |
-| Hand-off, node acceptance | GDS, abstract, netlist, SDC, pin order; four copies accepted | 39 of 39 (40 of 40 at each grade on r23's build) | 40 of 40 (check-abstract at 976.5625 ps) | 40 of 40 (check-abstract at 887.784 ps) |
+| Target | Specification | Release 2.0 (run r23, 87f612a) | Release 3.0 at 976.5625 ps (run r36) | Release 3.0 at 887.784 ps (run r36) | Main at 976.5625 / 887.784 ps (run r39, ab4be80) |
+|---|---|---|---|---| --- |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) | SIGNOFF PASS / SIGNOFF PASS (28 checks each) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps | at least 0 (release 2.0 goal: +12.2 ps at 976.5625 ps) | +16.4 ps; +219.2 ps at TT, +278.9 ps at FF | +80.0 ps; +196.2 ps at TT, +260.4 ps at FF | +19.1 ps; +179.1 ps at TT, +211.5 ps at FF | +97.2 ps (+226.0 TT, +282.7 FF) / +8.4 ps (+175.5 TT, +209.4 FF) |
+| Hold at FF, 8 ps uncertainty | at least 0 | +5.5 ps (+12.1 TT, +21.2 SS) | +5.3 ps (+12.0 TT, +15.4 SS); shift +5.3 ps | the same (hold does not depend on the period) | +5.2 ps (+11.7 TT, +16.4 SS); shift +5.8 ps |
+| Throughput, workload, latency, switch (locked bench) | 2 samples a clock; under 50,000 cycles; 8 and 6 cycles at most | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 | 2.0; 48,240; 7; 6 (bench at 0.887784 ns) | 2.0; 48,240; 7; 6 |
+| Function against the RTL | `equiv`, `rtl`, 16 of 16 bench tests | pass | pass | pass | pass |
+| Lockstep test and APB reset test (CI) | pass, and fail on their bad cases | -- | pass (8 seeds; 30 cases); each bad case fails | the same RTL | pass (8 seeds; 42 cases); each bad case fails |
+| Cells | about 52,000 (estimate) | 69,278 after synthesis; 67,824 placed | 71,469 after synthesis; 68,230 placed; 69,823 routed | the same build | 72,222 after synthesis; 70,241 routed |
+| SLVT share | 35% at most | 8.0% | 8.0% (5,581 of 69,823) | the same build | 7.6% (5,356 of 70,241) |
+| Standard cell area | at most 9,588 um2 (release 3.0 goal) | 9,131.8 um2 | 9,277.8 um2 | the same build | 9,321.8 um2 |
+| Outline | frozen: die 207.792 x 131.760 um (27,379 um2) | 207.792 x 131.760 um | 207.792 x 131.760 um (27,379 um2) | the same build | 207.792 x 131.760 um |
+| Starting utilization | 54% | 53.7% at floorplan | 54.3% at floorplan; 54.6% routed | the same build | 54.6% at floorplan |
+| Signal layers, router | M1 to M7; 0 violations | M2 to M7, 0 | M2 to M7, 0 | the same build | M2 to M7, 0 |
+| Power on the locked workload | at most 59.2 mW at 1.024 GHz (goal); reported at 1.1264 GHz | 55.04 mW | 54.84 mW | 60.23 mW | 54.95 / 60.36 mW |
+| Static IR drop | 3% per rail | 1.98% (13.9 mV) | 1.95% (13.7 mV) | 2.14% (15.0 mV) | 1.97% (13.8 mV) / 2.16% (15.1 mV) |
+| DRC and LVS | no class beyond a stock block's; LVS clean | pass | pass (0 violations, 37,943 stock markers) | pass | pass (0 violations, 38,858 stock markers) |
+| Clock skew over all flops (own targets script) | 30 ps at SS and FF | 28.7 / 26.0 ps | 27.7 ps at SS (286.0 to 313.7 ps); 25.0 ps at FF | the same build | 26.7 ps at SS (291.2 to 317.8 ps); 26.8 ps at FF |
+| Clock insertion at the port registers | about 300 ps | 296.4 ps | 296.7 ps (port registers' skew 18.4 / 15.9 ps) | the same build | **miss**: 302.5 ps mean at SS against 300 (port registers' skew 15.9 / 17.8 ps) |
+| Clock-pin slew at TT | 60 ps (sign-off) | 51.1 ps | 54.3 ps | 54.3 ps | 44.9 ps |
+| Hold buffers in the final netlist | at most 1,500 (own targets script) | 487 | 509 | the same build | 598 |
+| Full scan | every flop on a chain | yes | **miss**: the 2 flops of the APB reset synchronizer are off the chains | the same build | yes (5,906 flops on 8 chains) |
+| Four-state Icarus start, scan shift, flat timing (own checks) | pass | pass | pass (the scan check and simulation passed the 2 flops by name) | the same build | pass |
+| Hand-off, node acceptance | GDS, abstract, netlist, SDC, pin order; four copies accepted | 39 of 39 (40 of 40 at each grade on r23's build) | 40 of 40 (check-abstract at 976.5625 ps) | 40 of 40 (check-abstract at 887.784 ps) | 40 of 40 at each grade |
 
 ## Open items
 
-- Main's RTL is not signed off (see "Releases"): run r38 missed the skew
-  target at SS by 0.7 ps, and the ECO routing fix for a net without a wire
-  has not yet been through a whole run. Run r38b, from the clock rehang on
-  at 8ce6291, was still running when this was written.
+- Main's RTL is not signed off (see "Releases"): run r39 misses the mean
+  `clk` insertion at the port registers at SS, 302.5 ps against 300 ps. The
+  clock ECO has no aim for that mean, and its prediction was already 301.3
+  ps before its last rounds.
+- The clock ECO's spread allowance (27 ps of the 30 ps skew target) and the
+  rehang's thresholds (305 ps, 294 ps, 30 um, 10 ps for an LVT leaf's swap)
+  are taken from runs of this design.
 - The sign-off command takes the crossing of `presetn` into the APB unit's
   flops on its reason (scheme `other`). The APB reset test checks it.
 - On main's RTL, mutant 21 (the synchronizer's second stage not cleared by
@@ -118,13 +117,20 @@ build folder. Each figure is measured, and a miss is marked **miss**.
   APB reset test catches it in cases 6 and 7a to 7e. Run r38's fast
   configuration also left mutant 10 (`rtl/rls_product_sum.sv`) alive, which
   the configuration at 976.5625 ps killed; it has not been studied.
+- The APB reset test cannot tell from the ports whether a dropped read, or a
+  dropped `DELAY` write that another `DELAY` write follows, ran, and accepts
+  both outcomes there. Its random case 6 never drops a transfer in a pulse
+  that no `pclk` edge samples; cases 8a to 8g do.
+- A core transfer that follows a dropped one waits for the dropped command's
+  acknowledge, as after a lone `presetn`, so a `ROW_DATA` read held behind
+  strobes that never stop holds up the next core transfer too.
 - `signoff/pending` is absent: the command allows one pending list, and the
   locked `tb/pending` holds the rows, four mutants that survive on release
-  2.0's RTL, each with its reason. The misses of main's run r38 are listed
-  here instead. On main's RTL the draw's survivors are 0 and 4, release
-  2.0's rows of the same numbers, 21 (above), and 107, which the lockstep
-  test catches (run record "Release 3.0: the 1.1264 GHz speed grade", where
-  it has the number 106).
+  2.0's RTL, each with its reason. The misses of main's runs are listed
+  here instead. On main's RTL the draw's survivors are 1 and 5 (release
+  2.0's rows 0 and 4, the same faults under new numbers), 21 (above), and
+  107, which the lockstep test catches (run record "Release 3.0: the
+  1.1264 GHz speed grade", where it has the number 106).
 
 ## Test command
 
