@@ -177,15 +177,27 @@ at each grade are in ``runs/2026-12-24-r39-paths.txt``.
 The port registers' mean was already 301.3 ps in the clock ECO's prediction
 after round 3, before the spread rounds, which left it where it was. The
 clock ECO aims every leaf at 294 ps within a window of 283 to 305 ps, and it
-has no aim for the port registers' mean. Their leaves in this tree lie late
-in the window, and the prediction drifted by +1.2 ps to the final database.
+has no aim for the port registers' mean. The late port registers hang on
+the leaves of ``clkbuf_5_20__f_clk_regs`` and ``clkbuf_5_21__f_clk_regs``,
+both in SLVT, below ``clkbuf_4_10_0_clk_regs``, an LVT ``BUFx12``. The clock
+ECO resized a dozen of those leaves from ``BUFx8`` to ``BUFx10`` and
+predicted them at 302 to 306 ps. In the final database they lie at 306 to
+311 ps (``clkbuf_leaf_339_clk_regs``: 305.5 ps predicted, 308.0 ps final),
+because the larger leaves load their routed parent nets more than the
+prediction, an estimate plus each register's offset, takes in.
+
+A trial swap of LVT trunk buffers above late branches to SLVT was made after
+the run, as a dry run of the clock ECO on r39's rehang database only. It
+predicted the port registers' mean at 300.9 ps against 301.3 ps, and it left
+``clkbuf_4_10_0_clk_regs`` alone, since the prediction put its branch inside
+the window. It is not in the flow.
 
 Left open
 ---------
 
 * Main's RTL is not signed off: the mean insertion at the port registers
-  misses its 300 ps by 2.5 ps. A fix needs an aim for the port registers'
-  mean in the clock ECO, and a run from the clock ECO on. Neither has been
-  made.
+  misses its 300 ps by 2.5 ps. The clock ECO's prediction of resized leaves
+  on a shared routed parent, or an aim for the port registers' mean, has to
+  change first, and then a run from the clock ECO on. Neither has been made.
 * The 27 ps spread allowance and the 3 ps it keeps for drift are taken from
   three runs of this design.
