@@ -105,8 +105,8 @@ is measured, and a miss is marked **miss**.
 
 - Main's RTL is not signed off (see "Releases"): run r39 misses the mean
   `clk` insertion at the port registers at SS, 302.5 ps against 300 ps. The
-  clock ECO has no aim for that mean, and its prediction was already 301.3
-  ps before its last rounds.
+  clock ECO has no aim for that mean, which it predicted at 301.3 ps, and it
+  predicted the leaves that it upsized on the late branch 3 to 6 ps early.
 - The clock ECO's spread allowance (27 ps of the 30 ps skew target) and the
   rehang's thresholds (305 ps, 294 ps, 30 um, 10 ps for an LVT leaf's swap)
   are taken from runs of this design.
