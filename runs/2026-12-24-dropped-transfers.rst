@@ -192,12 +192,21 @@ predicted the port registers' mean at 300.9 ps against 301.3 ps, and it left
 ``clkbuf_4_10_0_clk_regs`` alone, since the prediction put its branch inside
 the window. It is not in the flow.
 
+On r39's final database with its extracted wires at SS, static timing with
+``clkbuf_4_10_0_clk_regs`` and ``clkbuf_4_9_0_clk_regs`` swapped to SLVT
+(the same outline, so no wire changes) gives a port registers' mean of
+299.8 ps, a skew of the ``clk`` registers of 27.1 ps and setup +8.8 ps at
+887.784 ps. Swapping ``clkbuf_2_2_0_clk_regs`` as well gives 296.4 ps but a
+skew of 32.9 ps. This was a measurement only, with no database written.
+
 Left open
 ---------
 
 * Main's RTL is not signed off: the mean insertion at the port registers
   misses its 300 ps by 2.5 ps. The clock ECO's prediction of resized leaves
   on a shared routed parent, or an aim for the port registers' mean, has to
-  change first, and then a run from the clock ECO on. Neither has been made.
+  change first, and then a run from the clock ECO on, or a scripted flavour
+  swap of trunk buffers on the routed database, which the measurement above
+  supports with 0.2 ps to spare. None of these has been made.
 * The 27 ps spread allowance and the 3 ps it keeps for drift are taken from
   three runs of this design.
